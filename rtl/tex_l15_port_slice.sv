@@ -1,0 +1,308 @@
+// L1 port slice
+
+module tex_l15_port_slice
+  import tex_l15_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst_port,
+  input  logic               rst_core,
+  input  logic               core_open,
+  input  logic               scan_en,
+
+  // L1 request
+  input  logic               req_valid,
+  output logic               req_ready,
+  input  logic [ADDR_W-1:0]  req_addr,
+  input  logic [ID_W-1:0]    req_id,
+
+  // L1 response
+  output logic               rsp_valid,
+  input  logic               rsp_ready,
+  output logic [ID_W-1:0]    rsp_id,
+  output logic [DATA_W-1:0]  rsp_data,
+
+  // queue head to the request crossbar
+  output logic               head_valid,
+  output logic [ADDR_W-1:0]  head_addr,
+  output logic [ID_W-1:0]    head_id,
+  input  logic               head_grant,
+
+  // returns from the return crossbar
+  input  logic               hit_valid,
+  input  logic               dlv_offer,
+  output logic               dlv_take,
+  input  logic [ID_W-1:0]    return_id,
+  input  logic [DATA_W-1:0]  return_data,
+  input  logic [2:0]         miss_count
+);
+
+  // The capture and output registers hold two of the nine sectors.
+  localparam int SLOTS = CREDITS - 2;
+  localparam int SLOT_W = $clog2(SLOTS);
+  localparam int CREDIT_W = $clog2(CREDITS + 1);
+
+  // input queue
+  logic              ready_reg;
+  logic [1:0]        queue_valid;
+  logic [1:0]        queue_valid_next;
+  logic [ADDR_W-1:0] queue_addr [2];
+  logic [ID_W-1:0]   queue_id [2];
+  logic              push;
+  logic              pop;
+  logic              load_head;
+  logic              load_tail;
+  logic              head_from_tail;
+
+  // credits and delivery reservation
+  logic [CREDIT_W-1:0] credits;
+  logic              credit_free;
+  logic              skip;
+  logic              reserve;
+  logic              reserved;
+  logic              handshake;
+
+  // capture register
+  logic              cap_valid;
+  logic              cap_hit;
+  logic [ID_W-1:0]   cap_id;
+  logic [DATA_W-1:0] cap_data;
+  logic              cap_load;
+  logic              cap_move;
+  logic              cap_clk;
+
+  // return slots
+  logic [SLOTS-1:0]  slot_valid;
+  logic [SLOTS-1:0]  slot_write;
+  logic [SLOTS-1:0]  slot_read;
+  logic [SLOTS-1:0]  slot_fresh;
+  logic [SLOTS-1:0]  slot_clk;
+  logic [ID_W-1:0]   slot_id_picked [SLOTS];
+  logic [DATA_W-1:0] slot_data_picked [SLOTS];
+  logic              slot_free_any;
+
+  // output register
+  logic              out_free;
+  logic              out_load;
+  logic              out_clk;
+  logic [SLOTS-1:0]  rotate_pick;
+  logic [SLOT_W-1:0] rotate_index;
+  logic [SLOT_W-1:0] pointer;
+  logic [SLOT_W:0]   candidate;
+  logic [SLOTS-1:0]  pick;
+  logic [ID_W-1:0]   pick_id;
+  logic [DATA_W-1:0] pick_data;
+
+  // Accept a request
+  assign req_ready = ready_reg;
+  assign push = req_valid & req_ready;
+  assign pop = head_grant;
+
+  // Offer the head for a grant
+  assign credit_free = credits != '0;
+  assign head_valid = queue_valid[0] & credit_free & !skip;
+  assign head_addr = queue_addr[0];
+  assign head_id = queue_id[0];
+
+  // Advance the input queue
+  always_comb begin
+    queue_valid_next = queue_valid;
+    if (pop) begin
+      queue_valid_next[0] = queue_valid[1];
+      queue_valid_next[1] = 1'b0;
+    end
+    if (push && queue_valid_next[0]) begin
+      queue_valid_next[1] = 1'b1;
+    end
+    if (push && !queue_valid_next[0]) begin
+      queue_valid_next[0] = 1'b1;
+    end
+  end
+
+  // Select the queue writes
+  assign head_from_tail = pop & queue_valid[1];
+  assign load_head = head_from_tail | (push & !(queue_valid[0] & !pop));
+  assign load_tail = push & queue_valid[0] & !pop;
+
+  // The ready register clears one cycle before the queue. A request taken in the last
+  // open cycle is then dropped with the rest of the core state, never at its own edge.
+  always_ff @(posedge clk) begin
+    if (rst_port) begin
+      ready_reg <= 1'b0;
+    end else begin
+      ready_reg <= core_open & !queue_valid_next[1];
+    end
+  end
+
+  // Track the queue entries
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      queue_valid <= '0;
+    end else begin
+      queue_valid <= queue_valid_next;
+    end
+  end
+
+  // Load the queue entries
+  always_ff @(posedge clk) begin
+    if (load_head) begin
+      queue_addr[0] <= head_from_tail ? queue_addr[1] : req_addr;
+      queue_id[0] <= head_from_tail ? queue_id[1] : req_id;
+    end
+    if (load_tail) begin
+      queue_addr[1] <= req_addr;
+      queue_id[1] <= req_id;
+    end
+  end
+
+  // A delivery first takes a credit in a skipped grant slot, then waits for a cycle
+  // without a hit at the capture register.
+  assign reserve = skip & credit_free;
+  assign dlv_take = reserved & dlv_offer & !hit_valid & (!cap_valid | slot_free_any);
+  assign handshake = rsp_valid & rsp_ready;
+
+  // Count credits
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      credits <= CREDIT_W'(CREDITS);
+      skip <= 1'b0;
+      reserved <= 1'b0;
+    end else begin
+      credits <= credits
+               - CREDIT_W'(head_grant | reserve)
+               + CREDIT_W'(handshake)
+               + CREDIT_W'(miss_count);
+      skip <= dlv_offer & !reserved & !reserve;
+      reserved <= (reserved & !dlv_take) | reserve;
+    end
+  end
+
+  // Fill the capture register
+  assign slot_free_any = !(&slot_valid);
+  assign cap_move = cap_valid & slot_free_any;
+  assign cap_load = hit_valid | dlv_take;
+
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      cap_valid <= 1'b0;
+    end else begin
+      cap_valid <= cap_load | (cap_valid & !cap_move);
+    end
+  end
+
+  tex_l15_icg u_cap_gate (
+    .clk         (clk),
+    .enable      (cap_load),
+    .test_enable (scan_en),
+    .gated_clk   (cap_clk)
+  );
+
+  always_ff @(posedge cap_clk) begin
+    cap_hit <= hit_valid;
+    cap_id <= return_id;
+    cap_data <= return_data;
+  end
+
+  // Write the lowest free slot
+  always_comb begin
+    slot_write = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (cap_move && !slot_valid[i] && slot_write == '0) begin
+        slot_write[i] = 1'b1;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+    tex_l15_icg u_slot_gate (
+      .clk         (clk),
+      .enable      (slot_write[i]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk[i])
+    );
+
+    logic [ID_W-1:0]   slot_id;
+    logic [DATA_W-1:0] slot_data;
+
+    always_ff @(posedge slot_clk[i]) begin
+      slot_id <= cap_id;
+      slot_data <= cap_data;
+    end
+
+    // Mask the slot for the output select
+    assign slot_id_picked[i] = {ID_W{pick[i]}} & slot_id;
+    assign slot_data_picked[i] = {DATA_W{pick[i]}} & slot_data;
+  end
+
+  // Rotate over waiting slots
+  always_comb begin
+    rotate_pick = '0;
+    rotate_index = pointer;
+    for (int k = SLOTS - 1; k >= 0; k--) begin
+      candidate = {1'b0, pointer} + (SLOT_W + 1)'(k);
+      if (candidate >= (SLOT_W + 1)'(SLOTS)) begin
+        candidate = candidate - (SLOT_W + 1)'(SLOTS);
+      end
+      for (int i = 0; i < SLOTS; i++) begin
+        if (slot_valid[i] && candidate == (SLOT_W + 1)'(i)) begin
+          rotate_pick = '0;
+          rotate_pick[i] = 1'b1;
+          rotate_index = SLOT_W'(i);
+        end
+      end
+    end
+  end
+
+  // A hit written into a slot at the last edge always goes out next, to keep its
+  // latency of nine cycles.
+  assign pick = (slot_fresh != '0) ? slot_fresh : rotate_pick;
+  assign out_free = !rsp_valid | rsp_ready;
+  assign out_load = out_free & (slot_valid != '0);
+  assign slot_read = out_load ? pick : '0;
+
+  // Track slot state
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      slot_valid <= '0;
+      slot_fresh <= '0;
+      pointer <= '0;
+    end else begin
+      slot_valid <= (slot_valid & ~slot_read) | slot_write;
+      slot_fresh <= slot_write & {SLOTS{cap_hit}};
+      if (out_load && slot_fresh == '0) begin
+        pointer <= (rotate_index == SLOT_W'(SLOTS - 1)) ? '0 : rotate_index + 1'b1;
+      end
+    end
+  end
+
+  // Select the output sector
+  always_comb begin
+    pick_id = '0;
+    pick_data = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      pick_id = pick_id | slot_id_picked[i];
+      pick_data = pick_data | slot_data_picked[i];
+    end
+  end
+
+  // Drive the response
+  always_ff @(posedge clk) begin
+    if (rst_port) begin
+      rsp_valid <= 1'b0;
+    end else begin
+      rsp_valid <= out_load | (rsp_valid & !rsp_ready);
+    end
+  end
+
+  tex_l15_icg u_out_gate (
+    .clk         (clk),
+    .enable      (out_load),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    rsp_id <= pick_id;
+    rsp_data <= pick_data;
+  end
+
+endmodule
