@@ -1,0 +1,53 @@
+{
+  "top": "tex_l15",
+  "files": [
+    "rtl/tex_l15_pkg.sv",
+    "rtl/tex_l15_sync.sv",
+    "rtl/tex_l15_rst_sync.sv",
+    "rtl/tex_l15_icg.sv",
+    "rtl/tex_l15_hash.sv",
+    "rtl/tex_l15_ram_data.sv",
+    "rtl/tex_l15_ram_tag.sv",
+    "rtl/tex_l15_ram_filter.sv",
+    "rtl/tex_l15_miss_entry.sv",
+    "rtl/tex_l15_miss_table.sv",
+    "rtl/tex_l15_bank.sv",
+    "rtl/tex_l15_port_slice.sv",
+    "rtl/tex_l15_req_xbar.sv",
+    "rtl/tex_l15_ret_xbar.sv",
+    "rtl/tex_l15_l2_if.sv",
+    "rtl/tex_l15_post_engine.sv",
+    "rtl/tex_l15_regs.sv",
+    "rtl/tex_l15_bridge_core.sv",
+    "rtl/tex_l15_ahb_slave.sv",
+    "rtl/tex_l15.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 0.9434, "target_ns": 0.9434},
+    {"port": "hclk", "period_ns": 2.0, "target_ns": 2.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "hresetn", "active": "low", "sync": true}
+  ],
+  "bench": {
+    "top": "tex_l15_tb",
+    "files": ["tb/tex_l15_ref_pkg.sv", "tb/tex_l15_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 30,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload", "+test=random +seed=1", "+test=review", "+test=cases", "+test=resets", "+test=reset_cycles", "+test=ahb", "+test=murphi"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/tex_l15_ref_pkg.sv",
+  "macros": ["fakeram7_256x256", "fakeregfile_64x64", "fakeram7_64x28"],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": ["constraints/tex_l15_func.sdc"]
+  },
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}
