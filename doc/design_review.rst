@@ -1,0 +1,177 @@
+=====================
+tex_l15 design review
+=====================
+
+The plan was reviewed before design work by reviewers who had no part in it and
+read only the statement of work and the plan. They worked concrete cases
+through it and reported the faults they could show, each with its failing case.
+The plan was then fixed. Findings R1 to R13 come from that review, and C1 to C4
+from a second review of the fixed plan.
+
+Each finding is covered by a bench run, named by its ``+test``, or by a run
+record in runs/. Records marked "to come" are written when the run is made.
+Figures in the failing cases are those of the plan and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 31 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A port streams hits with ``rsp_ready`` high. A credit returns at the
+       E9 handshake and is used by a grant in cycle 10, so eight credits give
+       eight grants in nine cycles and the block returns 3.56 sectors a cycle.
+     - serious
+     - Nine credits and nine sectors of storage a port, output register
+       included. ``rsp_ready`` acts on the output register directly.
+     - ``+test=workload``, ``FIGURE sectors_per_cycle`` at least 3.98
+   * - R2
+     - Eight misses from one port hold all its credits for an L2 round trip.
+       If a miss gave its credit back instead, a delivery held with
+       ``rsp_ready`` low would overfill the return storage and lose a hit.
+     - serious
+     - A lookup that misses returns its credit at E4. A delivery takes a
+       credit of its port before it enters the output stage.
+     - ``+test=review``, with ``rsp_ready`` low while hits and deliveries
+       collide, and with one port keeping every entry of a bank busy
+   * - R3
+     - Seven entries of a bank are busy and four ports send it four absent
+       sectors in four cycles. The first takes the last entry and three miss
+       with nowhere to wait. Stalling the pipeline would block the allocation
+       writes that free entries, and the bank would deadlock.
+     - serious
+     - A bank grants a lookup only while its free entries exceed its lookups
+       in cycles 2 to 5. Allocation writes never wait on this reservation.
+     - ``+test=review``, every entry of one bank busy and four ports streaming
+       misses into it, and the pipeline model's deadlock check
+   * - R4
+     - A walk of one granule every two cycles takes every slot of every bank.
+       A post of 2,025 granules stops all lookups for 4,050 cycles.
+     - serious
+     - The walk takes idle slots and at most one lookup slot in four, at most
+       8 cycles a granule. The active range keeps lookups correct meanwhile.
+     - ``+test=review``, a long post while four ports stream hits, measuring
+       the lookup rate and the time ``inv_ready`` stays low
+   * - R5
+     - Bank epoch 40, a post takes 41 and the threshold is passed mid-walk. A
+       sweep sets the epoch to 0, the walk goes on writing 41, and every fresh
+       line in those blocks tests stale on each hit.
+     - serious
+     - A sweep never overlaps a walk. A bank passing its threshold sweeps when
+       the walk ends, and no post is accepted before that sweep ends.
+     - both models, and ``+test=review`` with a post that sets more bits than
+       the threshold
+   * - R6
+     - A fill writes line M into way 2 of a set, evicting V, with its data at
+       E4 and its tag at E5. The next slot looks up V, reads the old tag and
+       returns M's sector as V's.
+     - serious
+     - A fill writes tag and data at the same edge. Every tag write is
+       forwarded to each lookup that read the set before the write became
+       readable.
+     - pipeline model, and ``+test=review`` with a fill followed in the next
+       slot by a lookup of the evicted line
+   * - R7
+     - Port 0 streams hits and a delivery from bank 1 takes the output
+       register at E8 by round robin. The waiting hit hands over at E10 and
+       every hit behind it slips a cycle.
+     - serious
+     - Hits always take the output register. A delivery makes its port skip
+       one grant. The 9 cycles hold for a request granted in the cycle after
+       its handshake, and waits for the grant are counted separately.
+     - ``+test=workload``, ``FIGURE hit_latency_cycles`` at most 9, and
+       ``+test=review`` with port 0 taking deliveries from bank 1 between hits
+   * - R8
+     - Entry 0 of bank 0 has a read out when the core is reset. A new miss
+       takes entry 0 with the same ID, and the old fill lands as the new
+       sector.
+     - serious
+     - The L2 side is reset with ``rst_core_n`` or drained before it, a rule
+       of the interface. The bench's L2 model drops its reads on a core reset.
+       A fill for no waiting entry is dropped and counted.
+     - ``+test=resets``, the core reset alone in mid-traffic
+   * - R9
+     - ``rst_core_n`` falls between E0 and E1. With two synchronizer stages
+       every flop is cleared at E3, but ``l1_0_req_ready`` is still high in
+       cycle 3, so a request completes its handshake and is lost.
+     - serious
+     - A three-flop synchronizer. The port handshake registers are reset from
+       the second stage and the rest from the third.
+     - ``+test=reset_cycles``, the core reset asserted in each cycle of a
+       transfer
+   * - R10
+     - ``hresetn`` rises after edge H0 and a write is sampled at H1. Behind a
+       synchronizer the slave is still in reset and drops the write with OKAY.
+     - serious
+     - ``hresetn`` is the synchronous reset of the ``hclk`` domain, timed as an
+       ``hclk`` input, with no synchronizer.
+     - ``+test=resets``, a write in the first cycle after ``hresetn`` rises,
+       read back
+   * - R11
+     - About 2,300 macro input nets are repaired at the fast corner against
+       the RAMs' 50 ps hold and stop within one buffer delay of the margin.
+       Raising the hold uncertainty by 5 ps touches about 2,800 instances,
+       more than 3% of the block.
+     - serious (estimate)
+     - The base repairs hold to 10 ps of slack at both corners and in both
+       modes, and slew toward 90 ps where that costs little.
+     - runs/, change-order check of the routed base (to come), then the
+       change order's round records
+   * - R12
+     - Four columns of 96.5 um leave about 9 um beside bank 0 in the south
+       band, too narrow for taps and the registers' logic.
+     - minor
+     - The AHB slave, bridge, registers and synchronizers sit at the west end
+       of the north band, with the west pins above the data RAM.
+     - floorplan check in CI, pin sides and keep-outs
+   * - R13
+     - A data RAM clocked 50 ps late needs 105 ps of minimum delay on locally
+       launched inputs at the slow corner, where a scan flop gives about
+       85 ps.
+     - minor
+     - The RAM clock pins hang on the register tree with no intended skew.
+     - runs/, first full pass (to come), hold results
+   * - C1
+     - A fill writes one way of a tag word at the edge at which a lookup reads
+       the set. Only the written way was forwarded, but the RAM returns the
+       whole 64-bit word undefined, so the other way of the word was read as
+       garbage.
+     - serious
+     - The whole tag word is forwarded. The RAM model returns unknowns for the
+       whole word on such a collision.
+     - ``+test=cases`` and the pipeline model
+   * - C2
+     - A fill landed during a sweep and kept its fill epoch. The sweep set the
+       bank epoch to 0, the line was written later with the old, higher
+       epoch, and later posts did not catch it.
+     - serious
+     - When the bank epoch is set to 0, the fill epoch of every occupied entry
+       is cleared, those with landed data included. Lookups and allocation
+       writes drain before a sweep starts.
+     - ``+test=cases`` and both models
+   * - C3
+     - A post was accepted in the cycle in which a threshold sweep started.
+       The sweep then set the bank epoch to 0 and the post's epoch no longer
+       marked anything.
+     - serious
+     - ``inv_ready`` stays low from the end of a walk until every pending or
+       running sweep in all banks has finished.
+     - ``+test=cases`` and both models
+   * - C4
+     - A reset of one side of the register bridge changed its payload while
+       the other side was sampling it, so a transfer used a wrong address or
+       data.
+     - serious
+     - Payload registers are not reset and load only when a transfer or
+       response starts. Only the request, acknowledge and state registers are
+       reset.
+     - ``+test=reset_cycles``, each reset in each ``hclk`` cycle of a register
+       write
+
+The counterexamples of the Murphi models are replayed at the ports by
+``+test=murphi`` and listed in *tex_l15 specification*, section "Model
+checking".

@@ -1,0 +1,683 @@
+=====================
+tex_l15 specification
+=====================
+
+tex_l15 is the texture L1.5 cache of one shader array. It sits between the
+private L1 texture caches of the array's compute units and the L2, and it keeps
+their reads correct while render-target transitions and shader writes make
+address ranges stale. It is built in ASAP7 for 1.06 GHz as one flat level with
+20 SRAM macros, planned at about 50,000 cells. The section "Cell count and
+MISS_ENTRIES" gives the synthesized count.
+
+Four L1 ports send 32-byte sector reads through a request crossbar to four
+address-interleaved banks. A bank looks up its tags and its copy of a blocked
+Bloom filter, reads the sector from its data RAMs and sends it back through a
+return crossbar. A miss waits in the bank's miss table, which reads the L2 over
+one shared port and keeps the fill until every requester has it. The
+invalidation port posts ranges of 4 KB granules, and the post engine hashes
+each granule into all four filter copies. A hit on a line whose granule tests
+positive, and whose data is older than the post, is treated as a miss and the
+line is dropped. Registers and counters are reached over AHB-Lite on their own
+clock.
+
+What you see at the ports and registers, and every rule that verification
+needs, is given in *tex_l15 interface*. This document derives the sizes,
+margins, floorplan and clocking behind it.
+
+
+Data flow
+=========
+
+A request passes through four places on the die. Its port slice, under the
+port's pins on the north edge, holds a two-entry input FIFO, the port's return
+storage and its output register. The bank front and miss table sit in the north
+band above their bank. The tag, filter and data RAMs sit in the south band,
+with the bank pipeline in a channel between the two data RAMs. The return
+crossbar carries each sector back north and across to its port slice.
+
+Each bank holds 16 KB in 64 sets of four ways of 64-byte lines. Its memories
+are listed below. Every macro sits behind a wrapper, and every wrapper holds
+its enables low while ``scan_en`` is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 12 38
+
+   * - Memory of a bank
+     - Macro
+     - Size (um)
+     - Contents
+   * - data RAM 0 and 1
+     - fakeram7_256x256, 1RW
+     - 33.25 x 84
+     - RAM s holds sector s of every line, one word a way and set
+   * - tag RAM 0 and 1
+     - fakeregfile_64x64, 1R1W, bit mask
+     - 8.36 x 28
+     - two ways a word, each with tag, sector valids and fill epoch
+   * - filter RAM
+     - fakeram7_64x28, 1RW
+     - 14.63 x 6
+     - one filter block a word, with block epoch and 21 filter bits
+
+The word layouts and the hash are given in *tex_l15 interface*, sections "Tag
+and filter words" and "Hash".
+
+A fill writes its tag word and its data word at the same edge. The tag RAM's
+read of a word written at the same edge is undefined for the whole 64-bit word,
+and a written word can be read only from the next read on. Every tag write is
+therefore forwarded, as the whole word, to each lookup behind it that read the
+set before the write became readable. The macro model returns unknowns for the
+whole word on such a collision, so a missing forward shows up in simulation.
+
+
+Hit pipeline
+============
+
+Cycle n ends at clock edge En, and the request handshake completes at E0.
+
+=====  ============  ==========================================================
+Cycle  Place         Work
+=====  ============  ==========================================================
+1      port slice    input FIFO head, bank decode, round-robin grant for each
+                     bank, credit and miss-entry check
+2      bank front    bank request register, active-post range check, filter
+                     block hash
+3      bank channel  set and block index travel south to the tag and filter RAM
+                     address pins
+4      bank channel  tag compare, filter test and way select. The way drives
+                     the data RAM address, and hit or miss is registered.
+5      bank channel  data RAM read into the bank return register beside the
+                     read pins
+6      north band    return bus north and across the return crossbar into the
+                     port's capture register
+7      port slice    write into a return storage slot
+8      port slice    output register, which a hit written at E7 always takes,
+                     so ``l1_N_rsp_valid`` rises after E8
+=====  ============  ==========================================================
+
+With ``rsp_ready`` high the response handshake completes at E9. The hit latency
+is therefore 9 cycles, which is the specification's limit, for a request
+granted in the cycle after its handshake. Waits for a bank conflict, or for a
+slot taken by a fill, a walk or a sweep, delay the grant and are counted
+separately (see *tex_l15 interface*, section "Hit latency and throughput").
+
+Cycle 4
+-------
+
+Cycle 4 cannot be split. Every one of the nine cycles already carries work, so
+another stage would make the hit latency 10. The tag RAM read is registered, so
+its data appears only after E3, and the data RAM samples its address at E4.
+Reading all four ways and selecting afterwards would take the way off the
+address path, but each data RAM gives one 256-bit word a cycle and this would
+take four times the RAM. Only tag match and sector valid therefore steer the
+data RAM address. The filter test and the epoch compare decide only whether the
+registered result is a hit, which keeps them off that path.
+
+The table gives the budget at the slow corner, with the macros' typical-only
+timing derated by 10%. It is an estimate.
+
+=================================  =====
+Part of cycle 4                    ps
+=================================  =====
+clock period                       943.4
+tag RAM clock to output            240
+tag compare and way select         230
+wire to the data RAM address pins  20
+data RAM address setup             55
+setup uncertainty                  28
+slack left                         370
+=================================  =====
+
+The wire term stays small because the tag and filter RAMs are placed beside the
+data RAM address pins, so that cycle 4 stays within the 37 um channel. The
+first full pass gives the real slack (run record to come in runs/).
+
+Cycle 6
+-------
+
+Cycle 6 is the longest wire path of the block. A 272-bit return word travels up
+to 120 um north from the bank return register and up to about 330 um across the
+north band, through a 4:1 select in the return crossbar. The return buses run
+north over the data RAMs on M5 and M7, where the macros block nothing.
+
+
+Return storage and credits
+==========================
+
+A request is granted only with a credit for its port's return storage, so that
+a response never waits for a place to land. The credit loop sets the count. A
+hit granted in cycle 1 gives its credit back at its response handshake at E9,
+and the grant that can use it is decided in cycle 10. One credit therefore
+serves one grant every nine cycles, and a port needs nine credits to be granted
+in every cycle. With eight it would be granted eight times in nine cycles, and
+four ports would return 3.56 sectors a cycle instead of four.
+
+Each port slice has nine sectors of storage, its output register included, so
+that nine credited hits in flight still land when ``rsp_ready`` stays low. At
+272 bits a sector this is about 2,450 flops a port and 9,800 for the block.
+
+A lookup that misses gives its credit back at E4, so misses never hold return
+storage through an L2 round trip. A delivery from a miss table takes a credit
+like a hit before it enters the output stage, and goes out in a slot that its
+port leaves empty by skipping a grant. Hits therefore keep the output register
+and their 9 cycles, and deliveries wait a bounded time. The rule is given in
+*tex_l15 interface*, section "L1 ports".
+
+
+Miss entries
+============
+
+Each bank has ``MISS_ENTRIES`` entries, planned at 8 and accepted from 6 to 12.
+An entry holds the sector address, a fill epoch, a poison bit, up to four
+targets (port and ID) and a 256-bit data buffer, which is about 370 flops. The
+block keeps up to ``4 x MISS_ENTRIES`` L2 reads in flight.
+
+A bank grants a lookup only while its free entries exceed the lookups in its
+cycles 2 to 5, so every lookup that misses is sure of an entry. Allocation
+writes never wait on this reservation. Without it a full table would leave
+misses in flight with nowhere to wait, and stalling the pipeline instead would
+block the allocation writes that free entries. A miss searches the table in the
+cycle that allocates, so back-to-back misses to one sector merge, but a miss
+never joins a poisoned entry.
+
+``l2_fill_ready`` is high outside reset and initialization, because every entry
+owns its buffer. An entry frees after its last delivery and its allocation
+write. The L2 ID carries the entry in four bits, so it keeps its format for any
+value of ``MISS_ENTRIES`` you choose in the accepted range.
+
+Cell count and MISS_ENTRIES
+---------------------------
+
+The table gives the planned budget at eight entries a bank, which is an
+estimate.
+
+=========================================  ======  ======
+Unit                                       Flops   Cells
+=========================================  ======  ======
+miss tables, 4 x 8 entries                 11,800  20,000
+return storage, 4 x 9 sectors              9,800   15,000
+bank pipelines                             2,000   6,000
+crossbars and input FIFOs                  500     3,000
+post engine and hash                       500     2,000
+registers, counters, AHB slave and bridge  1,000   3,000
+total                                      25,600  49,000
+=========================================  ======  ======
+
+The budget took one entry at about 625 cells, so each step of ``MISS_ENTRIES``
+would move the block by about 2,500 cells. ``MISS_ENTRIES`` is set to the value
+from 6 to 12 that brings the block nearest 50,000 cells. The first synthesis
+(run record to come in runs/) measured the range.
+
+================  ======  =========  ======================
+``MISS_ENTRIES``  Cells   Registers  Area with macros (um2)
+================  ======  =========  ======================
+6                 70,767  23,726     36,086
+8                 81,272  26,749     37,782
+10                90,945  29,794     39,412
+12                99,585  32,818     40,952
+================  ======  =========  ======================
+
+Each step of ``MISS_ENTRIES``, one entry in each bank, costs about 4,800 cells,
+nearly twice the budget's figure, and the block apart from the miss tables
+takes about 42,500 cells against the budget's 29,000. About 14,300 of the cells
+at eight entries are inverters, largely behind the kit's flops, which have only
+an inverted output. Every value in the accepted range is above 50,000 cells,
+and 6 is the nearest. The block is built with the value in the RTL package, and
+the outline below follows its cell area.
+
+
+Invalidation
+============
+
+Posts fan out to four filter copies, one in each bank, so that every bank tests
+its own lookups in cycle 4 without reaching across the die. Each bank keeps a
+7-bit epoch, which every accepted post advances. The post's range is held as
+the active post range while the post engine walks its granules into the
+filters, so lookups stay correct before the walk has reached their granule.
+
+A granule costs every bank a read and a write of its single-port filter RAM,
+which is two slots. A walk that took every slot would stop lookups for the
+whole post, so it takes idle slots and at most one lookup slot in four. At that
+rate a granule takes at most 8 cycles while lookups keep at least three
+quarters of a bank's rate.
+
+The filter only fills. A bank counts the bits it newly sets and sweeps past a
+threshold, which clears its filter and resets its epoch to 0. The reset value
+of the threshold, 672, is half of a bank's 1,344 filter bits. A sweep must not
+overlap a walk, because the walk would go on writing block epochs above the
+reset bank epoch and fresh lines would then test stale. For the same reason no
+post is accepted from the end of a walk until every sweep it caused has
+finished, and a bank whose epoch reaches 127 sweeps before the next post.
+
+The rules for posts, walks, the stale test, sweeps and seeds are given in
+*tex_l15 interface*, section "Invalidation".
+
+
+Registers and the AHB-Lite clock
+================================
+
+The AHB-Lite slave runs on ``hclk`` and holds only its own state. ``hresetn``
+is its synchronous reset, timed as an ``hclk`` input, because AHB-Lite releases
+it on an ``hclk`` edge and a master can start a transfer in the first cycle
+after. A synchronizer on it would lose that transfer. The registers and
+counters sit in the ``clk_core`` domain and are reached through a four-phase
+request and acknowledge bridge with a two-flop synchronizer on each side. Only
+the request, acknowledge and state registers of the bridge are reset. Its
+payload registers load only when a transfer or response starts, so a reset of
+one side never changes a payload that the other side is sampling.
+
+
+Clocks, resets and modes
+========================
+
+========  ========  =========================  ================================
+Clock     Period    Uncertainty (setup, hold)  Domain
+========  ========  =========================  ================================
+clk_core  943.4 ps  28 ps, 5 ps                everything but the AHB slave
+hclk      2.0 ns    60 ps, 5 ps                AHB slave and its half of the
+                                               bridge, asynchronous to clk_core
+========  ========  =========================  ================================
+
+Sign-off has two modes.
+
+=====  ======================================================================
+Mode   Setting
+=====  ======================================================================
+func   both clocks at their functional periods, ``scan_en`` low
+shift  both clock ports at 10 ns, ``scan_en`` high, every RAM enable held low
+       by its wrapper and every clock gate enabled through its test enable
+=====  ======================================================================
+
+ASAP7's scan flops have no asynchronous reset, so every register resets
+synchronously. ``rst_core_n`` passes through a three-flop synchronizer. The
+port handshake registers are reset from its second stage and the rest of the
+core from its third, so every port closes one cycle before the logic behind it
+is cleared. After the core reset each bank writes its tag and filter RAMs to
+zero over 64 cycles before the ports open. What each reset does alone, and its
+minimum length, are given in *tex_l15 interface*, section "Resets".
+
+Timing exceptions
+-----------------
+
+The constraints hold every crossing between the two clocks to a maximum delay
+of one ``clk_core`` period (943.4 ps), without clock latency, in each
+direction, and take hold off those paths. The bound is shorter than the
+two-flop synchronizers' latency, so a bridge payload is stable before the side
+that reads it sees the request or acknowledge that qualifies it. The path from
+``rst_core_n`` to its synchronizer has the same bound, and ``hresetn`` is timed
+as an ``hclk`` input like the AHB-Lite ports. There are no clock groups and no
+false paths beyond these hold exceptions.
+
+Clock gates
+-----------
+
+Clock gates are the kit's ICG cell behind a wrapper, with the test enable on
+``scan_en``. They gate the large banks of registers that load on an enable,
+which are the miss entries' data buffers and the return storage.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The core is a 2:1 rectangle sized to 46% utilization, counting standard cells
+and macros over the core area as the placer does. It was first sized from the
+budget, with a scan flop at 0.365 um2 and any other cell at 0.08 um2.
+
+==========================  ======
+Area in the budget          um2
+==========================  ======
+25,600 flops x 0.365        9,344
+23,400 other cells x 0.08   1,872
+8 data RAMs x 33.25 x 84    22,344
+8 tag RAMs x 8.36 x 28      1,873
+4 filter RAMs x 14.63 x 6   351
+total                       35,784
+core at 46%, 35,784 / 0.46  77,791
+==========================  ======
+
+A 2:1 core of area A is sqrt(A/2) high, which gave 197.2 by 394.4 um, rounded
+to 395 by 198 um.
+
+The netlist that the floorplan was sized from, with eight entries a bank and
+82,945 cells, gave 15,710.4 um2 of cells with every flop counted at its scan
+flop's size. With the macros' 24,567.8 um2 the core takes
+``(15,710.4 + 24,567.8) / 0.46 = 87,561`` um2, which is 418.5 by 209.25 um once
+snapped to the 0.054 um sites and 0.27 um rows. A margin of 2.16 um on each
+side gives a die of 422.82 by 213.57 um. Utilization is 45.99% at the floorplan
+and 49.4% after the first placement (run record to come in runs/), which adds
+repair buffers and the scan enable tree. The outline follows the cell area
+until it is frozen with the RTL.
+
+Placement
+---------
+
+The four banks are columns from west to east, each a quarter of the core width
+(104.6 um). In each column data RAM 0 stands at the west side in R180 and data
+RAM 1 at the east side in MX, each 0.54 um from the column edge. Both turn
+their pins toward a channel of about 37 um between them, with the read pins at
+the top and the address pins at the bottom. The south band is the 84 um of the
+data RAMs.
+
+Tag RAM 0 (MY) and tag RAM 1 (R0) sit at the south end of the channel with
+their pins toward its middle, 2.16 um from the data RAMs' pin walls, which
+leaves a routing gap beside those pins. The filter RAM (MY) sits above tag RAM
+0, 5.16 um from it, so that the pocket between the tag RAMs opens to the north.
+A closed pocket left power rails without a strap. Every macro sits on the row
+grid with its first pin on an M4 track and has a keep-out of 1.08 um. This
+keeps cycle 4 within the channel's width. The bank pipeline of cycles 3 to 5 is
+placed in the channel, and the bank return register sits at its top beside the
+read pins.
+
+The north band is the remaining 125 um. Under each L1 port's pins lies its port
+slice, above each bank its bank front and miss table, and in the centre the L2
+interface and the post engine. The request and return crossbars run east and
+west through this band. The AHB slave, the bridge, the registers and the reset
+synchronizers sit at its west end, because the south band leaves no room for a
+west strip.
+
+The layout scripts find each macro by its master name and by the bank, data RAM
+and tag RAM numbers in its instance path. If you restructure the RTL, keep
+those numbers in the wrapper instance names.
+
+Pins
+----
+
+Every data input and output is registered at the port. The north edge carries
+1,663 pins and the west edge 123.
+
+======================  ====  =====  =================
+Group                   Pins  Edge   Order
+======================  ====  =====  =================
+L1 port 0               324   north  1, from the west
+L1 port 1               324   north  2
+L2                      324   north  3
+invalidation            43    north  4
+L1 port 2               324   north  5
+L1 port 3               324   north  6
+AHB-Lite, inputs first  86    west   1, from the south
+clocks and resets       4     west   2
+scan                    33    west   3
+======================  ====  =====  =================
+
+The north order is the shader array spine's port order and is kept in one
+committed file. On the west edge the clocks and resets run ``hclk``,
+``clk_core``, ``hresetn``, ``rst_core_n`` from the south, and the scan pins
+``scan_en``, ``scan_in[0..15]``, ``scan_out[0..15]``. North pins are spread
+evenly on M5, where 1,663 pins over 418.5 um take about one track in five. Each
+L1 group then spans about 81 um, so the L2 and invalidation pins fall over the
+centre of the band, where the L2 interface and the post engine sit. West pins
+are placed on M4 above the south band (more than 88 um from the south edge),
+because bank 0's data RAM blocks M4 below that.
+
+
+Power grid and IR drop
+======================
+
+Signals route on M1 to M7, and M8 and M9 carry power. The standard-cell rails
+are on M1 and M2. M5 straps 0.12 um wide every 5.4 um tie them up to a mesh of
+1.6 um straps every 21.6 um on M8 and M9, and the block's supply pins are on
+M9. Over each macro the M5 straps reach the macro's M4 supply bars. The M8
+offset is chosen so that a supply pair crosses each 6 um filter RAM. M6 and M7
+carry no power. For the IR-drop run the supply is fed where the parent's bumps
+would land on M9. That placement is an assumption of this level, and the drop
+in the parent's own grid is outside its budget.
+
+The static estimate takes the macro figures of the statement of work and an
+estimate for the logic.
+
+===========================================================  ==========
+Load                                                         mW
+===========================================================  ==========
+8 data RAMs x 6                                              48.0
+8 tag RAMs x 1.5                                             12.0
+4 filter RAMs x 0.8                                          3.2
+logic (estimate, to be replaced by the workload's activity)  40 to 60
+total                                                        103 to 123
+===========================================================  ==========
+
+At 0.7 V each rail carries 147 to 176 mA. The budget of 3% is 21 mV a rail,
+which allows an effective grid resistance of about 0.12 ohm at the upper
+figure. The power run with the workload's activity and the IR-drop run give the
+real figures (run records to come in runs/).
+
+
+Clock tree
+==========
+
+``clk_core`` enters at the west edge. A placed trunk runs east along the
+boundary between the two bands, where it lies between the north band's logic
+and the channels' pipelines, and the tree builder balances the leaves from it.
+The macro clock pins hang on the register tree with no intended skew. A later
+data RAM clock would buy nothing, since cycle 4 has slack to spare, and a data
+RAM clocked 50 ps late would need 105 ps of minimum delay on its locally
+launched inputs at the slow corner where a scan flop gives about 85 ps.
+
+``hclk`` has its own small tree at the west end of the north band. Because the
+change order freezes both trees, each is built so that its slew stays under
+90 ps at the slow corner.
+
+
+Threshold voltage mix
+=====================
+
+Synthesis maps to RVT and LVT only, and the flops, clock buffers and taps are
+RVT. SLVT comes only from timing repair, where a path needs it, and must stay
+at most 28% of the standard cells. The first synthesis used no SLVT (92.4% RVT,
+7.6% LVT), and repair during the first placement raised SLVT to 5.2%. The
+routed share is read from the final netlist (run record to come in runs/).
+
+
+Scan
+====
+
+Every flop is scanned. After the floorplan each flop is swapped for the kit's
+scan flop with the same data, clock and output pins, and its scan enable on
+``scan_en``. The 16 chains are stitched by placement after the first global
+placement. The ``clk_core`` flops are cut into 15 horizontal strips of equal
+count, chains 0 to 14 from north to south, and each chain runs east along the
+lower half of its strip and back west along the upper half. Chain 15 carries
+the ``hclk`` flops, so no chain crosses clocks. At eight entries a bank the
+chains hold 1,777 or 1,778 flops, and chain 15 holds 85, so a full load at 100
+MHz takes about 17.8 us.
+
+Each scan flop inverts from its scan input to its output, and repair may add
+inverters between flops, so a shift simulation takes each chain's polarity from
+the netlist. Each ``scan_out`` pin is driven by its own buffer. ``scan_en`` has
+its own buffer tree, built by location, and a check in CI holds the placed
+design to the 16 chains.
+
+No chain ends on a synchronizer's first stage, so that the output of a flop
+that may go metastable drives only its second stage and a nearby scan input,
+never a port. The stitching finds first stages by the register name ``stage1``
+in the synchronizer modules, so keep that name if you add a synchronizer.
+
+
+Change order
+============
+
+The change order raises the hold uncertainty to 10 ps at both corners and
+tightens the signal transition limit to 90 ps, against a frozen database in
+which up to 3% of instances may be added, resized or moved and hold buffers
+stay under 10% of cell area. It is designed in from the base.
+
+About 2,300 macro input nets need hold repair at the fast corner against the
+RAMs' 50 ps input hold, and repair leaves many endpoints within one buffer
+delay of its margin. Raising the hold uncertainty by 5 ps afterwards would
+touch about 2,800 instances, which was first weighed against 3% of 65,000 to
+85,000 instances. The first placement has 116,161 cells and 7,494 taps, so 3%
+is now about 3,700 instances, but the same 3% must also cover the slew repair.
+The base therefore repairs hold to 10 ps of slack at both corners and in both
+modes, and repairs slew toward 90 ps where that costs little. The change order
+is then left with the endpoints and nets that the base could not reach. Its
+rounds are recorded in runs/ (to come).
+
+
+Verification
+============
+
+The bench is self-checking against a reference model written from *tex_l15
+interface*, and it is written apart from the RTL. Its runs are named by
+``+test``.
+
+======================  =======================================================
+Run                     What it checks
+======================  =======================================================
+``+test=workload``      four ports hitting four banks for a steady window of at
+                        least 2,000 cycles, then a mix of misses and hits. It
+                        reports ``FIGURE sectors_per_cycle`` and
+                        ``FIGURE hit_latency_cycles`` and gives the activity
+                        for power.
+``+test=review``        the directed cases of the design review's findings
+``+test=cases``         the directed cases of the second review
+``+test=murphi``        the counterexamples of the Murphi models, replayed at
+                        the ports
+``+test=resets``        each reset alone and both together, in mid-traffic and
+                        at the minimum length, with an access in the first
+                        cycle after each
+``+test=reset_cycles``  the core reset in each cycle of a request's path, and
+                        each reset in each ``hclk`` cycle of a register write
+``+test=random``        random traffic with posts, sweeps and register accesses
+``+test=ahb``           every register and response of the AHB-Lite slave
+======================  =======================================================
+
+The findings and the run that covers each are listed in *tex_l15 design
+review*.
+
+
+Model checking
+==============
+
+The invalidation protocol is checked in two Murphi models in model/, run by
+``make model`` outside CI. Both work at the smallest size at which requests
+collide, and both stand in for data by its age, the number of covering posts
+since it was read from memory.
+
+* The message model follows requests, L2 reads and fills, deliveries,
+  allocation writes, posts, walks and sweeps of one bank as atomic messages. A
+  message that a state does not expect, such as a fill for an entry that is not
+  waiting, is an error.
+* The pipeline model follows one bank cycle by cycle, one rule a clock edge,
+  with its tag, filter and miss tables, the tag RAM's undefined read at the
+  edge of a write, and only the stalls and forwards given in this document.
+
+They check that every response carries its own line's data and is no older than
+any post whose handshake was at or before its request's handshake, that no ID
+is reused while its read is out, that no lookup misses with its miss table
+full, and that the bank cannot deadlock.
+
+Results
+-------
+
+With every rule kept, both models pass. Each rule left out by its switch makes
+its run fail, and ``make model`` checks the error of each. Every counterexample
+is kept as a case in tests/cases/, and ``+test=murphi`` replays the seven of
+the message model at the ports. The figures are from one run of ``make model``
+at eight threads (record to come in runs/). The IDs in the table are those of
+*tex_l15 design review*.
+
+==================================  ============  ==========
+Run                                 States        Time
+==================================  ============  ==========
+message model, every rule kept      3,325,935     65 s
+pipeline model, every rule kept     1,726,749     36 s
+message model, each rule left out   5k to 116k    under 1 s
+pipeline model, each rule left out  15k to 1.23M  up to 18 s
+==================================  ============  ==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 32 28
+
+   * - Rule left out
+     - Error
+     - Case
+   * - poison covered entries at the post
+     - response older than a post
+     - murphi_poison_merge
+   * - no merge into a poisoned entry
+     - response older than a post
+     - murphi_merge_poisoned
+   * - active range check during the walk
+     - response older than a post
+     - murphi_active_range
+   * - sweep before the epoch wraps
+     - response older than a post
+     - murphi_epoch_wrap
+   * - no sweep during a walk (R5)
+     - response older than a post
+     - murphi_sweep_in_walk, murphi_sweep_in_walk_pipeline
+   * - sweep clears every occupied entry's fill epoch (C2)
+     - response older than a post
+     - murphi_filled_entry_epoch, murphi_fill_during_sweep
+   * - ``inv_ready`` low until every sweep ends (C3)
+     - response older than a post
+     - murphi_post_at_walk_end, murphi_post_during_sweep_start
+   * - lookup reservation (R3)
+     - lookup missed with the miss table full
+     - murphi_full_miss_table
+   * - a full table stalls the pipeline instead (R3)
+     - deadlock
+     - murphi_full_miss_table_stall
+   * - tag and data written at the same edge (R6)
+     - response with another line's data
+     - murphi_tag_after_data
+   * - whole-word tag forward (C1)
+     - response from an empty way
+     - murphi_tag_word_forward
+
+Decisions
+---------
+
+Writing the models settled these points, which the RTL must follow:
+
+* A request and a post whose handshakes share an edge are ordered post first,
+  and a request's handshake is taken as the edge before its grant.
+* ``post_start`` follows the post's handshake by exactly one cycle, and the
+  bank loads its epoch, poisons and active range at the edge that ends that
+  cycle. A request granted at the earliest is range-checked in its cycle 2, so
+  this has no margin, and any register added between the handshake and
+  ``post_start`` needs the same delay on lookups.
+* An L2 read issued at the edge of a post's handshake may return data from
+  before the post. The poison at ``post_start`` covers it. A miss entry
+  allocated at that edge is not poisoned and keeps the old epoch, which is safe
+  because its read leaves after the post, and its line then tests stale.
+* Misses search the table and allocate at E5, and the reservation counts the
+  lookups in cycles 2 to 5.
+* A stale hit clears its way with a tag write at E4, through the same forward
+  as a fill's write. The whole 64-bit word is forwarded to the one slot that
+  reads the set at the edge of the write, and the slot after that reads the
+  RAM.
+* A fill's allocation write is cancelled if its entry is poisoned by the edge
+  of the write. An entry with an allocation write granted or in flight frees
+  only after that write has passed cycle 4, even if it is poisoned meanwhile.
+* A walk granule takes two consecutive slots, a filter read at E3 and its write
+  at E4.
+* A sweep tests valid ways against the filter only, since it never overlaps a
+  walk, and clears the fill epoch of every occupied entry, landed ones
+  included.
+* When a miss finds its sector's entry full of targets, it takes a new entry.
+  Two entries can then write one line, so an allocation write uses the line's
+  own way when the line is present. The models do not cover this case.
+
+What the models leave out
+-------------------------
+
+* Size: one bank and one set. The message model has one way, two lines in two
+  granules, two ports, two entries and epochs 0 to 3. The pipeline model has
+  two ways in one tag word, three one-sector lines over two granules, two
+  requests, two entries and epochs 0 to 2. Both use a threshold of 0.
+* The filter is one block with one bit a granule, so the hash and the seeds are
+  not modelled, and lines have one sector, so the drop of a stale other sector
+  by a fill is not checked.
+* The victim is fixed, the walk's limit of one lookup slot in four is not
+  modelled, and the pipeline model issues each L2 read at allocation and
+  delivers all targets of an entry in one step.
+* Port slices, credits, the return crossbar, resets, the AHB bridge and
+  initialization are outside both models.
+* The pipeline model is checked for deadlock, not for livelock. Its liveness
+  check ran past five minutes and was cut. The message model keeps the check
+  that a state with nothing in flight can always be reached.
