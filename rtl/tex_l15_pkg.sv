@@ -7,7 +7,7 @@ package tex_l15_pkg;
   localparam int NUM_BANKS = 4;
 
   // miss tracking, set after the first synthesis
-  localparam int MISS_ENTRIES = 8;
+  localparam int MISS_ENTRIES = 6;
   localparam int ENTRY_W = 4;
   localparam int TARGETS = 4;
 
