@@ -1,0 +1,60 @@
+# Layout with laypnr
+
+PNR_EXE ?= $(shell command -v laypnr)
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK ?= $(CURDIR)/build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/tex_l15/base
+FLOW_REPORTS := $(FLOW_WORK)/reports
+FLOW_NETLIST ?= build/synth/tex_l15.v
+FLOW_SDC ?= constraints/tex_l15_func.sdc
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+# The netlist comes from synthesis, so the stock flow's own synthesis files
+# are marked old (-o). Its database of the netlist is then never remade by
+# itself, so the floorplan rule deletes it whenever a new netlist comes in.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) \
+	OPENROAD_EXE=$(PNR_EXE) \
+	NUM_CORES=8 \
+	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) \
+	SDC_FILE=$(abspath $(FLOW_SDC)) \
+	-o $(FLOW_RESULTS)/1_2_yosys.v \
+	-o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+FLOORPLAN_SCRIPTS := $(addprefix $(CURDIR)/flow/,config.mk floorplan.tcl pins.tcl pin_order.cfg scan_swap.tcl macro_place.tcl pdn.tcl)
+PLACE_SCRIPTS := $(addprefix $(CURDIR)/flow/,global_place_post.tcl scan_stitch.tcl place_checks.tcl detail_place_post.tcl place_report.tcl)
+
+.PHONY: floorplan place placed-image flow-clean
+
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST) $(FLOW_SDC)
+	mkdir -p $(FLOW_RESULTS)
+	cp $(FLOW_NETLIST) $@
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+
+$(FLOW_WORK)/tex_l15_floorplan.def: $(FLOW_RESULTS)/1_2_yosys.v $(FLOORPLAN_SCRIPTS)
+	rm -f $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc $(FLOW_RESULTS)/2_*.odb
+	$(ORFS) floorplan
+	$(ORFS) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=2_write_def \
+		ODB_FILE=$(FLOW_RESULTS)/2_floorplan.odb DEF_FILE=$@
+
+floorplan: $(FLOW_WORK)/tex_l15_floorplan.def
+
+$(FLOW_WORK)/tex_l15_placed.def: $(FLOW_WORK)/tex_l15_floorplan.def $(PLACE_SCRIPTS)
+	rm -f $(FLOW_RESULTS)/3_*.odb
+	$(ORFS) place
+	mkdir -p $(FLOW_REPORTS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_place_report \
+		FLOW_REPORT_DIR=$(FLOW_REPORTS) PLACED_DEF=$@ PLACED_NETLIST=$(FLOW_WORK)/tex_l15_placed.v
+
+place: $(FLOW_WORK)/tex_l15_placed.def placed-image
+
+# Draw the placed layout with OpenROAD's viewer, which reads the DEF.
+placed-image: $(FLOW_WORK)/placed.png
+
+$(FLOW_WORK)/placed.png: $(FLOW_WORK)/tex_l15_placed.def
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PLACED_DEF=$< PLACED_IMAGE=$@ \
+		openroad -no_init -no_splash -exit $(CURDIR)/scripts/placed_image.tcl
+
+flow-clean:
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/objects $(FLOW_WORK)/reports $(FLOW_WORK)/*.def
