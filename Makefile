@@ -1,0 +1,38 @@
+# tex_l15 build
+
+.DEFAULT_GOAL := all
+
+include $(wildcard tools/*.mk)
+-include model/model.mk
+
+SIGNOFF_CONFIG := signoff/tex_l15.toml
+PLACED_DEF := $(FLOW_WORK)/tex_l15_placed.def
+FLOORPLAN_CHECK = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	FLOW_CONFIG=flow/config.mk PIN_ORDER_FILE=flow/pin_order.cfg \
+	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+.PHONY: all bench early check-floorplan check-floorplan-selftest ci
+
+all: place
+
+# Run the bench checks
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+# Check constraints and taps on the placed layout
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
+
+# Hold the placed layout to the floorplan and scan targets
+check-floorplan: $(PLACED_DEF)
+	PLACED_DEF=$(PLACED_DEF) $(FLOORPLAN_CHECK)
+
+# Show that the floorplan check fails on a flipped data RAM
+check-floorplan-selftest: $(PLACED_DEF)
+	sed '0,/fakeram7_256x256 + FIXED \(.*\) FS ;/s//fakeram7_256x256 + FIXED \1 N ;/' $(PLACED_DEF) > $(FLOW_WORK)/flipped_macro.def
+	! PLACED_DEF=$(FLOW_WORK)/flipped_macro.def $(FLOORPLAN_CHECK)
+	@echo "Floorplan check failed on the flipped data RAM, as it must"
+
+# Everything that CI runs
+ci: bench place check-floorplan check-floorplan-selftest early
+	$(MAKE) eqcheck EQCHECK_NETLIST=build/flow/tex_l15_placed.v

@@ -1,0 +1,68 @@
+# Layout settings
+
+# design
+export DESIGN_NAME = tex_l15
+export DESIGN_NICKNAME = tex_l15
+export PLATFORM = asap7
+export FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export PROJECT_ROOT := $(abspath $(FLOW_ROOT)/..)
+
+# constraints
+export SDC_FILE = $(PROJECT_ROOT)/constraints/tex_l15_func.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+# cell flavours, with RVT first for flops, clock buffers, taps and ties
+export ASAP7_USE_VT = RVT LVT SLVT
+
+# Flops without a scan twin and falling-edge flops are barred, so every
+# register can become an SDFH scan flop after the floorplan.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDFL* ICGx*DC*
+
+# macros
+export MACRO_NAMES = fakeram7_256x256 fakeregfile_64x64 fakeram7_64x28
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# The SRAMs have one typical view, so both corners read it.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan
+export CORE_TARGET_UTILIZATION = 46
+export CORE_TARGET_ASPECT = 0.5
+export CORE_MARGIN_UM = 2.16
+export PRE_FLOORPLAN_TCL = $(FLOW_ROOT)/floorplan.tcl
+export FOOTPRINT_TCL = $(FLOW_ROOT)/pins.tcl
+export PIN_ORDER_FILE = $(FLOW_ROOT)/pin_order.cfg
+export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/scan_swap.tcl
+
+# Keep each cell's flavour and logic in the floorplan's repair, which sees no wires yet.
+export SKIP_VT_SWAP = 1
+export SKIP_PIN_SWAP = 1
+
+# macro placement
+export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/macro_place.tcl
+export MACRO_HALO_UM = 1.08
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+# power grid
+export PDN_TCL = $(FLOW_ROOT)/pdn.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/global_place_post.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/detail_place_post.tcl
+
+# scan chains on clk_core, beside the one hclk chain
+export SCAN_CHAINS_CORE = 15

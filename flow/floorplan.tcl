@@ -1,0 +1,63 @@
+# Core outline
+
+# Bar the avoided cells
+# The floorplan step resizes cells before any later step has set these.
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+
+# Sum cell and macro area
+# A flop is counted at its scan twin's size, because every flop becomes an
+# SDFH scan flop right after this step.
+set cell_area 0.0
+set macro_area 0.0
+set flop_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master getType] eq "BLOCK"} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set name [$master getName]
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $name -> drive flavour]} {
+    set twin [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+    if {$twin ne "NULL"} {
+      set area [expr {[ord::dbu_to_microns [$twin getWidth]] * [ord::dbu_to_microns [$twin getHeight]]}]
+    }
+    incr flop_count
+  }
+  set cell_area [expr {$cell_area + $area}]
+}
+
+# Size the core
+set utilization [expr {$::env(CORE_TARGET_UTILIZATION) / 100.0}]
+set aspect $::env(CORE_TARGET_ASPECT)
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_width [expr {sqrt($core_area / $aspect)}]
+set core_height [expr {$core_width * $aspect}]
+
+# Snap to sites and rows
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite $::env(PLACE_SITE)]
+  if {$site ne "NULL"} {
+    break
+  }
+}
+set site_width [ord::dbu_to_microns [$site getWidth]]
+set row_height [ord::dbu_to_microns [$site getHeight]]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+
+# Add the margin for pins
+set margin $::env(CORE_MARGIN_UM)
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+
+# Report the arithmetic
+puts [format "Floorplan: cells %.1f um2 (%d flops at scan size), macros %.1f um2" $cell_area $flop_count $macro_area]
+puts [format "Floorplan: (%.1f + %.1f) / %.2f = %.1f um2 of core" $cell_area $macro_area $utilization $core_area]
+puts [format "Floorplan: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+puts [format "Floorplan: utilization %.2f %%" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
