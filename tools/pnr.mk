@@ -25,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOORPLAN_SCRIPTS := $(addprefix $(CURDIR)/flow/,config.mk floorplan.tcl pins.tcl pin_order.cfg scan_swap.tcl macro_place.tcl pdn.tcl)
 PLACE_SCRIPTS := $(addprefix $(CURDIR)/flow/,global_place_post.tcl scan_stitch.tcl place_checks.tcl detail_place_post.tcl place_report.tcl)
 
-.PHONY: floorplan place placed-image flow-clean
+.PHONY: floorplan place flow-clean
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST) $(FLOW_SDC)
 	mkdir -p $(FLOW_RESULTS)
@@ -47,14 +47,8 @@ $(FLOW_WORK)/tex_l15_placed.def: $(FLOW_WORK)/tex_l15_floorplan.def $(PLACE_SCRI
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_place_report \
 		FLOW_REPORT_DIR=$(FLOW_REPORTS) PLACED_DEF=$@ PLACED_NETLIST=$(FLOW_WORK)/tex_l15_placed.v
 
-place: $(FLOW_WORK)/tex_l15_placed.def placed-image
+place: $(FLOW_WORK)/tex_l15_placed.def
 
-# Draw the placed layout with OpenROAD's viewer, which reads the DEF.
-placed-image: $(FLOW_WORK)/placed.png
-
-$(FLOW_WORK)/placed.png: $(FLOW_WORK)/tex_l15_placed.def
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PLACED_DEF=$< PLACED_IMAGE=$@ \
-		openroad -no_init -no_splash -exit $(CURDIR)/scripts/placed_image.tcl
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/objects $(FLOW_WORK)/reports $(FLOW_WORK)/*.def
