@@ -11,9 +11,16 @@ FLOORPLAN_CHECK = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/
 	FLOW_CONFIG=flow/config.mk PIN_ORDER_FILE=flow/pin_order.cfg \
 	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-.PHONY: all bench early check-floorplan check-floorplan-selftest ci
+.PHONY: all placed-image bench early check-floorplan check-floorplan-selftest ci
 
-all: place
+all: place placed-image
+
+# Draw the placed layout
+PYTHON_EXE ?= python3
+placed-image: $(FLOW_WORK)/placed.png
+
+$(FLOW_WORK)/placed.png: $(PLACED_DEF) scripts/placed_image.py
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PLACED_DEF=$< PLACED_IMAGE=$@ $(PYTHON_EXE) scripts/placed_image.py
 
 # Run the bench checks
 bench:

@@ -270,12 +270,15 @@ report chain_lengths [expr {$spread <= 1}] "clk_core chains differ by $spread fl
 report chain_ends [expr {$bad_ends == 0}] "$bad_ends chains end on a synchronizer first stage"
 
 # Check the scan enable tree
+# Only the tree's own buffers are followed. Inverted copies of scan_en that
+# synthesis made for the clock gates and RAM enables are logic nets, which
+# timing repair sizes and buffers against the slew limit.
 proc tree_fanout {net depth} {
   global tree_buffers
   set worst [llength [$net getITerms]]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "A" && [regexp {^(BUF|INV)} [[$inst getMaster] getName]] && $depth < 20} {
+    if {[[$iterm getMTerm] getName] eq "A" && [regexp {^BUF} [[$inst getMaster] getName]] && $depth < 20} {
       incr tree_buffers
       set worst [expr {max($worst, [tree_fanout [[$inst findITerm Y] getNet] [expr {$depth + 1}]])}]
     }

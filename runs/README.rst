@@ -1,0 +1,47 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is at SS in the functional
+mode, hold at FF, both with ideal clocks until the clock tree is built. Area
+is the standard-cell area without macros. The record of each run is the file
+named in the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Netlist
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - 001-first-synthesis
+     - MISS_ENTRIES 6, 8, 10, 12
+     - synthesis
+     - estimate only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 11,551 at 6 entries
+   * - 002-first-placement
+     - MISS_ENTRIES 8, 81,277 cells
+     - detailed placement
+     - +56.5
+     - 0
+     - +2.1
+     - not routed
+     - not routed
+     - n/a
+   * - 003-placement-six-entries
+     - MISS_ENTRIES 6, 71,039 cells
+     - detailed placement
+     - +30.4
+     - 0
+     - +0.2
+     - not routed
+     - not routed
+     - 16,426

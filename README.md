@@ -1,0 +1,74 @@
+# tex_l15
+
+tex_l15 is the texture L1.5 cache of one shader array: four L1 ports, four
+address-interleaved banks of 16 KB with a blocked Bloom filter each, an L2
+port with six miss entries a bank, an invalidation port that posts address
+ranges, and AHB-Lite registers on their own clock. It is built in ASAP7 for
+1.06 GHz as one flat level with 20 SRAM macros. The specification is
+[doc/plan.rst](doc/plan.rst), the ports and registers are in
+[doc/interface.rst](doc/interface.rst), and the review table is
+[doc/design_review.rst](doc/design_review.rst).
+
+![Placed layout](doc/images/placed.png)
+
+The picture shows the placed block (run 003): the four bank columns of data,
+tag and filter RAMs in the south band, the logic in the north band, the wide
+interfaces on the north edge and AHB-Lite, clocks, resets and scan on the
+west edge.
+
+## Status
+
+The design is placed, not yet routed, and it is not signed off. Figures come
+from commit `adca328` and later, in the runs named in the last column; runs/
+has the records.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Sectors a cycle, four ports on four banks | at least 3.98 | 3.9927 | bench `+test=workload`, MISS_ENTRIES 6 |
+| Hit latency | at most 9 cycles | 9 | bench `+test=workload` |
+| Cells | about 50,000 | 71,039 synthesized, 103,607 placed | runs/001, runs/003 |
+| MISS_ENTRIES | 6 to 12, nearest 50,000 cells | 6 | runs/001 |
+| Setup at SS after placement, func | no worse than -47 ps | +30.4 ps (ideal clocks) | runs/003 |
+| Utilization at the floorplan | 46% | 46.0% (49.2% after placement) | runs/003 |
+| Outline | 2:1 | 407.92 x 204.12 um core | runs/003 |
+| SLVT share | at most 28% of cells | 4.5% after placement | runs/003 |
+| Scan chains | 16, 15 on clk_core and 1 on hclk | 16, stitched by placement | runs/003 |
+| Hold, max transition, IR drop, DRC, LVS | see the specification | not run yet (no clock tree or routing) | |
+
+## Using the repository
+
+Sign-off is the installed `signoff` command, which this project needs
+(`signoff/tex_l15.toml`, with the locked limits in
+`signoff/tex_l15.limits.toml`). The team's synthesis, layout, simulation and
+equivalence tools are described in [tools/README.rst](tools/README.rst).
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command that `.ci/run` calls: bench and mutants through sign-off, synthesis, floorplan and placement, the floorplan check and its self-test, the equivalence check of the placed netlist, and the early sign-off of the placed DEF |
+| `make bench` | the testbench runs on the RTL through sign-off |
+| `make synth`, `make floorplan`, `make place` | the flow stage by stage, under `build/` |
+| `make check-floorplan` | holds the placed layout to the floorplan and scan targets |
+| `make eqcheck EQCHECK_NETLIST=...` | proves a netlist equal to the RTL |
+| `make model` | the Murphi models, outside CI (needs the `rumur` package) |
+
+`make` with no target builds through placement and draws the picture.
+Everything is rebuilt from committed files into `build/`.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| rtl/ | SystemVerilog RTL, one module per file |
+| macros/ | behavioural models of the SRAM macros and the clock gate cell |
+| tb/ | top-level testbench and its reference model |
+| model/ | Murphi models of the invalidation messages and the bank pipeline |
+| tests/cases/ | test inputs that the project writes, the model counterexamples among them |
+| constraints/ | SDC of the `func` and `shift` modes |
+| flow/ | floorplan, pins, power grid, scan and placement scripts, and the pin order |
+| scripts/ | the floorplan check and the layout picture |
+| tools/ | everything that names the team's own tools |
+| signoff/ | sign-off configuration, locked limits and open items |
+| doc/, runs/ | specification and run records |
+
+The block is one flat level with no hardened partition, so flat timing
+across a hierarchy does not apply to it.
