@@ -130,7 +130,7 @@ slack left                         370
 =================================  =====
 
 The wire term stays small because the tag and filter RAMs are placed beside the
-data RAM address pins, so that cycle 4 stays within the 37 um channel. The
+data RAM address pins, so that cycle 4 stays within the 34 um channel. The
 first full pass gives the real slack (run record to come in runs/).
 
 Cycle 6
@@ -207,7 +207,7 @@ total                                      25,600  49,000
 The budget took one entry at about 625 cells, so each step of ``MISS_ENTRIES``
 would move the block by about 2,500 cells. ``MISS_ENTRIES`` is set to the value
 from 6 to 12 that brings the block nearest 50,000 cells. The first synthesis
-(run record to come in runs/) measured the range.
+(runs/001-first-synthesis.rst) measured the range.
 
 ================  ======  =========  ======================
 ``MISS_ENTRIES``  Cells   Registers  Area with macros (um2)
@@ -223,8 +223,10 @@ nearly twice the budget's figure, and the block apart from the miss tables
 takes about 42,500 cells against the budget's 29,000. About 14,300 of the cells
 at eight entries are inverters, largely behind the kit's flops, which have only
 an inverted output. Every value in the accepted range is above 50,000 cells,
-and 6 is the nearest. The block is built with the value in the RTL package, and
-the outline below follows its cell area.
+and 6 is the nearest, so the package sets ``MISS_ENTRIES`` to 6. At that size
+the committed RTL synthesizes to 71,039 cells and 23,726 registers, and the
+placed block holds 103,607 cells (runs/003-placement-six-entries.rst). The
+outline below follows the cell area at six entries.
 
 
 Invalidation
@@ -342,13 +344,13 @@ core at 46%, 35,784 / 0.46  77,791
 A 2:1 core of area A is sqrt(A/2) high, which gave 197.2 by 394.4 um, rounded
 to 395 by 198 um.
 
-The netlist that the floorplan was sized from, with eight entries a bank and
-82,945 cells, gave 15,710.4 um2 of cells with every flop counted at its scan
+The netlist that the floorplan is sized from, with six entries a bank and
+71,039 cells, gives 13,697.7 um2 of cells with every flop counted at its scan
 flop's size. With the macros' 24,567.8 um2 the core takes
-``(15,710.4 + 24,567.8) / 0.46 = 87,561`` um2, which is 418.5 by 209.25 um once
+``(13,697.7 + 24,567.8) / 0.46 = 83,186`` um2, which is 407.92 by 204.12 um once
 snapped to the 0.054 um sites and 0.27 um rows. A margin of 2.16 um on each
-side gives a die of 422.82 by 213.57 um. Utilization is 45.99% at the floorplan
-and 49.4% after the first placement (run record to come in runs/), which adds
+side gives a die of 412.24 by 208.44 um. Utilization is 45.96% at the floorplan
+and 49.2% after placement (runs/003-placement-six-entries.rst), which adds
 repair buffers and the scan enable tree. The outline follows the cell area
 until it is frozen with the RTL.
 
@@ -356,9 +358,9 @@ Placement
 ---------
 
 The four banks are columns from west to east, each a quarter of the core width
-(104.6 um). In each column data RAM 0 stands at the west side in R180 and data
+(102.0 um). In each column data RAM 0 stands at the west side in R180 and data
 RAM 1 at the east side in MX, each 0.54 um from the column edge. Both turn
-their pins toward a channel of about 37 um between them, with the read pins at
+their pins toward a channel of about 34 um between them, with the read pins at
 the top and the address pins at the bottom. The south band is the 84 um of the
 data RAMs.
 
@@ -407,7 +409,7 @@ The north order is the shader array spine's port order and is kept in one
 committed file. On the west edge the clocks and resets run ``hclk``,
 ``clk_core``, ``hresetn``, ``rst_core_n`` from the south, and the scan pins
 ``scan_en``, ``scan_in[0..15]``, ``scan_out[0..15]``. North pins are spread
-evenly on M5, where 1,663 pins over 418.5 um take about one track in five. Each
+evenly on M5, where 1,663 pins over 407.9 um take about one track in five. Each
 L1 group then spans about 81 um, so the L2 and invalidation pins fall over the
 centre of the band, where the L2 interface and the post engine sit. West pins
 are placed on M4 above the south band (more than 88 um from the south edge),
@@ -466,8 +468,9 @@ Threshold voltage mix
 
 Synthesis maps to RVT and LVT only, and the flops, clock buffers and taps are
 RVT. SLVT comes only from timing repair, where a path needs it, and must stay
-at most 28% of the standard cells. The first synthesis used no SLVT (92.4% RVT,
-7.6% LVT), and repair during the first placement raised SLVT to 5.2%. The
+at most 28% of the standard cells. Synthesis at six entries uses no SLVT (92.3%
+RVT, 7.7% LVT), and repair during placement raised SLVT to 4.5%
+(runs/003-placement-six-entries.rst). The
 routed share is read from the final netlist (run record to come in runs/).
 
 
@@ -480,9 +483,9 @@ scan flop with the same data, clock and output pins, and its scan enable on
 placement. The ``clk_core`` flops are cut into 15 horizontal strips of equal
 count, chains 0 to 14 from north to south, and each chain runs east along the
 lower half of its strip and back west along the upper half. Chain 15 carries
-the ``hclk`` flops, so no chain crosses clocks. At eight entries a bank the
-chains hold 1,777 or 1,778 flops, and chain 15 holds 85, so a full load at 100
-MHz takes about 17.8 us.
+the ``hclk`` flops, so no chain crosses clocks. At six entries a bank the
+chains hold 1,576 or 1,577 flops, and chain 15 holds 85, so a full load at 100
+MHz takes about 15.8 us.
 
 Each scan flop inverts from its scan input to its output, and repair may add
 inverters between flops, so a shift simulation takes each chain's polarity from
