@@ -24,30 +24,70 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.9434, "target_ns": 0.9434},
-    {"port": "hclk", "period_ns": 2.0, "target_ns": 2.0}
+    {
+      "port": "clk_core",
+      "period_ns": 0.9434,
+      "target_ns": 0.9434
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "hresetn", "active": "low", "sync": true}
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "tex_l15_tb",
-    "files": ["tb/tex_l15_ref_pkg.sv", "tb/tex_l15_tb.sv"],
+    "files": [
+      "tb/tex_l15_ref_pkg.sv",
+      "tb/tex_l15_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "seconds": 30,
+    "seconds": 20,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=random +seed=1", "+test=review", "+test=cases", "+test=resets", "+test=reset_cycles", "+test=ahb", "+test=murphi"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=4",
+      "+test=review",
+      "+test=cases",
+      "+test=murphi",
+      "+test=resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=reset_cycles",
+      "+test=ahb"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/tex_l15_ref_pkg.sv",
-  "macros": ["fakeram7_256x256", "fakeregfile_64x64", "fakeram7_64x28"],
+  "macros": [
+    "fakeram7_256x256",
+    "fakeregfile_64x64",
+    "fakeram7_64x28"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/config.mk",
-    "sdc": ["constraints/tex_l15_func.sdc"]
+    "sdc": [
+      "constraints/tex_l15_func.sdc"
+    ]
   },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
