@@ -787,10 +787,17 @@ module tex_l15_bank
   // Drop a stale way, and set the epoch of every way to 0
   assign test_stale = test_live & ((filter_bits & test_mask) == test_mask) & (test_epoch < filter_epoch);
 
+  // Decode the way with constant part selects
+  // A part select at a variable offset reads back as a shift with signed offsets, which the
+  // simulator gets wrong in the netlist as Yosys writes it.
   always_comb begin
     test_write_mask = '0;
-    test_write_mask[test_way * WORD_W +: EPOCH_W] = '1;
-    test_write_mask[test_way * WORD_W + VALID_LSB +: 2] = {2{test_stale}};
+    for (int w = 0; w < WAYS; w++) begin
+      if (test_way == WAY_W'(w)) begin
+        test_write_mask[w * WORD_W +: EPOCH_W] = '1;
+        test_write_mask[w * WORD_W + VALID_LSB +: 2] = {2{test_stale}};
+      end
+    end
   end
 
   //--------------------------------------------------------------------------
