@@ -76,6 +76,8 @@ module tex_l15_miss_table
   logic [1:0]              deliver_port [MISS_ENTRIES];
   logic [ID_W-1:0]         deliver_id [MISS_ENTRIES];
   logic [DATA_W-1:0]       data [MISS_ENTRIES];
+  logic [LINE_W-1:0]       request_line;
+  logic                    request_sector;
 
   // entry controls
   logic [MISS_ENTRIES-1:0] allocate;
@@ -101,8 +103,7 @@ module tex_l15_miss_table
   logic [INDEX_W-1:0]      deliver_pointer;
   logic [INDEX_W-1:0]      deliver_entry;
   logic [INDEX_W-1:0]      write_pointer;
-  logic [INDEX_W-1:0]      fill_index;
-  logic                    fill_in_table;
+  logic [MISS_ENTRIES-1:0] fill_select;
   logic                    fill_expected;
 
   // Lowest set bit of a request vector
@@ -232,26 +233,40 @@ module tex_l15_miss_table
     end
   end
 
+  // Select the requested entry's address
+  // The index has spare codes when MISS_ENTRIES is not a power of two, so the
+  // entries are selected by compare rather than by an array read that can pass
+  // the end and leave the spare codes undefined.
+  always_comb begin
+    request_line = '0;
+    request_sector = 1'b0;
+    for (int i = 0; i < MISS_ENTRIES; i++) begin
+      if (request_entry == INDEX_W'(i)) begin
+        request_line = line[i];
+        request_sector = sector[i];
+      end
+    end
+  end
+
   assign l2r_entry = ENTRY_W'(request_entry);
-  assign l2r_addr = {line[request_entry], 2'(BANK), sector[request_entry]};
+  assign l2r_addr = {request_line, 2'(BANK), request_sector};
 
   // Accept a fill only for an entry waiting for one
-  assign fill_index = fill_entry[INDEX_W-1:0];
-  assign fill_in_table = ({1'b0, fill_entry} < (ENTRY_W + 1)'(MISS_ENTRIES));
-  assign fill_expected = fill_valid & fill_in_table & busy[fill_index]
-                       & requested[fill_index] & ~landed[fill_index];
-
   always_comb begin
-    fill_load = '0;
-    fill_load[fill_index] = fill_expected;
+    for (int i = 0; i < MISS_ENTRIES; i++) begin
+      fill_select[i] = (fill_entry == ENTRY_W'(i));
+    end
   end
+
+  assign fill_expected = fill_valid & (|(fill_select & busy & requested & ~landed));
+  assign fill_load = fill_select & {MISS_ENTRIES{fill_expected}};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ev_poisoned_fill <= 1'b0;
       ev_unexpected_fill <= 1'b0;
     end else begin
-      ev_poisoned_fill <= fill_expected & (poisoned[fill_index] | poison[fill_index]);
+      ev_poisoned_fill <= fill_expected & (|(fill_select & (poisoned | poison)));
       ev_unexpected_fill <= fill_valid & ~fill_expected;
     end
   end
@@ -300,7 +315,15 @@ module tex_l15_miss_table
     end
   end
 
-  assign dlv_data = data[deliver_entry];
+  // Select the delivering entry's data
+  always_comb begin
+    dlv_data = '0;
+    for (int i = 0; i < MISS_ENTRIES; i++) begin
+      if (deliver_entry == INDEX_W'(i)) begin
+        dlv_data = data[i];
+      end
+    end
+  end
 
   // Offer one allocation write to the bank
   assign write_valid = |write_pending;
@@ -308,7 +331,16 @@ module tex_l15_miss_table
   assign write_line = line[write_entry];
   assign write_sector = sector[write_entry];
   assign write_epoch = epoch[write_entry];
-  assign write_data = data[write_data_entry];
+
+  // Select the data of the entry being written
+  always_comb begin
+    write_data = '0;
+    for (int i = 0; i < MISS_ENTRIES; i++) begin
+      if (write_data_entry == INDEX_W'(i)) begin
+        write_data = data[i];
+      end
+    end
+  end
 
   always_comb begin
     write_take_entry = '0;
