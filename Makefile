@@ -3,6 +3,7 @@
 .DEFAULT_GOAL := all
 
 include $(wildcard tools/*.mk)
+include scripts/checks.mk
 -include model/model.mk
 
 SIGNOFF_CONFIG := signoff/tex_l15.toml
@@ -11,7 +12,7 @@ FLOORPLAN_CHECK = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/
 	FLOW_CONFIG=flow/config.mk PIN_ORDER_FILE=flow/pin_order.cfg \
 	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-.PHONY: all placed-image bench early check-floorplan check-floorplan-selftest ci
+.PHONY: all placed-image bench function early check-floorplan check-floorplan-selftest ci
 
 all: place placed-image
 
@@ -25,6 +26,10 @@ $(FLOW_WORK)/placed.png: $(PLACED_DEF) scripts/placed_image.py
 # Run the bench checks
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+# Run the bench and the mutants
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
 
 # Check constraints and taps on the placed layout
 early: $(PLACED_DEF)
@@ -41,5 +46,5 @@ check-floorplan-selftest: $(PLACED_DEF)
 	@echo "Floorplan check failed on the flipped data RAM, as it must"
 
 # Everything that CI runs
-ci: bench place check-floorplan check-floorplan-selftest early
+ci: function place check-floorplan check-floorplan-selftest early
 	$(MAKE) eqcheck EQCHECK_NETLIST=build/flow/tex_l15_placed.v

@@ -1,0 +1,103 @@
+# Project checks beside sign-off
+
+FLOW_HOME ?= /opt/orfs/flow
+CHECKS_DIR ?= build/checks
+CHECKS_PLATFORM := $(FLOW_HOME)/platforms/asap7
+CHECKS_MACROS := fakeram7_256x256 fakeregfile_64x64 fakeram7_64x28
+
+.PHONY: checks checks-selftest scan-shift scan-shift-selftest check-vt check-vt-selftest \
+	check-utilization check-utilization-selftest
+
+checks: scan-shift check-vt check-utilization
+checks-selftest: scan-shift-selftest check-vt-selftest check-utilization-selftest
+
+# Scan shift simulation
+
+SCAN_NETLIST ?= build/flow/tex_l15_placed.v
+SCAN_DIR := $(CHECKS_DIR)/scan
+SCAN_CUT_CHAIN ?= 3
+SCAN_CELLS := $(CHECKS_DIR)/cells/asap7_cells.v
+SCAN_MACRO_MODELS := $(addprefix macros/,$(addsuffix .sv,$(CHECKS_MACROS)))
+SCAN_TRACE = python3 scripts/scan_chains.py --chains 16 --models $(SCAN_CELLS) $(SCAN_MACRO_MODELS) --netlist
+
+# Build the netlist testbench in $(1) and shift through it with the chain table $(2)
+# The C++ is compiled without optimization to keep the build of this large
+# netlist short, and the shift itself still takes under a second.
+define scan_simulate
+	@echo "scan shift: building $(1)/scan_shift, log in $(1)/build.log"
+	@verilator --binary --timing -j 8 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+	  --top-module scan_shift_tb -Mdir $(1)/obj -o scan_shift \
+	  rtl/tex_l15_pkg.sv $(SCAN_CELLS) $(SCAN_MACRO_MODELS) $(1)/netlist.v tests/scan_shift_tb.sv \
+	  > $(1)/build.log 2>&1 || { tail -n 30 $(1)/build.log; exit 1; }
+	@echo "scan shift: shifting with scan_en high"
+	@{ $(1)/obj/scan_shift +chains=$(2); echo $$? > $(1)/status; } 2>&1 | tee $(1)/run.log
+endef
+
+$(SCAN_CELLS): scripts/cell_models.py
+	python3 scripts/cell_models.py $(CHECKS_PLATFORM)/verilog/stdcell $@
+
+# Trace every chain in the netlist, then shift a pattern through all of them
+scan-shift: $(SCAN_NETLIST) $(SCAN_CELLS)
+	@rm -rf $(SCAN_DIR)
+	@mkdir -p $(SCAN_DIR)
+	@cp $(SCAN_NETLIST) $(SCAN_DIR)/netlist.v
+	@echo "scan shift: tracing the chains of $(SCAN_NETLIST)"
+	@$(SCAN_TRACE) $(SCAN_DIR)/netlist.v --table $(SCAN_DIR)/chains.txt --flops $(SCAN_DIR)/flops.txt
+	$(call scan_simulate,$(SCAN_DIR),$(SCAN_DIR)/chains.txt)
+	@test "$$(cat $(SCAN_DIR)/status)" -eq 0
+
+# Show that a cut link fails both the trace and the simulation
+scan-shift-selftest: $(SCAN_NETLIST) $(SCAN_CELLS)
+	@rm -rf $(SCAN_DIR)_cut
+	@mkdir -p $(SCAN_DIR)_cut
+	@echo "scan shift: tracing the chains of $(SCAN_NETLIST)"
+	@$(SCAN_TRACE) $(SCAN_NETLIST) --table $(SCAN_DIR)_cut/intact_chains.txt --flops $(SCAN_DIR)_cut/intact_flops.txt \
+	  > $(SCAN_DIR)_cut/intact_trace.log 2>&1 || { cat $(SCAN_DIR)_cut/intact_trace.log; exit 1; }
+	@python3 scripts/cut_scan_link.py $(SCAN_NETLIST) $(SCAN_DIR)_cut/intact_flops.txt $(SCAN_CUT_CHAIN) $(SCAN_DIR)_cut/netlist.v
+	@! $(SCAN_TRACE) $(SCAN_DIR)_cut/netlist.v --table $(SCAN_DIR)_cut/chains.txt --flops $(SCAN_DIR)_cut/flops.txt \
+	  > $(SCAN_DIR)_cut/trace.log 2>&1
+	@grep "chain $(SCAN_CUT_CHAIN) BROKEN" $(SCAN_DIR)_cut/trace.log
+	@echo "scan shift: the tracer failed on the cut chain, as it must"
+	$(call scan_simulate,$(SCAN_DIR)_cut,$(SCAN_DIR)_cut/intact_chains.txt)
+	@test "$$(cat $(SCAN_DIR)_cut/status)" -ne 0
+	@grep -q "chain $(SCAN_CUT_CHAIN) FAIL" $(SCAN_DIR)_cut/run.log
+	@echo "scan shift: the simulation failed on the cut chain, as it must"
+
+# SLVT share
+
+VT_LAYOUT ?= $(firstword $(wildcard build/flow/tex_l15.def) build/flow/tex_l15_placed.def)
+VT_LIMIT ?= 28
+
+# Count cells by flavour in the routed layout, or else the placed one
+check-vt:
+	python3 scripts/check_vt.py $(VT_LAYOUT) --limit $(VT_LIMIT)
+
+# Show that the count fails against a limit of 1 %
+check-vt-selftest:
+	@mkdir -p $(CHECKS_DIR)
+	@! python3 scripts/check_vt.py $(VT_LAYOUT) --limit 1 > $(CHECKS_DIR)/vt_selftest.log 2>&1
+	@cat $(CHECKS_DIR)/vt_selftest.log
+	@grep -q "FAIL, SLVT" $(CHECKS_DIR)/vt_selftest.log
+	@echo "check vt: failed against 1 %, as it must"
+
+# Utilization and aspect at the floorplan
+
+UTILIZATION_DEF ?= build/flow/tex_l15_floorplan.def
+UTILIZATION_TARGET ?= 46
+UTILIZATION_LEFS := $(foreach flavour,R L SL,$(CHECKS_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(foreach macro,$(CHECKS_MACROS),$(CHECKS_PLATFORM)/lef/$(macro).lef)
+UTILIZATION_CHECK = python3 scripts/check_utilization.py --lefs $(UTILIZATION_LEFS) --target $(UTILIZATION_TARGET) \
+	--tolerance 1 --aspect 2 --aspect-tolerance 1
+
+check-utilization: $(UTILIZATION_DEF)
+	$(UTILIZATION_CHECK) $(UTILIZATION_DEF)
+
+# Show that a core 10 % wider fails both targets
+check-utilization-selftest: $(UTILIZATION_DEF)
+	@mkdir -p $(CHECKS_DIR)
+	@awk '$$1 == "ROW" { $$4 = int($$4 * 1.1); $$8 = int($$8 * 1.1) } { print }' $(UTILIZATION_DEF) > $(CHECKS_DIR)/scaled_core.def
+	@! $(UTILIZATION_CHECK) $(CHECKS_DIR)/scaled_core.def > $(CHECKS_DIR)/utilization_selftest.log 2>&1
+	@cat $(CHECKS_DIR)/utilization_selftest.log
+	@grep -q "FAIL, utilization" $(CHECKS_DIR)/utilization_selftest.log
+	@grep -q "FAIL, aspect" $(CHECKS_DIR)/utilization_selftest.log
+	@echo "check utilization: failed on the scaled core, as it must"
