@@ -150,7 +150,10 @@ L2 port
 A read carries the sector address of a miss and an ID. The block sets
 ``l2_req_id`` to {10'b0, bank[1:0], entry[3:0]}, where entry is the miss entry
 in that bank. Reads of the four banks leave in round-robin order through a
-two-entry queue, which sustains one read a cycle.
+two-entry queue, which sustains one read a cycle. The round robin starts at the
+bank after the one it served last, and after a core reset it starts at bank 1.
+Reads that all four banks raise in the same cycle after a core reset therefore
+leave in the order of banks 1, 2, 3 and 0.
 
 ``l2_fill_ready`` is a register, high outside reset and initialization, so the
 L2 may send a fill in any cycle. A fill returns the ID of its read and the

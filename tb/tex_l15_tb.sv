@@ -258,6 +258,11 @@ module tex_l15_tb;
   bit fill_pending = 1'b0;
   bit fill_stray = 1'b0;
 
+  // event times and order
+  realtime core_edge_time = 0.0;
+  realtime address_time = 0.0;
+  int l2_read_banks [$];
+
   // Clock generation. The core clock keeps its exact average period at 1 ps resolution.
   initial begin
     realtime next_edge;
@@ -383,6 +388,7 @@ module tex_l15_tb;
       end else begin
         if (!board.has_open(l2_req_addr)) fail($sformatf("L2 read of sector %h that no open request needs", l2_req_addr));
         l2.request(l2_req_id, l2_req_addr, cycle);
+        l2_read_banks.push_back(int'(l2_req_id[5:4]));
       end
     end
     l2_held = l2_req_valid === 1'b1 && l2_req_ready !== 1'b1 && rst_core_n === 1'b1;
@@ -570,6 +576,7 @@ module tex_l15_tb;
   endtask
 
   always @(posedge clk_core) begin
+    core_edge_time = $realtime;
     cycle = cycle + 1;
     track_core_reset();
     check_outputs_known();
@@ -608,6 +615,7 @@ module tex_l15_tb;
     address_op = null;
     if (ahb_queue.size() > 0 && !random.chance(ahb_gap_percent)) address_op = ahb_queue.pop_front();
     if (address_op != null) begin
+      address_time = $realtime;
       ahb_hsel <= address_op.select;
       ahb_haddr <= address_op.address;
       ahb_htrans <= address_op.idle ? HTRANS_IDLE : HTRANS_NONSEQ;
@@ -1610,10 +1618,79 @@ module tex_l15_tb;
     end
   endtask
 
+  // Wait until every miss entry of every bank has its read out.
+  task automatic fill_miss_tables(logic [24:0] granule, int first_set, ref logic [31:0] sectors [$]);
+    int unsigned reads_before;
+    int polls;
+    sectors.delete();
+    reads_before = l2.reads;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 0; k < MISS_ENTRIES; k++) begin
+        sectors.push_back({granule, 4'(first_set + k), 2'(p), 1'b0});
+        source[p].queue.push_back(sectors[sectors.size() - 1]);
+      end
+    end
+    polls = 0;
+    while (l2.reads - reads_before < PORTS * MISS_ENTRIES && polls < 2000) begin
+      @(posedge clk_core);
+      polls++;
+    end
+    if (l2.reads - reads_before != PORTS * MISS_ENTRIES) fail($sformatf("%0d reads out for %0d misses", l2.reads - reads_before, PORTS * MISS_ENTRIES));
+  endtask
+
+  // A post poisons only the entries whose granule lies in its range.
+  task automatic case_poison_range();
+    logic [24:0] home;
+    logic [24:0] below;
+    logic [31:0] sectors [$];
+    logic [31:0] poisoned;
+    int unsigned reads [$];
+
+    // The offset of home from the post's first granule is exactly 2^22.
+    home = 25'h1C5_5AA3;
+    below = home - 25'h040_0000;
+    $display("cases: post of granule %h while every miss entry waits on granule %h", below, home);
+    sweep_command();
+    reg_write(REG_POISONED_FILLS, 32'd0);
+
+    // hold the reads, post below them, then let the fills land
+    l2.hold_all = 1'b1;
+    fill_miss_tables(home, 0, sectors);
+    post(below, 16'd1);
+    wait_post_done(2000);
+    l2.hold_all = 1'b0;
+    drain("poison range");
+    reg_read(REG_POISONED_FILLS, poisoned);
+    $display("cases: %0d poisoned fills after a post outside the range", poisoned);
+    if (poisoned != 0) fail($sformatf("POISONED_FILLS reads %0d after a post that covers no waiting entry", poisoned));
+
+    // check that every fill was written
+    cycles(40);
+    foreach (sectors[i]) reads.push_back(l2.reads_to(sectors[i]));
+    foreach (sectors[i]) source[bank_of(sectors[i])].queue.push_back(sectors[i]);
+    drain("poison range hits");
+    foreach (sectors[i]) begin
+      if (l2.reads_to(sectors[i]) != reads[i]) fail($sformatf("sector %h missed after its fill, so a post outside its range poisoned it", sectors[i]));
+    end
+
+    // post over the waiting entries, which poisons every one
+    $display("cases: post of granule %h while every miss entry waits on it", home);
+    l2.hold_all = 1'b1;
+    fill_miss_tables(home, 8, sectors);
+    post(home, 16'd1);
+    wait_post_done(2000);
+    l2.hold_all = 1'b0;
+    drain("poison in range");
+    reg_read(REG_POISONED_FILLS, poisoned);
+    $display("cases: %0d poisoned fills after a post over %0d waiting entries", poisoned, sectors.size());
+    if (poisoned != sectors.size()) fail($sformatf("POISONED_FILLS reads %0d after a post over %0d waiting entries", poisoned, sectors.size()));
+  endtask
+
   task automatic run_cases();
     case_forwarding();
     case_fill_in_sweep();
     case_post_at_sweep();
+    case_poison_range();
   endtask
 
   // resets
@@ -1780,6 +1857,99 @@ module tex_l15_tb;
     check_storage_registers();
   endtask
 
+  // Misses of all four banks that enter together after a core reset read the L2 in bank order 1, 2, 3, 0.
+  task automatic reset_read_order();
+    int expected [4];
+    int polls;
+    longint unsigned requests_before;
+    longint unsigned posts_before;
+    longint unsigned fills_before;
+    $display("reset: one miss a bank offered through a core reset");
+    expected = '{1, 2, 3, 0};
+    clear_pools();
+    drain("before read order");
+    l2_read_banks.delete();
+    requests_before = first_cycle_requests;
+    posts_before = first_cycle_posts;
+    fills_before = first_cycle_fills;
+    fork
+      core_reset(core_reset_length());
+    join_none
+    while (rst_core_n === 1'b1) @(posedge clk_core);
+    cycles(6);
+    for (int p = 0; p < PORTS; p++) source[p].queue.push_back(sector_address(23'h00777, 6'(5 + p), p, p % 2));
+    wait_ports_open();
+    cycles(1);
+    check_first_cycle(requests_before, posts_before, fills_before, 0, 0);
+    polls = 0;
+    while (l2_read_banks.size() < BANKS && polls < 200) begin
+      @(posedge clk_core);
+      polls++;
+    end
+    $display("reset: first reads from banks %p", l2_read_banks);
+    if (l2_read_banks.size() < BANKS) fail($sformatf("%0d of %0d misses read the L2 after the reset", l2_read_banks.size(), BANKS));
+    for (int k = 0; k < BANKS && k < l2_read_banks.size(); k++) begin
+      if (l2_read_banks[k] != expected[k]) fail($sformatf("L2 read %0d after the reset came from bank %0d, expected bank %0d", k, l2_read_banks[k], expected[k]));
+    end
+    drain("read order");
+  endtask
+
+  // A write cut by a shortest core reset must not take effect, even when the reset ends
+  // before the core has seen the write's request fall.
+  task automatic core_reset_held_request();
+    realtime hclk_period;
+    int aligned;
+    hclk_period = ahb_period + 0.000707107;
+    aligned = 0;
+    $display("reset: register writes cut by a shortest core reset that ends while their request is high");
+    for (int attempt = 0; attempt < 40 && aligned < 6; attempt++) begin
+      ahb_op op;
+      realtime request_rise;
+      realtime reset_edge;
+      logic [31:0] value;
+      logic [31:0] written;
+      written = random.next();
+      if (written == SEED0_RESET) written = ~written;
+      repeat (4) @(posedge hclk);
+      op = new(1'b1, REG_SEED0, written, HSIZE_WORD);
+      ahb_queue.push_back(op);
+      while (ahb_queue.size() > 0) #0.02;
+
+      // The request rises two hclk edges after the address is driven. Pick the core edge that clears
+      // the logic so that it comes just after an hclk edge, with the request not yet taken.
+      request_rise = address_time + 2.0 * hclk_period;
+      reset_edge = core_edge_time;
+      while (reset_edge <= request_rise + 0.03) reset_edge += core_period;
+      if (reset_edge - request_rise >= 0.3) begin
+        reset_edge = core_edge_time;
+        while (reset_edge <= request_rise + hclk_period + 0.03) reset_edge += core_period;
+        if (reset_edge - request_rise - hclk_period >= 0.3) reset_edge = 0.0;
+      end
+
+      // let an unaligned write complete
+      if (reset_edge == 0.0) begin
+        while (!op.done) @(posedge hclk);
+        if (op.error || op.aborted) fail("register write did not complete with OKAY");
+        registers.write(REG_SEED0, written);
+        continue;
+      end
+
+      // Assert the reset just after the edge four cycles before, for the shortest time.
+      aligned++;
+      #(reset_edge - 4.0 * core_period + 0.15 - $realtime);
+      rst_core_n = 1'b0;
+      #(core_reset_length());
+      rst_core_n = 1'b1;
+      while (!op.done) @(posedge hclk);
+      wait_ports_open();
+      reg_read(REG_SEED0, value);
+      if (value !== SEED0_RESET) fail($sformatf("SEED0 reads %h after a write cut by a core reset, %s", value, op.error ? "ERROR" : "OKAY"));
+    end
+    $display("reset: %0d writes cut at the aligned phase", aligned);
+    if (aligned < 6) fail($sformatf("only %0d writes met the reset at the aligned phase", aligned));
+    check_storage_registers();
+  endtask
+
   task automatic run_resets();
     logic [31:0] value;
 
@@ -1799,6 +1969,8 @@ module tex_l15_tb;
     reset_ahb_in_traffic();
     reset_both();
     core_reset_error();
+    reset_read_order();
+    core_reset_held_request();
   endtask
 
   // Bridge reset at each hclk offset of a register write (C4).
