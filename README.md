@@ -33,7 +33,10 @@ has the records.
 | Outline | 2:1 | 407.92 x 204.12 um core | runs/003 |
 | SLVT share | at most 28% of cells | 4.5% after placement | runs/003 |
 | Scan chains | 16, 15 on clk_core and 1 on hclk | 16, stitched by placement | runs/003 |
-| Hold, max transition, IR drop, DRC, LVS | see the specification | not run yet (no clock tree or routing) | |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30, 20 of 20 | sign-off `mutants`, commit `253c2a6` |
+| Equivalence of the placed netlist with the RTL | proved | proved in 32 s | CI run of commit `3b1228a` |
+| No control output unknown after reset | none | none | `make four-state` |
+| Hold, max transition, IR drop, DRC, LVS | see the specification | not judged yet (first routing under way) | |
 
 ## Using the repository
 
@@ -51,8 +54,35 @@ equivalence tools are described in [tools/README.rst](tools/README.rst).
 | `make eqcheck EQCHECK_NETLIST=...` | proves a netlist equal to the RTL |
 | `make model` | the Murphi models, outside CI (needs the `rumur` package) |
 
+A clean CI run (`.ci/run` in a fresh clone) took 21 minutes on this
+machine: 10 for the bench and mutants, 4 for synthesis and placement, 10 for
+the early sign-off of the placed DEF, and under a minute for the equivalence
+check.
+
 `make` with no target builds through placement and draws the picture.
 Everything is rebuilt from committed files into `build/`.
+
+## Project checks
+
+Sign-off does not measure these targets, so the project checks them with its
+own scripts. Each check prints its progress, fails when it cannot read its
+input, and has a self-test (`make NAME-selftest`) that damages a copy of the
+input and must fail.
+
+| Command | What it measures | Result |
+|---|---|---|
+| `make check-floorplan` | utilization, 2:1 core, macro keep-outs, pin sides and order, macro orientation and column, 16 chains by clock and length, no chain ending on a synchronizer's first stage, the scan enable tree, routing layers | every item passes (CI) |
+| `make scan-shift` | traces the 16 chains of the placed netlist for length and polarity, then shifts a pseudo-random pattern through all of them at 10 ns with `scan_en` high and compares every `scan_out` bit | pass, 14 chains of 1,576 flops and one of 1,577 on `clk_core`, 85 flops on `hclk` |
+| `make four-state` | runs the RTL in the four-state simulator from unknowns through both resets at their minimum lengths and a short workload, and fails on any unknown ready, valid or AHB response output after reset, or unknown data while its valid is high | pass, no unknown output |
+| `make check-vt` | counts cells by Vt in the routed DEF, or the placed DEF until routing exists, leaving out tap, fill and decap cells and the macros | pass, SLVT 6.20% of 112,099 cells in the first routed DEF |
+| `make check-utilization` | (cells + taps + macros) over the core area, and the aspect ratio, of the floorplan DEF | pass, 46.28%, core 407.86 x 204.12 um |
+
+Every self-test fails as it must: a flipped data RAM fails the floorplan
+check, a scan input tied low halfway along chain 3 fails the trace and 33 of
+66 bits of the shift, a port slice without the `rsp_valid` reset shows 248
+unknown outputs, the SLVT count fails against a limit of 1%, and a core made
+10% wider fails with 42.08% and 2.198:1. The scan shift and its self-test
+each take about 5 minutes (a Verilator build), so they run outside CI.
 
 ## Layout of the repository
 
