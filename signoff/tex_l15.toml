@@ -64,12 +64,6 @@ reason = "the layout flow swaps flops for scan flops and stitches the chains by 
 
 # core reset
 [[crossing]]
-scheme = "other"
-from = ["rst_core_n"]
-modes = ["shift"]
-reason = "while the chains shift, scan enable deselects the data input of every synchronizer flop"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
 stages = 2
