@@ -25,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOORPLAN_SCRIPTS := $(addprefix $(CURDIR)/flow/,config.mk floorplan.tcl pins.tcl pin_order.cfg scan_swap.tcl macro_place.tcl pdn.tcl)
 PLACE_SCRIPTS := $(addprefix $(CURDIR)/flow/,global_place_post.tcl scan_stitch.tcl place_checks.tcl detail_place_post.tcl place_report.tcl)
 
-.PHONY: floorplan place flow-clean
+.PHONY: floorplan place cts route final gds flow-clean
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST) $(FLOW_SDC)
 	mkdir -p $(FLOW_RESULTS)
@@ -48,6 +48,41 @@ $(FLOW_WORK)/tex_l15_placed.def: $(FLOW_WORK)/tex_l15_floorplan.def $(PLACE_SCRI
 		FLOW_REPORT_DIR=$(FLOW_REPORTS) PLACED_DEF=$@ PLACED_NETLIST=$(FLOW_WORK)/tex_l15_placed.v
 
 place: $(FLOW_WORK)/tex_l15_placed.def
+
+CTS_SCRIPTS := $(addprefix $(CURDIR)/flow/,route.mk cts_pre.tcl cts_post.tcl)
+ROUTE_SCRIPTS := $(CURDIR)/flow/route_post.tcl
+FINAL_SCRIPTS := $(addprefix $(CURDIR)/flow/,final_pre.tcl route_report.tcl)
+ROUTE_REPORT = for mode in func shift; do \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_report.tcl FLOW_REPORT_DIR=$(FLOW_REPORTS) \
+		REPORT_MODE=$$mode RUN_LOG_NAME_STEM=$(1)_report_$$mode REPORT_STAGE=$(1) $(2) || exit 1; \
+	done
+
+# The stock flow does not remake a stage when a hook changes, so each rule
+# deletes its own stage's databases first.
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_WORK)/tex_l15_placed.def $(CTS_SCRIPTS)
+	rm -f $(FLOW_RESULTS)/4_*
+	$(ORFS) cts
+	$(call ROUTE_REPORT,4_cts,REPORT_ODB=4_cts.odb)
+
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(ROUTE_SCRIPTS)
+	rm -f $(FLOW_RESULTS)/5_*
+	$(ORFS) route
+
+route: $(FLOW_RESULTS)/5_route.odb
+
+# The final DEF is written before extraction, which drops the router's patches.
+$(FLOW_WORK)/tex_l15.def $(FLOW_WORK)/tex_l15.gds &: $(FLOW_RESULTS)/5_route.odb $(FINAL_SCRIPTS)
+	rm -f $(FLOW_RESULTS)/6_*
+	$(ORFS) finish
+	cp $(FLOW_RESULTS)/6_final.def $(FLOW_WORK)/tex_l15.def
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_WORK)/tex_l15.gds
+	$(call ROUTE_REPORT,6_final,REPORT_ODB=6_final.odb REPORT_SPEF=$(FLOW_RESULTS)/6_final.spef)
+
+final: $(FLOW_WORK)/tex_l15.def
+
+gds: $(FLOW_WORK)/tex_l15.gds
 
 
 flow-clean:
