@@ -12,7 +12,7 @@ FLOORPLAN_CHECK = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/
 	FLOW_CONFIG=flow/config.mk PIN_ORDER_FILE=flow/pin_order.cfg \
 	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-.PHONY: all placed-image bench function early check-floorplan check-floorplan-selftest ci
+.PHONY: all placed-image bench function signoff early check-floorplan check-floorplan-selftest ci
 
 all: place placed-image
 
@@ -30,6 +30,10 @@ bench:
 # Run the bench and the mutants
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+# Build to GDS, then run the whole sign-off and the project checks
+signoff: final gds four-state checks check-utilization
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
 
 # Check constraints and taps on the placed layout
 early: $(PLACED_DEF)

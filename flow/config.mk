@@ -66,3 +66,6 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/detail_place_post.tcl
 
 # scan chains on clk_core, beside the one hclk chain
 export SCAN_CHAINS_CORE = 15
+
+# clock tree, routing and finishing
+include $(FLOW_ROOT)/route.mk

@@ -45,3 +45,12 @@ named in the first column.
      - not routed
      - not routed
      - 16,426
+   * - 004-first-route
+     - MISS_ENTRIES 6, 112,099 cells
+     - GDS and whole sign-off
+     - +36.5
+     - 0
+     - +12.8
+     - none over real tracks
+     - 28 router, 407 deck
+     - 17,182
