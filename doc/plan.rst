@@ -443,8 +443,11 @@ total                                                        103 to 123
 
 At 0.7 V each rail carries 147 to 176 mA. The budget of 3% is 21 mV a rail,
 which allows an effective grid resistance of about 0.12 ohm at the upper
-figure. The power run with the workload's activity and the IR-drop run give the
-real figures (run records to come in runs/).
+figure. The first whole sign-off run measured 192.9 mW with the workload's
+activity at the typical corner, about 70 mW above the estimate, and a static
+drop of 5.93% on VDD and 5.87% on VSS, worst at the tag RAMs of bank 0 on the
+south edge (runs/004-first-route.rst). The grid misses the budget, and that
+run's feed points were the block's M9 pin shapes, not yet the parent's bumps.
 
 
 Clock tree

@@ -18,9 +18,16 @@ west edge.
 
 ## Status
 
-The design is placed, not yet routed, and it is not signed off. Figures come
-from commit `adca328` and later, in the runs named in the last column; runs/
-has the records.
+The design is routed to GDS and it is not signed off. The first whole
+sign-off run (runs/004, commit `6853319` layout flow on the six-entry
+netlist) passed 24 checks, among them setup and hold in both modes at every
+corner, clocks, LVS, gate-level simulation, equivalence, coverage and
+mutants. It failed on the power grid's DRC markers and IR drop, which stand
+in signoff/pending with their figures, on clock-path slew of the scan enable
+network, since fixed and passing with `--only electrical`, on a crossing
+entry, since removed, and on the missing run record. Figures come from commit
+`adca328` and later, in the runs named in the last column; runs/ has the
+records.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -36,7 +43,14 @@ has the records.
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30, 20 of 20 | sign-off `mutants`, commit `253c2a6` |
 | Equivalence of the placed netlist with the RTL | proved | proved in 32 s | CI run of commit `3b1228a` |
 | No control output unknown after reset | none | none | `make four-state` |
-| Hold, max transition, IR drop, DRC, LVS | see the specification | not judged yet (first routing under way) | |
+| Setup at SS, routed, both modes | met | +40.5 ps | whole sign-off, runs/004 |
+| Hold at FF, routed, both modes | met, 10 ps margin in the base | +12.7 ps | whole sign-off, runs/004 |
+| Clock-pin slew at TT | at most 60 ps | 35.6 ps | runs/004 |
+| Max transition | 120 ps | 1,844 pins over in runs/004; 0 after the fix | sign-off `electrical` |
+| IR drop | at most 3% a rail | 5.93% VDD, 5.87% VSS (open) | whole sign-off, runs/004 |
+| DRC | no marker beyond a stock block's | 407 markers in M6.W.2 and V7.M7.EN.1 (open) | whole sign-off, runs/004 |
+| LVS | clean | clean | whole sign-off, runs/004 |
+| Power at the workload | (estimate 103 to 123 mW) | 192.9 mW | whole sign-off, runs/004 |
 
 ## Using the repository
 
@@ -53,6 +67,7 @@ equivalence tools are described in [tools/README.rst](tools/README.rst).
 | `make check-floorplan` | holds the placed layout to the floorplan and scan targets |
 | `make eqcheck EQCHECK_NETLIST=...` | proves a netlist equal to the RTL |
 | `make model` | the Murphi models, outside CI (needs the `rumur` package) |
+| `make signoff` | builds to GDS and runs the whole sign-off and the project checks, outside CI |
 
 A clean CI run (`.ci/run` in a fresh clone) took 21 minutes on this
 machine: 10 for the bench and mutants, 4 for synthesis and placement, 10 for
