@@ -134,7 +134,7 @@ Figures in the failing cases are those of the plan and are estimates.
        85 ps.
      - minor
      - The RAM clock pins hang on the register tree with no intended skew.
-     - runs/, first full pass (to come), hold results
+     - runs/004-first-route.rst, hold +12.7 ps at FF in both modes
    * - C1
      - A fill writes one way of a tag word at the edge at which a lookup reads
        the set. Only the written way was forwarded, but the RAM returns the
