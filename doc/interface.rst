@@ -220,6 +220,14 @@ for its miss-entry reservation. These waits are counted separately and are not
 part of the hit latency. The bench reports the largest hit latency it sees as
 ``FIGURE hit_latency_cycles``, which must be at most 9.
 
+The ports do not show whether a grant waited, so the bench counts a response
+toward that figure only when its sector was answered at least 32 cycles
+before, no post is running, and none of these was near it: a request to the
+same bank from another port, or to another bank from the same port, in the 4
+cycles before the handshake, a delivery on the same port 1 to 16 cycles after
+it, a fill for the bank from 20 cycles before to 2 cycles after it, or a bank
+with so many busy miss entries that its reservation can hold lookups.
+
 With the four ports on four different banks, hitting, and ``rsp_ready`` held
 high, the block returns four sectors a cycle. The bench measures
 ``FIGURE sectors_per_cycle`` over a steady window of at least 2,000 cycles, and
