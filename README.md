@@ -33,7 +33,7 @@ records.
 |---|---|---|---|
 | Sectors a cycle, four ports on four banks | at least 3.98 | 3.9927 | bench `+test=workload`, MISS_ENTRIES 6 |
 | Hit latency | at most 9 cycles | 9 | bench `+test=workload` |
-| Cells | about 50,000 | 71,039 synthesized, 103,607 placed | runs/001, runs/003 |
+| Cells | about 50,000 | 71,039 synthesized, 103,607 placed, 113,548 routed | runs/001, 003, 004 |
 | MISS_ENTRIES | 6 to 12, nearest 50,000 cells | 6 | runs/001 |
 | Setup at SS after placement, func | no worse than -47 ps | +30.4 ps (ideal clocks) | runs/003 |
 | Utilization at the floorplan | 46% | 46.0% (49.2% after placement) | runs/003 |
@@ -69,10 +69,10 @@ equivalence tools are described in [tools/README.rst](tools/README.rst).
 | `make model` | the Murphi models, outside CI (needs the `rumur` package) |
 | `make signoff` | builds to GDS and runs the whole sign-off and the project checks, outside CI |
 
-A clean CI run (`.ci/run` in a fresh clone) took 21 minutes on this
-machine: 10 for the bench and mutants, 4 for synthesis and placement, 10 for
-the early sign-off of the placed DEF, and under a minute for the equivalence
-check.
+A clean CI run (`.ci/run` in a fresh clone of commit `6853319`) took 14
+minutes on this machine: about 7 for the bench and mutants, 4 for synthesis
+and placement, 7 for the early sign-off of the placed DEF, and under a minute
+for the equivalence check of the placed netlist.
 
 `make` with no target builds through placement and draws the picture.
 Everything is rebuilt from committed files into `build/`.
