@@ -70,9 +70,9 @@ equivalence tools are described in [tools/README.rst](tools/README.rst).
 | `make signoff` | builds to GDS and runs the whole sign-off and the project checks, outside CI |
 
 A clean CI run (`.ci/run` in a fresh clone of commit `6853319`) took 14
-minutes on this machine: about 7 for the bench and mutants, 4 for synthesis
-and placement, 7 for the early sign-off of the placed DEF, and under a minute
-for the equivalence check of the placed netlist.
+minutes on this machine. The bench with the mutants and the early sign-off of
+the placed DEF take most of it, and the equivalence check of the placed
+netlist 21 seconds.
 
 `make` with no target builds through placement and draws the picture.
 Everything is rebuilt from committed files into `build/`.
