@@ -25,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOORPLAN_SCRIPTS := $(addprefix $(CURDIR)/flow/,config.mk floorplan.tcl pins.tcl pin_order.cfg scan_swap.tcl macro_place.tcl pdn.tcl)
 PLACE_SCRIPTS := $(addprefix $(CURDIR)/flow/,global_place_post.tcl scan_stitch.tcl place_checks.tcl detail_place_post.tcl place_report.tcl)
 
-.PHONY: floorplan place cts route final gds flow-clean
+.PHONY: floorplan place cts route final gds eco-check flow-clean
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST) $(FLOW_SDC)
 	mkdir -p $(FLOW_RESULTS)
@@ -83,6 +83,20 @@ $(FLOW_WORK)/tex_l15.def $(FLOW_WORK)/tex_l15.gds &: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_WORK)/tex_l15.def
 
 gds: $(FLOW_WORK)/tex_l15.gds
+
+# The change order's limits on the routed base, one mode and corner a session.
+# The base is frozen, so this rule never remakes it and stops where it is missing.
+eco-check: $(CURDIR)/flow/eco_check.tcl
+	test -f $(FLOW_RESULTS)/6_final.odb
+	test -f $(FLOW_RESULTS)/6_final.spef
+	mkdir -p $(FLOW_REPORTS)
+	for mode in func shift; do \
+		for corner in slow fast; do \
+			$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_check.tcl FLOW_REPORT_DIR=$(FLOW_REPORTS) \
+				CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef \
+				RUN_LOG_NAME_STEM=eco_check_$${mode}_$$corner || exit 1; \
+		done; \
+	done
 
 
 flow-clean:
