@@ -119,7 +119,8 @@ Figures in the failing cases are those of the plan and are estimates.
      - serious (estimate)
      - The base repairs hold to 10 ps of slack at both corners and in both
        modes, and slew toward 90 ps where that costs little.
-     - runs/, change-order check of the routed base (to come), then the
+     - runs/005-change-order-check.rst: with 10 ps of hold uncertainty and
+       a 90 ps limit no endpoint or pin fails on the routed base, then the
        change order's round records
    * - R12
      - Four columns of 96.5 um leave about 9 um beside bank 0 in the south

@@ -54,3 +54,12 @@ named in the first column.
      - none over real tracks
      - 28 router, 407 deck
      - 17,182
+   * - 005-change-order-check
+     - MISS_ENTRIES 6, 113,548 cells
+     - routed base under the change order's limits
+     - +36.1
+     - 0
+     - +7.4 (10 ps uncertainty)
+     - n/a
+     - n/a
+     - 17,338

@@ -50,6 +50,7 @@ records.
 | IR drop | at most 3% a rail | 5.93% VDD, 5.87% VSS (open) | whole sign-off, runs/004 |
 | DRC | no marker beyond a stock block's | 407 markers in M6.W.2 and V7.M7.EN.1 (open) | whole sign-off, runs/004 |
 | LVS | clean | clean | whole sign-off, runs/004 |
+| Change-order limits on the routed base (hold uncertainty 10 ps, 90 ps transition) | fits in 3% of instances, hold buffers under 10% of cell area | 0 hold endpoints and 0 pins to fix, hold +7.4 ps at FF, worst slew 89.7 ps | `make eco-check`, runs/005 |
 | Power at the workload | (estimate 103 to 123 mW) | 192.9 mW | whole sign-off, runs/004 |
 
 ## Using the repository
