@@ -1,6 +1,7 @@
 # Equivalence check of a netlist against the RTL
 
-EQCHECK_NETLIST ?= build/synth/tex_l15.v
+EQUIVALENCE_NETLIST ?= build/synth/tex_l15.v
+EQCHECK_NETLIST ?= $(EQUIVALENCE_NETLIST)
 EQCHECK_HINTS ?= build/synth/stages
 EQCHECK_DIR ?= build/eqcheck/$(basename $(notdir $(EQCHECK_NETLIST)))
 EQCHECK_WALL_S ?= 3600
@@ -14,8 +15,8 @@ EQCHECK_LIBS := $(foreach vt,RVT LVT SLVT,\
   $(EQCHECK_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
   $(foreach macro,fakeram7_256x256 fakeregfile_64x64 fakeram7_64x28,$(EQCHECK_LIB_DIR)/$(macro).lib)
 
-.PHONY: eqcheck
-eqcheck: $(EQCHECK_NETLIST)
+.PHONY: equivalence
+equivalence: $(EQCHECK_NETLIST)
 	@rm -rf $(EQCHECK_DIR)
 	@mkdir -p $(EQCHECK_DIR)/in
 	@echo "eqcheck: reference from $(words $(RTL_FILES)) RTL files"

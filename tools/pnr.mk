@@ -9,6 +9,9 @@ FLOW_NETLIST ?= build/synth/tex_l15.v
 FLOW_SDC ?= constraints/tex_l15_func.sdc
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
+# The repair after detailed routing runs the router's own command, so its
+# hook stands in this folder.
+#
 # The netlist comes from synthesis, so the stock flow's own synthesis files
 # are marked old (-o). Its database of the netlist is then never remade by
 # itself, so the floorplan rule deletes it whenever a new netlist comes in.
@@ -19,6 +22,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=8 \
 	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) \
 	SDC_FILE=$(abspath $(FLOW_SDC)) \
+	POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/route_post.tcl \
 	-o $(FLOW_RESULTS)/1_2_yosys.v \
 	-o $(FLOW_RESULTS)/1_2_yosys.sdc
 
@@ -50,7 +54,7 @@ $(FLOW_WORK)/tex_l15_placed.def: $(FLOW_WORK)/tex_l15_floorplan.def $(PLACE_SCRI
 place: $(FLOW_WORK)/tex_l15_placed.def
 
 CTS_SCRIPTS := $(addprefix $(CURDIR)/flow/,route.mk cts_pre.tcl cts_post.tcl)
-ROUTE_SCRIPTS := $(CURDIR)/flow/route_post.tcl
+ROUTE_SCRIPTS := $(CURDIR)/tools/route_post.tcl
 FINAL_SCRIPTS := $(addprefix $(CURDIR)/flow/,final_pre.tcl route_report.tcl)
 ROUTE_REPORT = for mode in func shift; do \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_report.tcl FLOW_REPORT_DIR=$(FLOW_REPORTS) \
