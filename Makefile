@@ -51,4 +51,4 @@ check-floorplan-selftest: $(PLACED_DEF)
 
 # Everything that CI runs
 ci: function place check-floorplan check-floorplan-selftest early
-	$(MAKE) eqcheck EQCHECK_NETLIST=build/flow/tex_l15_placed.v
+	$(MAKE) equivalence EQUIVALENCE_NETLIST=build/flow/tex_l15_placed.v

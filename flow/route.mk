@@ -18,7 +18,6 @@ export HOLD_SLACK_MARGIN = 10
 # global and detailed routing
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-export POST_DETAIL_ROUTE_TCL = $(FLOW_ROOT)/route_post.tcl
 
 # finishing
 export PRE_FINAL_REPORT_TCL = $(FLOW_ROOT)/final_pre.tcl

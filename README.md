@@ -66,7 +66,7 @@ equivalence tools are described in [tools/README.rst](tools/README.rst).
 | `make bench` | the testbench runs on the RTL through sign-off |
 | `make synth`, `make floorplan`, `make place` | the flow stage by stage, under `build/` |
 | `make check-floorplan` | holds the placed layout to the floorplan and scan targets |
-| `make eqcheck EQCHECK_NETLIST=...` | proves a netlist equal to the RTL |
+| `make equivalence EQUIVALENCE_NETLIST=...` | proves a netlist equal to the RTL |
 | `make model` | the Murphi models, outside CI (needs the `rumur` package) |
 | `make signoff` | builds to GDS and runs the whole sign-off and the project checks, outside CI |
 
