@@ -7,46 +7,57 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Define the block grid
-# M8 and M9 carry the mesh and its pins, where the parent's straps land. M5
-# straps take the M2 rails up to it, and no supply wire is drawn on M6 or M7,
-# which stay free for signals.
+# The parent's bumps land on the M9 pins. Every layer from M5 up carries
+# straps, and each via joins two adjacent layers only, because a stack from
+# M5 straight to M8 leaves M6 and M7 pads wider than the kit allows.
 define_pdn_grid -name block -voltage_domains CORE -pins {M9}
 
 # Add rails
 add_pdn_stripe -grid block -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid block -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# Add straps
+# Add straps on the signal layers
+# M6 and M7 straps are as sparse as the drop allows, since both layers also
+# carry the return buses. Strap widths on M6 and M7 are odd multiples of the
+# layers' minimum width, as the kit requires.
 add_pdn_stripe -grid block -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid block -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid block -layer M7 -width 0.544 -spacing 0.352 -pitch 21.6 -offset 10.8
 
-# Centre an M8 pair on the filter RAMs
-# A filter RAM is 6 um tall, so with no M8 pair right over it its straps would
-# reach no mesh. The taller SRAMs meet a pair at any offset.
-set core_y [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] yMin]]
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram7_64x28"} {
-    set box [$inst getBBox]
-    set filter_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
-}
-set pair_height [expr {2 * 1.6 + 0.8}]
-set mesh_offset [expr {fmod($filter_y - $pair_height / 2 - $core_y, 21.6)}]
-add_pdn_stripe -grid block -layer M8 -width 1.6 -spacing 0.8 -pitch 21.6 -offset $mesh_offset
-add_pdn_stripe -grid block -layer M9 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 5.4
+# Add the mesh
+# M8 and M9 carry no signals, so the mesh takes a third of each layer. The
+# 1.0 um spacing is what the kit asks between wires over 1 um wide.
+add_pdn_stripe -grid block -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 0.5
+add_pdn_stripe -grid block -layer M9 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 0.5
 
 # Connect the layers
-# The via arrays from M5 to M8 and from M8 to M9 need wider cut pitches than
-# the defaults, which break the kit's via spacing rules.
+# Cut pitches from M6 up keep the vias of an array far enough apart.
 add_pdn_connect -grid block -layers {M1 M2}
 add_pdn_connect -grid block -layers {M2 M5}
-add_pdn_connect -grid block -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid block -layers {M5 M6}
+add_pdn_connect -grid block -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid block -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid block -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Reach the SRAM pins
-# Each SRAM has VDD and VSS bars across it on M4. Straps over it take them up
-# to the mesh.
+# Reach the data RAM pins
+# Each SRAM has VDD and VSS bars across it on M4. M5 straps over it take
+# them up to the block's M6 straps.
 set halo $::env(MACRO_HALO_UM)
-define_pdn_grid -name srams -voltage_domains CORE -macro -cells $::env(MACRO_NAMES) -halo [list $halo $halo $halo $halo]
-add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.35
-add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch {0.078 0.078}
+set halo_box [list $halo $halo $halo $halo]
+define_pdn_grid -name data_rams -voltage_domains CORE -macro -cells fakeram7_256x256 -halo $halo_box
+add_pdn_stripe -grid data_rams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
+add_pdn_connect -grid data_rams -layers {M4 M5}
+add_pdn_connect -grid data_rams -layers {M5 M6}
+
+# Reach the tag and filter RAM pins
+# A tag RAM draws nearly a data RAM's current through an eighth of its
+# width, and no block M7 strap need cross it. Its own M5, M6 and M7 straps
+# take the current to the mesh within a few microns.
+define_pdn_grid -name small_rams -voltage_domains CORE -macro -cells {fakeregfile_64x64 fakeram7_64x28} -halo $halo_box
+add_pdn_stripe -grid small_rams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.54
+add_pdn_stripe -grid small_rams -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.54
+add_pdn_stripe -grid small_rams -layer M7 -width 0.544 -spacing 0.352 -pitch 5.4 -offset 0.54
+add_pdn_connect -grid small_rams -layers {M4 M5}
+add_pdn_connect -grid small_rams -layers {M5 M6}
+add_pdn_connect -grid small_rams -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid small_rams -layers {M7 M8} -cut_pitch {0.078 0.078}

@@ -101,3 +101,63 @@ check-utilization-selftest: $(UTILIZATION_DEF)
 	@grep -q "FAIL, utilization" $(CHECKS_DIR)/utilization_selftest.log
 	@grep -q "FAIL, aspect" $(CHECKS_DIR)/utilization_selftest.log
 	@echo "check utilization: failed on the scaled core, as it must"
+
+# Hand-off views
+VIEW_CHECK = tclsh scripts/check_views.tcl
+
+.PHONY: views views-selftest
+
+# The check runs on every call, so a view that was damaged after its rule
+# ran still fails.
+views: $(VIEW_FILES) scripts/check_views.tcl
+	$(VIEW_CHECK) $(VIEW_DIR) $(FLOW_WORK)/tex_l15.def
+
+# Link every view into the folder $(1)
+VIEW_LINKS = rm -rf $(1) && mkdir -p $(1) && \
+	for view in $(notdir $(VIEW_FILES)); do ln -s $(VIEW_DIR)/$$view $(1)/$$view || exit 1; done
+
+# Show that the check fails on an empty model, a missing SPEF and a wrong
+# LEF size, and on a fast model that holds the slow corner's times
+views-selftest: $(VIEW_FILES) scripts/check_views.tcl
+	$(call VIEW_LINKS,$(VIEW_DIR)_damaged)
+	rm $(VIEW_DIR)_damaged/tex_l15_ff.lib $(VIEW_DIR)_damaged/tex_l15.spef $(VIEW_DIR)_damaged/tex_l15.lef
+	touch $(VIEW_DIR)_damaged/tex_l15_ff.lib
+	sed 's/^  SIZE .*/  SIZE 400 BY 200 ;/' $(VIEW_DIR)/tex_l15.lef > $(VIEW_DIR)_damaged/tex_l15.lef
+	! $(VIEW_CHECK) $(VIEW_DIR)_damaged $(FLOW_WORK)/tex_l15.def > $(VIEW_DIR)_damaged/check.log 2>&1
+	cat $(VIEW_DIR)_damaged/check.log
+	grep -q "FAIL tex_l15_ff.lib: empty" $(VIEW_DIR)_damaged/check.log
+	grep -q "FAIL tex_l15.spef: missing" $(VIEW_DIR)_damaged/check.log
+	grep -q "FAIL tex_l15.lef: SIZE 400 BY 200" $(VIEW_DIR)_damaged/check.log
+	$(call VIEW_LINKS,$(VIEW_DIR)_slow_fast)
+	rm $(VIEW_DIR)_slow_fast/tex_l15_ff.lib
+	sed 's/^library (tex_l15_ss)/library (tex_l15_ff)/' $(VIEW_DIR)/tex_l15_ss.lib > $(VIEW_DIR)_slow_fast/tex_l15_ff.lib
+	! $(VIEW_CHECK) $(VIEW_DIR)_slow_fast $(FLOW_WORK)/tex_l15.def > $(VIEW_DIR)_slow_fast/check.log 2>&1
+	grep "FAIL" $(VIEW_DIR)_slow_fast/check.log
+	grep -q "FAIL corners: .* out of order: [1-9]" $(VIEW_DIR)_slow_fast/check.log
+	@echo "views: the check failed on both damaged copies, as it must"
+
+# Bump feed points
+# The committed points must be the ones that the routed M9 stripes give.
+BUMPS_FILE := signoff/tex_l15.bumps.toml
+BUMPS_DEF ?= $(FLOW_WORK)/tex_l15.def
+BUMPS = python3 scripts/bump_sources.py
+
+.PHONY: bumps bumps-update bumps-selftest
+
+bumps: $(BUMPS_DEF) scripts/bump_sources.py
+	@mkdir -p $(CHECKS_DIR)
+	$(BUMPS) $(BUMPS_DEF) $(CHECKS_DIR)/bumps.toml
+	@cmp $(CHECKS_DIR)/bumps.toml $(BUMPS_FILE) || { echo "bumps: $(BUMPS_FILE) differs from the routed grid; run make bumps-update"; exit 1; }
+	@echo "bumps: $(BUMPS_FILE) matches the routed grid"
+
+bumps-update: $(BUMPS_DEF) scripts/bump_sources.py
+	$(BUMPS) $(BUMPS_DEF) $(BUMPS_FILE)
+
+# Show that the check fails on M9 stripes moved by half their pitch
+bumps-selftest: $(BUMPS_DEF) scripts/bump_sources.py
+	@mkdir -p $(CHECKS_DIR)
+	@perl -pe 'if (/^SPECIALNETS/ .. /^END SPECIALNETS/) { s/(M9 \d+ \+ SHAPE STRIPE \( )(\d+)( -?\d+ \) \( )(\d+)/$$1 . ($$2 + 2700) . $$3 . ($$4 + 2700)/e }' $(BUMPS_DEF) > $(CHECKS_DIR)/shifted_m9.def
+	@! cmp -s $(BUMPS_DEF) $(CHECKS_DIR)/shifted_m9.def
+	@! $(MAKE) --no-print-directory bumps BUMPS_DEF=$(CHECKS_DIR)/shifted_m9.def > $(CHECKS_DIR)/bumps_selftest.log 2>&1
+	@cat $(CHECKS_DIR)/bumps_selftest.log
+	@echo "bumps: failed on the shifted M9 stripes, as it must"

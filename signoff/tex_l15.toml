@@ -1,12 +1,18 @@
 # tex_l15 sign-off
 
-include = "signoff/tex_l15.limits.toml"
+include = ["signoff/tex_l15.limits.toml", "signoff/tex_l15.bumps.toml"]
 design = "design.json"
 
 [files]
 synth = "build/synth/tex_l15.v"
 def = "build/flow/tex_l15.def"
 gds = "build/flow/tex_l15.gds"
+
+# power at the workload, fed at the parent's bumps
+# The bump feed points stand in signoff/tex_l15.bumps.toml, which
+# scripts/bump_sources.py writes from the routed grid.
+[power]
+mode = "func"
 
 # modes
 [[mode]]
@@ -90,3 +96,14 @@ reason = "loaded before the request rises and held until the acknowledge is seen
 scheme = "qualified"
 from = ["u_bridge_core.response_rdata"]
 reason = "loaded with the access, before the acknowledge rises, and read by the slave only once its synchronized acknowledge is high"
+
+# outline, frozen with the RTL at 46% utilization
+[[goal]]
+figure = "core_width_um"
+min = 407.80
+max = 407.82
+
+[[goal]]
+figure = "core_height_um"
+min = 204.11
+max = 204.13
