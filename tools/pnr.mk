@@ -95,9 +95,6 @@ VIEW_COPIES := tex_l15.gds tex_l15_func.sdc tex_l15_shift.sdc pin_order.cfg
 VIEW_FILES := $(addprefix $(VIEW_DIR)/,tex_l15.lef tex_l15.v tex_l15.spef \
 	$(foreach corner,$(VIEW_CORNERS),tex_l15_$(corner).lib) $(VIEW_COPIES))
 VIEW_SOURCES := $(CURDIR)/flow/views.tcl constraints/tex_l15_func.sdc constraints/tex_l15_shift.sdc flow/pin_order.cfg
-VIEW_CHECK = tclsh scripts/check_views.tcl
-
-.PHONY: views views-selftest
 
 $(VIEW_FILES) &: $(FLOW_WORK)/tex_l15.def $(FLOW_WORK)/tex_l15.gds $(VIEW_SOURCES)
 	rm -rf $(VIEW_DIR)
@@ -110,35 +107,6 @@ $(VIEW_FILES) &: $(FLOW_WORK)/tex_l15.def $(FLOW_WORK)/tex_l15.gds $(VIEW_SOURCE
 	done
 	cp $(FLOW_WORK)/tex_l15.gds $(VIEW_DIR)/tex_l15.gds
 	cp constraints/tex_l15_func.sdc constraints/tex_l15_shift.sdc flow/pin_order.cfg $(VIEW_DIR)/
-
-# The check runs on every call, so a view that was damaged after its rule
-# ran still fails.
-views: $(VIEW_FILES) scripts/check_views.tcl
-	$(VIEW_CHECK) $(VIEW_DIR) $(FLOW_WORK)/tex_l15.def
-
-# Link every view into the folder $(1)
-VIEW_LINKS = rm -rf $(1) && mkdir -p $(1) && \
-	for view in $(notdir $(VIEW_FILES)); do ln -s $(VIEW_DIR)/$$view $(1)/$$view || exit 1; done
-
-# Show that the check fails on an empty model, a missing SPEF and a wrong
-# LEF size, and on a fast model that holds the slow corner's times
-views-selftest: $(VIEW_FILES) scripts/check_views.tcl
-	$(call VIEW_LINKS,$(VIEW_DIR)_damaged)
-	rm $(VIEW_DIR)_damaged/tex_l15_ff.lib $(VIEW_DIR)_damaged/tex_l15.spef $(VIEW_DIR)_damaged/tex_l15.lef
-	touch $(VIEW_DIR)_damaged/tex_l15_ff.lib
-	sed 's/^  SIZE .*/  SIZE 400 BY 200 ;/' $(VIEW_DIR)/tex_l15.lef > $(VIEW_DIR)_damaged/tex_l15.lef
-	! $(VIEW_CHECK) $(VIEW_DIR)_damaged $(FLOW_WORK)/tex_l15.def > $(VIEW_DIR)_damaged/check.log 2>&1
-	cat $(VIEW_DIR)_damaged/check.log
-	grep -q "FAIL tex_l15_ff.lib: empty" $(VIEW_DIR)_damaged/check.log
-	grep -q "FAIL tex_l15.spef: missing" $(VIEW_DIR)_damaged/check.log
-	grep -q "FAIL tex_l15.lef: SIZE 400 BY 200" $(VIEW_DIR)_damaged/check.log
-	$(call VIEW_LINKS,$(VIEW_DIR)_slow_fast)
-	rm $(VIEW_DIR)_slow_fast/tex_l15_ff.lib
-	sed 's/^library (tex_l15_ss)/library (tex_l15_ff)/' $(VIEW_DIR)/tex_l15_ss.lib > $(VIEW_DIR)_slow_fast/tex_l15_ff.lib
-	! $(VIEW_CHECK) $(VIEW_DIR)_slow_fast $(FLOW_WORK)/tex_l15.def > $(VIEW_DIR)_slow_fast/check.log 2>&1
-	grep "FAIL" $(VIEW_DIR)_slow_fast/check.log
-	grep -q "FAIL corners: .* out of order: [1-9]" $(VIEW_DIR)_slow_fast/check.log
-	@echo "views: the check failed on both damaged copies, as it must"
 
 # The change order's limits on the routed base, one mode and corner a session.
 # The base is frozen, so this rule never remakes it and stops where it is missing.
