@@ -14,7 +14,7 @@ FLOORPLAN_CHECK = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/
 
 .PHONY: all placed-image bench function signoff early check-floorplan check-floorplan-selftest ci
 
-all: place placed-image
+all: views placed-image
 
 # Draw the placed layout
 PYTHON_EXE ?= python3
@@ -31,8 +31,9 @@ bench:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
 
-# Build to GDS, then run the whole sign-off and the project checks
-signoff: final gds four-state checks check-utilization
+# Build to GDS and the views, then run the project checks and the whole sign-off
+signoff: views four-state bumps
+	$(MAKE) checks SCAN_NETLIST=$(VIEW_DIR)/tex_l15.v
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
 
 # Check constraints and taps on the placed layout

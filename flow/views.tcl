@@ -1,0 +1,97 @@
+# Hand-off views
+
+set_thread_count 4
+set view_dir $::env(VIEW_DIR)
+set step $::env(VIEW_STEP)
+set final_odb [file join $::env(RESULTS_DIR) 6_final.odb]
+
+# Rename nets that carry a port's name
+# Synthesis can leave a port's name on an inner net, here the tie net of
+# the constant L2 ID bits, once the port has a buffer and a net of its own.
+# Verilog would read that name as the port's net, so the net is renamed
+# the same way in every session, and the netlist and SPEF agree.
+proc rename_port_named_nets {} {
+  set block [ord::get_db_block]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$block findNet $name]
+    if {$net ne "NULL" && $net ne [$bterm getNet]} {
+      set new_name net_[regsub -all {[^A-Za-z0-9_]} $name _]
+      if {[$block findNet $new_name] ne "NULL"} {
+        error "cannot rename net $name, since $new_name exists"
+      }
+      $net rename $new_name
+      puts "Views: inner net $name renamed to $new_name"
+    }
+  }
+}
+
+if {$step eq "layout"} {
+
+  # Read the routed block
+  puts "Views: reading $final_odb"
+  read_db $final_odb
+  rename_port_named_nets
+
+  # Write the abstract
+  puts "Views: writing tex_l15.lef"
+  write_abstract_lef -bloat_occupied_layers [file join $view_dir tex_l15.lef]
+
+  # Write the netlist without fill, decaps and taps
+  set physical_masters {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+        lappend physical_masters [$master getName]
+      }
+    }
+  }
+  puts "Views: writing tex_l15.v without [llength $physical_masters] physical-only cells"
+  write_verilog -remove_cells $physical_masters [file join $view_dir tex_l15.v]
+
+  # Extract the routed wires
+  # The platform's rules hold one model, so one SPEF serves every corner.
+  puts "Views: extracting with $::env(RCX_RULES)"
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  puts "Views: writing tex_l15.spef"
+  write_spef [file join $view_dir tex_l15.spef]
+
+} else {
+
+  # Read one corner
+  # Each corner is written in a session of its own. With several corners
+  # loaded, a fast view can take the slow corner's clock-to-output.
+  set corner $step
+  set prefix [dict get {ss WC tt TC ff BC} $corner]
+  define_corners $corner
+  foreach lib_file [concat $::env(${prefix}_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+    read_liberty -corner $corner $lib_file
+  }
+
+  # Copy the functional constraints without input drivers
+  # A driving cell on the clock port would be counted into every arc of the
+  # model, so the views are timed from ideal input edges.
+  set sdc_file [open $::env(PROJECT_ROOT)/constraints/tex_l15_func.sdc]
+  set sdc_lines [split [read $sdc_file] "\n"]
+  close $sdc_file
+  set kept_lines [lsearch -all -inline -not -regexp $sdc_lines {^\s*set_driving_cell\s}]
+  set view_sdc [file join $::env(OBJECTS_DIR) tex_l15_func_views_$corner.sdc]
+  set sdc_file [open $view_sdc w]
+  puts -nonewline $sdc_file [join $kept_lines "\n"]
+  close $sdc_file
+  puts "Views: [expr {[llength $sdc_lines] - [llength $kept_lines]}] set_driving_cell lines left out of $view_sdc"
+
+  # Read the routed block in functional mode
+  read_db $final_odb
+  rename_port_named_nets
+  set ::clock_tree_built 1
+  read_sdc $view_sdc
+  read_spef -corner $corner [file join $view_dir tex_l15.spef]
+  puts "Views: $corner setup slack [format %.1f [worst_slack -max]] ps, hold slack [format %.1f [worst_slack -min]] ps"
+
+  # Write the timing model
+  set lib_path [file join $view_dir tex_l15_$corner.lib]
+  puts "Views: writing [file tail $lib_path]"
+  write_timing_model -scene $corner -library_name tex_l15_$corner -cell_name tex_l15 $lib_path
+}
