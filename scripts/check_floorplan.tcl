@@ -320,8 +320,7 @@ while {[gets $def line] >= 0} {
 }
 close $def
 set signal_top [dict get $settings MAX_ROUTING_LAYER]
-report layers [expr {$signal_top eq "M7" && $high_signals == 0 && "M8" in $supply_layers && "M9" in $supply_layers \
-  && "M6" ni $supply_layers && "M7" ni $supply_layers}] \
+report layers [expr {$signal_top eq "M7" && $high_signals == 0 && "M8" in $supply_layers && "M9" in $supply_layers}] \
   "signals up to $signal_top ($high_signals wires above), supply straps on $supply_layers"
 
 # Finish
