@@ -130,6 +130,12 @@ foreach net [$block getNets] {
   if {[llength $ports] < 2} {
     continue
   }
+
+  # Rename the shared net
+  # It carries the first port's name, and a netlist reader would join a
+  # net of that name to the port, which then has two drivers.
+  set shared_name "[string map {[ _ ] {}} [$net getName]]_shared"
+  $net rename $shared_name
   foreach bterm $ports {
     set name [string map {[ _ ] {}} [$bterm getName]]
     set port_net [odb::dbNet_create $block "${name}_port"]
