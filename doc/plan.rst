@@ -344,15 +344,17 @@ core at 46%, 35,784 / 0.46  77,791
 A 2:1 core of area A is sqrt(A/2) high, which gave 197.2 by 394.4 um, rounded
 to 395 by 198 um.
 
-The netlist that the floorplan is sized from, with six entries a bank and
-71,039 cells, gives 13,697.7 um2 of cells with every flop counted at its scan
-flop's size. With the macros' 24,567.8 um2 the core takes
-``(13,697.7 + 24,567.8) / 0.46 = 83,186`` um2, which is 407.92 by 204.12 um once
-snapped to the 0.054 um sites and 0.27 um rows. A margin of 2.16 um on each
-side gives a die of 412.24 by 208.44 um. Utilization is 45.96% at the floorplan
-and 49.2% after placement (runs/003-placement-six-entries.rst), which adds
-repair buffers and the scan enable tree. The outline follows the cell area
-until it is frozen with the RTL.
+The RTL is frozen at commit ``e544dbb``, and rtl/ and macros/ have not changed
+since. Its netlist, with six entries a bank and 70,938 cells, gives 13,682.1
+um2 of cells with every flop counted at its scan flop's size. With the macros'
+24,567.8 um2 the core takes ``(13,682.1 + 24,567.8) / 0.46 = 83,151.9`` um2,
+which is 407.808 by 204.120 um (83,241.8 um2) once snapped to the 0.054 um
+sites and 0.27 um rows. A margin of 2.16 um on each side gives a die of 412.128
+by 208.440 um (85,904.0 um2). Utilization is 45.95% at the floorplan and 49.1%
+after placement, which adds repair buffers and the scan enable tree. The
+outline is frozen with the RTL, and two goals of the sign-off configuration
+hold the core to it. From the freeze on, an RTL change needs a reason from a
+report, a review or a failing test.
 
 Placement
 ---------
@@ -419,47 +421,86 @@ because bank 0's data RAM blocks M4 below that.
 Power grid and IR drop
 ======================
 
-Signals route on M1 to M7, and M8 and M9 carry power. The standard-cell rails
-are on M1 and M2. M5 straps 0.12 um wide every 5.4 um tie them up to a mesh of
-1.6 um straps every 21.6 um on M8 and M9, and the block's supply pins are on
-M9. Over each macro the M5 straps reach the macro's M4 supply bars. The M8
-offset is chosen so that a supply pair crosses each 6 um filter RAM. M6 and M7
-carry no power. For the IR-drop run the supply is fed where the parent's bumps
-would land on M9. That placement is an assumption of this level, and the drop
-in the parent's own grid is outside its budget.
+Signals route on M1 to M7, and M8 and M9 carry only power. The grid climbs one
+layer at a time, and every via joins two adjacent layers. A stack from M5
+straight to M8 would leave pads on M6 and M7 wider than the kit's 640 nm limit
+for those layers.
 
-The static estimate takes the macro figures of the statement of work and an
-estimate for the logic.
+=====  ==========  ==========  ==========  ========================================
+Layer  Direction   Width (um)  Pitch (um)  Role
+=====  ==========  ==========  ==========  ========================================
+M1     rails       0.018       0.54        standard-cell rails
+M2     rails       0.018       0.54        standard-cell rails
+M5     vertical    0.12        5.4         ties the rails up, at 2.7 over data RAMs
+                                           and 1.08 over tag and filter RAMs, where
+                                           it meets their M4 supply bars
+M6     horizontal  0.288       10.8        2.7 over tag and filter RAMs
+M7     vertical    0.544       21.6        5.4 over tag and filter RAMs
+M8     horizontal  1.6         5.4         mesh
+M9     vertical    1.6         5.4         mesh and the block's supply pins
+=====  ==========  ==========  ==========  ========================================
 
-===========================================================  ==========
-Load                                                         mW
-===========================================================  ==========
-8 data RAMs x 6                                              48.0
-8 tag RAMs x 1.5                                             12.0
-4 filter RAMs x 0.8                                          3.2
-logic (estimate, to be replaced by the workload's activity)  40 to 60
-total                                                        103 to 123
-===========================================================  ==========
+Each pitch is that of one VDD and VSS pair. M6 and M7 also carry the return
+buses, so their straps take 7% of each layer, and the mesh on M8 and M9 takes
+a third of each. Widths on M6 and M7 are odd multiples of the layer's minimum
+width, and the mesh keeps the 1.0 um spacing that the kit asks between wires
+over 1 um wide.
 
-At 0.7 V each rail carries 147 to 176 mA. The budget of 3% is 21 mV a rail,
-which allows an effective grid resistance of about 0.12 ohm at the upper
-figure. The first whole sign-off run measured 192.9 mW with the workload's
-activity at the typical corner, about 70 mW above the estimate, and a static
-drop of 5.93% on VDD and 5.87% on VSS, worst at the tag RAMs of bank 0 on the
-south edge (runs/004-first-route.rst). The grid misses the budget, and that
-run's feed points were the block's M9 pin shapes, not yet the parent's bumps.
+The macros dominate the load. At the workload a tag RAM draws 7.3 mW (5.8 mW
+from its Liberty model and the specification's 1.5 mW) in a footprint of 8.36
+by 28 um, and a data RAM 9 mW in 33.25 by 84 um. Fed through one or two M5
+straps, as in the first grid, the tag RAMs alone dropped 35 mV, so each tag
+and filter RAM has dense M5, M6 and M7 straps of its own that reach the mesh
+within a few microns.
 
+The parent's bumps are assumed to form a square array with 43.2 um between
+bumps of one rail, starting 10.8 um from the die's lower left corner, with the
+VSS array moved by 21.6 um in both directions so that the rails alternate like
+a chessboard. Each bump has a 16 um pad, which joins every M9 stripe of its
+rail under it, and the IR run is fed at those stripes at the bump's centre.
+signoff/tex_l15.bumps.toml lists the points. It is generated from the routed
+DEF by scripts/bump_sources.py, and ``make bumps`` fails when the committed
+points no longer match the grid. If the parent's bumps are sparser, its grid
+must bring the supply to these points, and the drop in the parent's grid is
+outside this level's 3%.
+
+=======================================================  ==========
+Load at the workload, typical corner                     mW
+=======================================================  ==========
+8 data RAMs, Liberty model and 6 mW each                 72.2
+8 tag RAMs, Liberty model and 1.5 mW each                58.7
+4 filter RAMs, Liberty model and 0.8 mW each             15.1
+standard cells                                           46.9
+total                                                    192.9
+=======================================================  ==========
+
+The figures are those of the first whole sign-off run (runs/004-first-route.rst).
+At 0.7 V each rail carries about 276 mA, and the budget of 3% is 21 mV a rail.
 
 Clock tree
 ==========
 
-``clk_core`` enters at the west edge. A placed trunk runs east along the
-boundary between the two bands, where it lies between the north band's logic
-and the channels' pipelines, and the tree builder balances the leaves from it.
-The macro clock pins hang on the register tree with no intended skew. A later
-data RAM clock would buy nothing, since cycle 4 has slack to spare, and a data
-RAM clocked 50 ps late would need 105 ps of minimum delay on its locally
-launched inputs at the slow corner where a scan flop gives about 85 ps.
+``clk_core`` enters at the west edge, about 171 um from the south edge, and
+the tree builder balances one tree from the pin to every register and clock
+gate, with a skew bound of 30 ps and a slew aim of 45 ps at the slow corner.
+Its buffers are SLVT, which brings the latency at SS to about 270 to 300 ps,
+and its wires are estimated on M5. The SRAM clock pins are taken off the net
+before the tree is built, since the builder would otherwise give the macros a
+tree of their own, clocked well before the flops. After the tree each SRAM
+gets an SLVT leaf buffer of its own, fed from the same net as the nearest
+register leaf, so the macro clock pins hang on the register tree with no
+intended skew. A later data RAM clock would buy nothing, since cycle 4 has
+slack to spare, and a data RAM clocked 50 ps late would need 105 ps of minimum
+delay on its locally launched inputs at the slow corner where a scan flop
+gives about 85 ps.
+
+The first plan placed a trunk east along the boundary between the two bands.
+Three trunks were built and measured after the tree (runs/007-clock-trunk-trial.rst).
+From the west pin the trunk reaches the bank columns 190 to 214 ps late at SS,
+the column trees then climb back north into the logic, and the best trunk
+ended 77 ps later than the builder's own tree, with no better skew. It cost
+7.6 ps of setup at the ports through the 5% derate and twice the hold
+buffers, so the block keeps the builder's tree.
 
 ``hclk`` has its own small tree at the west end of the north band. Because the
 change order freezes both trees, each is built so that its slew stays under
