@@ -7,14 +7,15 @@ include scripts/checks.mk
 -include model/model.mk
 
 SIGNOFF_CONFIG := signoff/tex_l15.toml
+SIGNOFF_ARGS ?= -j 8
 PLACED_DEF := $(FLOW_WORK)/tex_l15_placed.def
 FLOORPLAN_CHECK = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	FLOW_CONFIG=flow/config.mk PIN_ORDER_FILE=flow/pin_order.cfg \
 	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-.PHONY: all placed-image bench function signoff early check-floorplan check-floorplan-selftest ci
+.PHONY: all placed-image routed-image bench function signoff early check-floorplan check-floorplan-selftest ci
 
-all: views placed-image
+all: views placed-image routed-image
 
 # Draw the placed layout
 PYTHON_EXE ?= python3
@@ -22,6 +23,12 @@ placed-image: $(FLOW_WORK)/placed.png
 
 $(FLOW_WORK)/placed.png: $(PLACED_DEF) scripts/placed_image.py
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PLACED_DEF=$< PLACED_IMAGE=$@ $(PYTHON_EXE) scripts/placed_image.py
+
+# Draw the routed layout
+routed-image: $(FLOW_WORK)/routed.png
+
+$(FLOW_WORK)/routed.png: $(FLOW_WORK)/tex_l15.def scripts/routed_image.py
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 ROUTED_DEF=$< ROUTED_IMAGE=$@ $(PYTHON_EXE) scripts/routed_image.py
 
 # Run the bench checks
 bench:
@@ -34,7 +41,7 @@ function:
 # Build to GDS and the views, then run the project checks and the whole sign-off
 signoff: views four-state bumps
 	$(MAKE) checks SCAN_NETLIST=$(VIEW_DIR)/tex_l15.v
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/full
 
 # Check constraints and taps on the placed layout
 early: $(PLACED_DEF)
