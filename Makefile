@@ -2,6 +2,10 @@
 
 .DEFAULT_GOAL := all
 
+# Installed flow and kits
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+
 include $(wildcard tools/*.mk)
 include scripts/checks.mk
 -include model/model.mk

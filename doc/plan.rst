@@ -349,11 +349,13 @@ since. Its netlist, with six entries a bank and 70,938 cells, gives 13,682.1
 um2 of cells with every flop counted at its scan flop's size. With the macros'
 24,567.8 um2 the core takes ``(13,682.1 + 24,567.8) / 0.46 = 83,151.9`` um2,
 which is 407.808 by 204.120 um (83,241.8 um2) once snapped to the 0.054 um
-sites and 0.27 um rows. A margin of 2.16 um on each side gives a die of 412.128
-by 208.440 um (85,904.0 um2). Utilization is 45.95% at the floorplan and 49.1%
+sites and 0.27 um rows. Margins of 2.16 um on the north and south edges and
+4.536 um on the west and east edges give a die of 416.880 by 208.440 um
+(86,894.5 um2), which is exactly 2:1, since the outline that the parent sees
+is the die. Utilization is 45.95% at the floorplan and 49.1%
 after placement, which adds repair buffers and the scan enable tree. The
-outline is frozen with the RTL, and two goals of the sign-off configuration
-hold the core to it. From the freeze on, an RTL change needs a reason from a
+outline is frozen with the RTL, and four goals of the sign-off configuration
+hold the core and die to it. From the freeze on, an RTL change needs a reason from a
 report, a review or a failing test.
 
 Placement
@@ -441,8 +443,8 @@ M9     vertical    1.6         5.4         mesh and the block's supply pins
 =====  ==========  ==========  ==========  ========================================
 
 Each pitch is that of one VDD and VSS pair. M6 and M7 also carry the return
-buses, so their straps take 7% of each layer, and the mesh on M8 and M9 takes
-a third of each. Widths on M6 and M7 are odd multiples of the layer's minimum
+buses, so their straps take about 5% of each layer outside the tag and filter
+RAMs, while the mesh covers 59% of M8 and of M9. Widths on M6 and M7 are odd multiples of the layer's minimum
 width, and the mesh keeps the 1.0 um spacing that the kit asks between wires
 over 1 um wide.
 
@@ -460,9 +462,10 @@ a chessboard. Each bump has a 16 um pad, which joins every M9 stripe of its
 rail under it, and the IR run is fed at those stripes at the bump's centre.
 signoff/tex_l15.bumps.toml lists the points. It is generated from the routed
 DEF by scripts/bump_sources.py, and ``make bumps`` fails when the committed
-points no longer match the grid. If the parent's bumps are sparser, its grid
-must bring the supply to these points, and the drop in the parent's grid is
-outside this level's 3%.
+points no longer match the grid. The drop is measured from these points, so
+it is the block's own part. The drops of the levels add, so the parent's grid
+must bring the supply to these points within what the block leaves of the 3%.
+A sparser bump array needs a parent grid that does so.
 
 =======================================================  ==========
 Load at the workload, typical corner                     mW
@@ -474,8 +477,12 @@ standard cells                                           46.9
 total                                                    192.9
 =======================================================  ==========
 
-The figures are those of the first whole sign-off run (runs/004-first-route.rst).
-At 0.7 V each rail carries about 276 mA, and the budget of 3% is 21 mV a rail.
+Sign-off adds the specification's figure for each macro to the power that the
+macro's Liberty model gives at the workload. The models are abstract, so the
+macro loads are estimates. The figures are those of the first whole sign-off
+run (runs/004-first-route.rst). Power and drop are judged at the typical
+corner, where at 0.7 V each rail carries about 276 mA and the budget of 3% is
+21 mV a rail.
 
 Clock tree
 ==========
@@ -501,6 +508,13 @@ the column trees then climb back north into the logic, and the best trunk
 ended 77 ps later than the builder's own tree, with no better skew. It cost
 7.6 ps of setup at the ports through the 5% derate and twice the hold
 buffers, so the block keeps the builder's tree.
+
+The port budgets of the specification count from the clock as it arrives at
+the block's port registers, which is how sign-off measures them. The parent
+must therefore clock the neighbours of a port as late as the block's insertion
+delay of about 270 to 300 ps at SS, or send the block its clock that much
+earlier. The Liberty views of the block include the insertion delay in their
+clock-to-output arcs, about 266 to 300 ps at SS.
 
 ``hclk`` has its own small tree at the west end of the north band. Because the
 change order freezes both trees, each is built so that its slew stays under

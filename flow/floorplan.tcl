@@ -49,15 +49,23 @@ set row_height [ord::dbu_to_microns [$site getHeight]]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 
-# Add the margin for pins
-set margin $::env(CORE_MARGIN_UM)
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+# Add the margins for pins
+# The north and south margins are CORE_MARGIN_UM. The west and east margins
+# are what makes the die itself 2:1, since the outline is the die that the
+# parent sees.
+set margin_y $::env(CORE_MARGIN_UM)
+set die_height [expr {$core_height + 2 * $margin_y}]
+set margin_x [expr {($die_height / $aspect - $core_width) / 2}]
+set margin_x [expr {ceil($margin_x / $site_width - 1e-6) * $site_width}]
+if {$margin_x < $margin_y} {
+  error [format "west and east margins of %.3f um are below the %.3f um for pins" $margin_x $margin_y]
+}
+set die_width [expr {$core_width + 2 * $margin_x}]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 
 # Report the arithmetic
 puts [format "Floorplan: cells %.1f um2 (%d flops at scan size), macros %.1f um2" $cell_area $flop_count $macro_area]
 puts [format "Floorplan: (%.1f + %.1f) / %.2f = %.1f um2 of core" $cell_area $macro_area $utilization $core_area]
-puts [format "Floorplan: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+puts [format "Floorplan: core %.3f x %.3f um, die %.3f x %.3f um (%.4f:1)" $core_width $core_height $die_width $die_height [expr {$die_width / $die_height}]]
 puts [format "Floorplan: utilization %.2f %%" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

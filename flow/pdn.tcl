@@ -25,7 +25,7 @@ add_pdn_stripe -grid block -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -of
 add_pdn_stripe -grid block -layer M7 -width 0.544 -spacing 0.352 -pitch 21.6 -offset 10.8
 
 # Add the mesh
-# M8 and M9 carry no signals, so the mesh takes a third of each layer. The
+# M8 and M9 carry no signals, so the mesh covers 59% of each layer. The
 # 1.0 um spacing is what the kit asks between wires over 1 um wide.
 add_pdn_stripe -grid block -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 0.5
 add_pdn_stripe -grid block -layer M9 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 0.5

@@ -5,7 +5,8 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_width [ord::dbu_to_microns [$die dx]]
 set die_height [ord::dbu_to_microns [$die dy]]
-set margin [ord::dbu_to_microns [expr {[$core xMin] - [$die xMin]}]]
+set margin_x [ord::dbu_to_microns [expr {[$core xMin] - [$die xMin]}]]
+set margin_y [ord::dbu_to_microns [expr {[$core yMin] - [$die yMin]}]]
 
 # Index ports by bus name
 foreach bterm [$block getBTerms] {
@@ -49,12 +50,12 @@ foreach lib [[ord::get_db] getLibs] {
     }
   }
 }
-set band_top [expr {$margin + $band_top + $::env(MACRO_HALO_UM) + 1.0}]
+set band_top [expr {$margin_y + $band_top + $::env(MACRO_HALO_UM) + 1.0}]
 
 # Place the north edge on M5 tracks
 set pitch 0.048
 set offset 0.012
-set start [expr {$margin + 2.0}]
+set start [expr {$margin_x + 2.0}]
 set span [expr {$die_width - 2 * $start}]
 set step [expr {$span / [llength $pins_north]}]
 puts "Pins: [llength $pins_north] north at [format %.3f $step] um"
@@ -68,7 +69,7 @@ foreach pin $pins_north {
 
 # Place the west edge on M4 tracks above the south band
 set start $band_top
-set span [expr {$die_height - $margin - 2.0 - $start}]
+set span [expr {$die_height - $margin_y - 2.0 - $start}]
 set step [expr {$span / [llength $pins_west]}]
 puts "Pins: [llength $pins_west] west at [format %.3f $step] um from y [format %.2f $start]"
 set index 0

@@ -64,6 +64,10 @@ report utilization [expr {$utilization >= $target_utilization - 1.0 && $utilizat
   [format "%.2f %% against %s %% (-1, +6)" $utilization $target_utilization]
 set aspect [expr {$core_width / $core_height}]
 report aspect [expr {abs($aspect - 2.0) < 0.01}] [format "core %.2f x %.2f um, %.3f:1" $core_width $core_height $aspect]
+set die_width [ord::dbu_to_microns [$die dx]]
+set die_height [ord::dbu_to_microns [$die dy]]
+set die_aspect [expr {$die_width / $die_height}]
+report outline [expr {abs($die_aspect - 2.0) < 0.001}] [format "die %.3f x %.3f um, %.4f:1" $die_width $die_height $die_aspect]
 
 # Check keep-outs around macros
 set halo_dbu [ord::microns_to_dbu $halo]

@@ -107,3 +107,13 @@ max = 407.82
 figure = "core_height_um"
 min = 204.11
 max = 204.13
+
+[[goal]]
+figure = "die_width_um"
+min = 416.87
+max = 416.89
+
+[[goal]]
+figure = "die_height_um"
+min = 208.43
+max = 208.45
