@@ -451,9 +451,9 @@ over 1 um wide.
 The macros dominate the load. At the workload a tag RAM draws 7.3 mW (5.8 mW
 from its Liberty model and the specification's 1.5 mW) in a footprint of 8.36
 by 28 um, and a data RAM 9 mW in 33.25 by 84 um. Fed through one or two M5
-straps, as in the first grid, the tag RAMs alone dropped 35 mV, so each tag
-and filter RAM has dense M5, M6 and M7 straps of its own that reach the mesh
-within a few microns.
+straps, as in the first grid, the tag RAMs dropped about 27 mV below the cells
+around them, so each tag and filter RAM has dense M5, M6 and M7 straps of its
+own that reach the mesh within a few microns.
 
 The parent's bumps are assumed to form a square array with 43.2 um between
 bumps of one rail, starting 10.8 um from the die's lower left corner, with the

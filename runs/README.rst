@@ -63,3 +63,21 @@ named in the first column.
      - n/a
      - n/a
      - 17,338
+   * - 006-grid-and-bumps
+     - MISS_ENTRIES 6, 115,274 cells
+     - GDS and whole sign-off, grid layer by layer
+     - +27.2
+     - 0
+     - +11.8
+     - none beyond tracks (91 over the adjusted capacity)
+     - 0 router, 0 deck beyond stock classes
+     - 17,473
+   * - 007-clock-trunk-trial
+     - MISS_ENTRIES 6, placed base of 004
+     - clock tree, three trunks
+     - +1.3 to +14.3
+     - 0
+     - +8.5 to +9.9
+     - not routed
+     - not routed
+     - n/a
