@@ -1,0 +1,16 @@
+name,figure,value
+tex_l15,bench_hit_latency_cycles,9
+tex_l15,bench_sectors_per_cycle,3.9927
+tex_l15,cell_area_um2,17809.9
+tex_l15,core_area_um2,83241.8
+tex_l15,die_area_um2,86894.5
+tex_l15,excepted_endpoints,1472
+tex_l15,exceptions,14
+tex_l15,hold_slack_ns,0.011735
+tex_l15,max_delays_ns,0.9434
+tex_l15,period_ns,0.9434
+tex_l15,power_mw,194.353
+tex_l15,setup_slack_ns,0.034155
+tex_l15,synth_cells,70918
+tex_l15,timed_endpoints,104184
+tex_l15,wire_length_um,1.29016e+06
