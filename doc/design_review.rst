@@ -6,7 +6,9 @@ The plan was reviewed before design work by reviewers who had no part in it and
 read only the statement of work and the plan. They worked concrete cases
 through it and reported the faults they could show, each with its failing case.
 The plan was then fixed. Findings R1 to R13 come from that review, and C1 to C4
-from a second review of the fixed plan.
+from a second review of the fixed plan. Findings L1 to L7 come from a review of
+the outline, power grid and clock tree sections after layout results changed
+them, by a reviewer who read only the statement of work and those sections.
 
 Each finding is covered by a bench run, named by its ``+test``, or by a run
 record in runs/. Records marked "to come" are written when the run is made.
@@ -172,6 +174,54 @@ Figures in the failing cases are those of the plan and are estimates.
        reset.
      - ``+test=reset_cycles``, each reset in each ``hclk`` cycle of a register
        write
+   * - L1
+     - The drop is measured from the assumed bumps, and the parent's grid
+       adds its own. A mesh model with bumps 86.4 um apart gives 15 to 23 mV
+       on M8 and M9 alone, against 21 mV for the whole 3%.
+     - serious
+     - The bump array is an integration requirement of the block. The drop
+       measured from it is the block's part, and the parent must deliver the
+       supply to those points within what the block leaves of the 3%.
+     - sign-off ``ir`` fed at signoff/tex_l15.bumps.toml, and ``make bumps``
+   * - L2
+     - Counted from the ideal clock at the pin, 300 ps of insertion delay
+       with its 5% derate leaves the L2 outputs 90 ps of their cycle.
+     - serious
+     - The specification states that port budgets count from the clock at
+       the port registers, as sign-off measures them, and gives the insertion
+       delay that the parent must allow for. The Liberty views carry it.
+     - sign-off ``slack`` with the port budgets, and ``make views``
+   * - L3
+     - The core is 2:1 but the die was 412.128 by 208.440 um, 1.977:1.
+     - minor
+     - The west and east margins grow to 4.536 um, for a die of 416.880 by
+       208.440 um.
+     - ``make check-floorplan`` (outline), sign-off ``goals``
+   * - L4
+     - The section gave no corner or voltage for the drop, and 3% at
+       0.63 V is 18.9 mV.
+     - minor
+     - The drop is judged at the typical corner, 0.7 V, where sign-off
+       measures power.
+     - sign-off ``ir``
+   * - L5
+     - The macro loads add the Liberty models' power to the specification's
+       figures, so a tag RAM counts 7.3 mW rather than 1.5 mW.
+     - minor
+     - The specification states sign-off's method and marks the macro loads
+       as estimates of abstract models.
+     - sign-off ``power``
+   * - L6
+     - The mesh covers 59% of M8 and M9, not a third, and the M6 and M7
+       straps about 5%, not 7%.
+     - minor
+     - Figures corrected.
+     - none needed
+   * - L7
+     - The section derived no drop for the grid it describes.
+     - minor
+     - The measured drop of the routed block is given with its run.
+     - runs/008-clean-signoff.rst
 
 The counterexamples of the Murphi models are replayed at the ports by
 ``+test=murphi`` and listed in *tex_l15 specification*, section "Model

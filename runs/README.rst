@@ -81,3 +81,12 @@ named in the first column.
      - not routed
      - not routed
      - n/a
+   * - 008-clean-signoff
+     - MISS_ENTRIES 6, 117,426 cells, 2:1 die
+     - make signoff from a clean checkout
+     - +34.2
+     - 0
+     - +11.7
+     - none beyond tracks (72 over the adjusted capacity)
+     - 0 router, 0 deck beyond stock classes
+     - 17,810
