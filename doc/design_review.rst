@@ -11,8 +11,7 @@ the outline, power grid and clock tree sections after layout results changed
 them, by a reviewer who read only the statement of work and those sections.
 
 Each finding is covered by a bench run, named by its ``+test``, or by a run
-record in runs/. Records marked "to come" are written when the run is made.
-Figures in the failing cases are those of the plan and are estimates.
+record in runs/. Figures in the failing cases are those of the plan and are estimates.
 
 .. list-table::
    :header-rows: 1

@@ -131,7 +131,8 @@ slack left                         370
 
 The wire term stays small because the tag and filter RAMs are placed beside the
 data RAM address pins, so that cycle 4 stays within the 34 um channel. The
-first full pass gives the real slack (run record to come in runs/).
+worst path of the routed block is a port path with +34.2 ps at SS, so cycle 4
+keeps at least that (runs/008-clean-signoff.rst).
 
 Cycle 6
 -------
@@ -477,6 +478,12 @@ standard cells                                           46.9
 total                                                    192.9
 =======================================================  ==========
 
+The routed block drops 1.57% (11.0 mV) on VDD and 2.34% (16.3 mV) on VSS from
+these points (runs/008-clean-signoff.rst), which leaves 0.66% of the VSS
+budget to the parent's grid. The worst VSS node lies at the south edge of
+bank 0's channel, beside its tag RAMs, where the macros' keep-outs cut the
+block's straps.
+
 Sign-off adds the specification's figure for each macro to the power that the
 macro's Liberty model gives at the workload. The models are abstract, so the
 macro loads are estimates. The figures are those of the first whole sign-off
@@ -528,8 +535,8 @@ Synthesis maps to RVT and LVT only, and the flops, clock buffers and taps are
 RVT. SLVT comes only from timing repair, where a path needs it, and must stay
 at most 28% of the standard cells. Synthesis at six entries uses no SLVT (92.3%
 RVT, 7.7% LVT), and repair during placement raised SLVT to 4.5%
-(runs/003-placement-six-entries.rst). The
-routed share is read from the final netlist (run record to come in runs/).
+(runs/003-placement-six-entries.rst). The routed block has 7.45% SLVT, read
+from the final DEF by ``make check-vt`` (runs/008-clean-signoff.rst).
 
 
 Scan
@@ -573,8 +580,10 @@ touch about 2,800 instances, which was first weighed against 3% of 65,000 to
 is now about 3,700 instances, but the same 3% must also cover the slew repair.
 The base therefore repairs hold to 10 ps of slack at both corners and in both
 modes, and repairs slew toward 90 ps where that costs little. The change order
-is then left with the endpoints and nets that the base could not reach. Its
-rounds are recorded in runs/ (to come).
+is then left with the endpoints and nets that the base could not reach. On
+the routed base, with 10 ps of hold uncertainty and a 90 ps limit, no hold
+endpoint is below 0 and two pins at SS are over 90 ps (runs/008-clean-signoff.rst).
+The change order's own rounds have not been run.
 
 
 Verification
@@ -637,7 +646,7 @@ With every rule kept, both models pass. Each rule left out by its switch makes
 its run fail, and ``make model`` checks the error of each. Every counterexample
 is kept as a case in tests/cases/, and ``+test=murphi`` replays the seven of
 the message model at the ports. The figures are from one run of ``make model``
-at eight threads (record to come in runs/). The IDs in the table are those of
+at eight threads, which is not kept as a run record. The IDs in the table are those of
 *tex_l15 design review*.
 
 ==================================  ============  ==========
