@@ -11,47 +11,61 @@ ranges, and AHB-Lite registers on their own clock. It is built in ASAP7 for
 
 ![Placed layout](doc/images/placed.png)
 
-The picture shows the placed block (run 003): the four bank columns of data,
+The picture shows the placed block of run 008: the four bank columns of data,
 tag and filter RAMs in the south band, the logic in the north band, the wide
 interfaces on the north edge and AHB-Lite, clocks, resets and scan on the
-west edge.
+west edge. [doc/images/routed.png](doc/images/routed.png) shows its signal
+wiring above M3.
 
 ## Status
 
-The design is routed to GDS and it is not signed off. The first whole
-sign-off run (runs/004, commit `6853319` layout flow on the six-entry
-netlist) passed 24 checks, among them setup and hold in both modes at every
-corner, clocks, LVS, gate-level simulation, equivalence, coverage and
-mutants. It failed on the power grid's DRC markers and IR drop, which stand
-in signoff/pending with their figures, on clock-path slew of the scan enable
-network, since fixed and passing with `--only electrical`, on a crossing
-entry, since removed, and on the missing run record. Figures come from commit
-`adca328` and later, in the runs named in the last column; runs/ has the
-records.
+The RTL is frozen at commit `e544dbb`, and the outline with it: a core of
+407.808 x 204.120 um and a die of 416.880 x 208.440 um (86,894.5 um2), 2:1,
+at 46% utilization. The design is routed to GDS with hand-off views. The
+whole sign-off run of `make signoff` from a clean checkout of commit
+`bfa5a9f` (runs/008) passed 28 checks, both modes at every corner among them,
+and failed only the record, whose pending row the run itself made stale. That
+run's figures stand in runs/signoff.csv, the pending list is empty, and the
+design is not signed off until a whole run gives SIGNOFF PASS. The figures
+below come from runs/008 unless another run is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sectors a cycle, four ports on four banks | at least 3.98 | 3.9927 | bench `+test=workload`, MISS_ENTRIES 6 |
+| Sectors a cycle, four ports on four banks | at least 3.98 | 3.9927 | bench `+test=workload` |
 | Hit latency | at most 9 cycles | 9 | bench `+test=workload` |
-| Cells | about 50,000 | 71,039 synthesized, 103,607 placed, 113,548 routed | runs/001, 003, 004 |
+| Cells | about 50,000 | 70,938 synthesized, 117,426 routed | runs/001, 008 |
 | MISS_ENTRIES | 6 to 12, nearest 50,000 cells | 6 | runs/001 |
-| Setup at SS after placement, func | no worse than -47 ps | +30.4 ps (ideal clocks) | runs/003 |
-| Utilization at the floorplan | 46% | 46.0% (49.2% after placement) | runs/003 |
-| Outline | 2:1 | 407.92 x 204.12 um core | runs/003 |
-| SLVT share | at most 28% of cells | 4.5% after placement | runs/003 |
-| Scan chains | 16, 15 on clk_core and 1 on hclk | 16, stitched by placement | runs/003 |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30, 20 of 20 | sign-off `mutants`, commit `253c2a6` |
-| Equivalence of the placed netlist with the RTL | proved | proved in 32 s | CI run of commit `3b1228a` |
+| Outline | 2:1, 46% at the start | die 416.880 x 208.440 um (2.000:1), core 407.808 x 204.120 um, 46.28% with taps at the floorplan | runs/008 |
+| Setup at SS, both modes | met at 1.06 GHz | +34.2 ps func, +70.3 ps shift | sign-off `slack` |
+| Hold at FF and SS, both modes | met, 10 ps kept in the base | +11.7 ps | sign-off `slack` |
+| Clock skew, port skew | within sign-off's bars | 32.3 ps, 17.6 ps | sign-off `clocks` |
+| Clock-pin slew at TT | at most 60 ps | 35.6 ps | sign-off `clocks` |
+| Max transition | 120 ps | no pin over | sign-off `electrical` |
+| SLVT share | at most 28% of cells | 7.45% | `make check-vt` |
+| Scan chains | 16, 15 on clk_core and 1 on hclk | 16, every chain shifts | `make scan-shift` |
 | No control output unknown after reset | none | none | `make four-state` |
-| Setup at SS, routed, both modes | met | +40.5 ps | whole sign-off, runs/004 |
-| Hold at FF, routed, both modes | met, 10 ps margin in the base | +12.7 ps | whole sign-off, runs/004 |
-| Clock-pin slew at TT | at most 60 ps | 35.6 ps | runs/004 |
-| Max transition | 120 ps | 1,844 pins over in runs/004; 0 after the fix | sign-off `electrical` |
-| IR drop | at most 3% a rail | 5.93% VDD, 5.87% VSS (open) | whole sign-off, runs/004 |
-| DRC | no marker beyond a stock block's | 407 markers in M6.W.2 and V7.M7.EN.1 (open) | whole sign-off, runs/004 |
-| LVS | clean | clean | whole sign-off, runs/004 |
-| Change-order limits on the routed base (hold uncertainty 10 ps, 90 ps transition) | fits in 3% of instances, hold buffers under 10% of cell area | 0 hold endpoints and 0 pins to fix, hold +7.4 ps at FF, worst slew 89.7 ps | `make eco-check`, runs/005 |
-| Power at the workload | (estimate 103 to 123 mW) | 192.9 mW | whole sign-off, runs/004 |
+| IR drop, static, fed at the parent's bumps | at most 3% a rail | 1.57% VDD, 2.34% VSS | sign-off `ir` |
+| DRC | no marker beyond a stock block's classes | none | sign-off `drc` |
+| LVS, routing, antennas | clean | clean, no router marker, no antenna rules in the kit | sign-off |
+| Equivalence of the routed netlist with the RTL | proved | proved | sign-off `equiv` |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30, 20 of 20 | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | sign-off `coverage` |
+| Power at the workload, typical corner | estimate 103 to 123 mW | 194.4 mW, 146.0 mW of it in the macros | sign-off `power` |
+| Change-order limits on the routed base | within 3% of instances, hold buffers under 10% of cell area | no hold endpoint below 0 with 10 ps uncertainty, 2 pins over 90 ps, hold buffers 3.75% of cell area | `make eco-check` |
+
+Open items:
+
+- The plan's placed clock trunk along the band boundary is not built. Three
+  trunks ended 77 ps later than the tree builder's own tree with no better
+  skew (runs/007), so the block keeps the builder's tree, and the
+  specification describes it.
+- The routed block holds 117,426 cells, above the limits' ceiling of 100,000
+  cells. Sign-off's size check counts the synthesized netlist, which passes.
+- The placer piles logic in the middle of the north band. Port slices and bank
+  fronts are not fenced under their pins and banks, and timing and routing
+  close without it.
+- The change order's own rounds, its configuration and its database are not
+  built yet.
 
 ## Using the repository
 
@@ -68,15 +82,19 @@ equivalence tools are described in [tools/README.rst](tools/README.rst).
 | `make check-floorplan` | holds the placed layout to the floorplan and scan targets |
 | `make equivalence EQUIVALENCE_NETLIST=...` | proves a netlist equal to the RTL |
 | `make model` | the Murphi models, outside CI (needs the `rumur` package) |
-| `make signoff` | builds to GDS and runs the whole sign-off and the project checks, outside CI |
+| `make views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, both modes' SDC and the pin order, in `build/flow/views/` |
+| `make bumps` | holds signoff/tex_l15.bumps.toml, the bump feed points of the IR run, to the routed grid (`make bumps-update` writes it) |
+| `make eco-check` | times the routed base with the change order's limits |
+| `make signoff` | builds to GDS and the views, runs the project checks and the whole sign-off, outside CI (`SIGNOFF_ARGS` adds options such as `--record`) |
 
 A clean CI run (`.ci/run` in a fresh clone of commit `6853319`) took 14
-minutes on this machine. The bench with the mutants and the early sign-off of
-the placed DEF take most of it, and the equivalence check of the placed
-netlist 21 seconds.
+minutes on this machine, and one of commit `67b10ce` took 27 minutes with two
+layout runs beside it. The bench with the mutants and the early sign-off of
+the placed DEF take most of it. `make signoff` from a clean checkout took 77
+minutes (runs/008), 61 of them in the sign-off run.
 
-`make` with no target builds through placement and draws the picture.
-Everything is rebuilt from committed files into `build/`.
+`make` with no target builds to GDS and the hand-off views and draws both
+pictures. Everything is rebuilt from committed files into `build/`.
 
 ## Project checks
 
@@ -87,17 +105,21 @@ input and must fail.
 
 | Command | What it measures | Result |
 |---|---|---|
-| `make check-floorplan` | utilization, 2:1 core, macro keep-outs, pin sides and order, macro orientation and column, 16 chains by clock and length, no chain ending on a synchronizer's first stage, the scan enable tree, routing layers | every item passes (CI) |
-| `make scan-shift` | traces the 16 chains of the placed netlist for length and polarity, then shifts a pseudo-random pattern through all of them at 10 ns with `scan_en` high and compares every `scan_out` bit | pass, 14 chains of 1,576 flops and one of 1,577 on `clk_core`, 85 flops on `hclk` |
+| `make check-floorplan` | utilization, 2:1 core and die, macro keep-outs, pin sides and order, macro orientation and column, 16 chains by clock and length, no chain ending on a synchronizer's first stage, the scan enable tree, routing layers | every item passes (CI) |
+| `make scan-shift` | traces the 16 chains of the placed netlist, or of the routed one in `make signoff`, for length and polarity, then shifts a pseudo-random pattern through all of them at 10 ns with `scan_en` high and compares every `scan_out` bit | pass, 14 chains of 1,576 flops and one of 1,577 on `clk_core`, 85 flops on `hclk` |
 | `make four-state` | runs the RTL in the four-state simulator from unknowns through both resets at their minimum lengths and a short workload, and fails on any unknown ready, valid or AHB response output after reset, or unknown data while its valid is high | pass, no unknown output |
-| `make check-vt` | counts cells by Vt in the routed DEF, or the placed DEF until routing exists, leaving out tap, fill and decap cells and the macros | pass, SLVT 6.20% of 112,099 cells in the first routed DEF |
-| `make check-utilization` | (cells + taps + macros) over the core area, and the aspect ratio, of the floorplan DEF | pass, 46.28%, core 407.86 x 204.12 um |
+| `make check-vt` | counts cells by Vt in the routed DEF, or the placed DEF until routing exists, leaving out tap, fill and decap cells and the macros | pass, SLVT 7.45% of 117,426 cells (runs/008) |
+| `make check-utilization` | (cells + taps + macros) over the core area, and the aspect ratio, of the floorplan DEF | pass, 46.28%, core 407.808 x 204.120 um, 1.998:1 |
+| `make bumps` | the committed bump feed points against the M9 stripes of the routed DEF | pass (runs/008) |
+| `make views` | every hand-off view exists, names tex_l15, matches the routed DEF's outline and pins, and the Liberty corners are in order | pass (runs/008) |
 
 Every self-test fails as it must: a flipped data RAM fails the floorplan
 check, a scan input tied low halfway along chain 3 fails the trace and 33 of
 66 bits of the shift, a port slice without the `rsp_valid` reset shows 248
 unknown outputs, the SLVT count fails against a limit of 1%, and a core made
-10% wider fails with 42.08% and 2.198:1. The scan shift and its self-test
+10% wider fails with 42.08% and 2.198:1, M9 stripes moved by 2.7 um fail the
+bump points, and an empty model, a missing SPEF, a wrong LEF size or a fast
+model with the slow corner's delays fail the views. The scan shift and its self-test
 each take about 5 minutes (a Verilator build), so they run outside CI.
 
 ## Layout of the repository
@@ -111,7 +133,7 @@ each take about 5 minutes (a Verilator build), so they run outside CI.
 | tests/cases/ | test inputs that the project writes, the model counterexamples among them |
 | constraints/ | SDC of the `func` and `shift` modes |
 | flow/ | floorplan, pins, power grid, scan and placement scripts, and the pin order |
-| scripts/ | the floorplan check and the layout picture |
+| scripts/ | the project's checks, the bump feed points and the layout pictures |
 | tools/ | everything that names the team's own tools |
 | signoff/ | sign-off configuration, locked limits and open items |
 | doc/, runs/ | specification and run records |
