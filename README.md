@@ -88,8 +88,8 @@ equivalence tools are described in [tools/README.rst](tools/README.rst).
 | `make signoff` | builds to GDS and the views, runs the project checks and the whole sign-off, outside CI (`SIGNOFF_ARGS` adds options such as `--record`) |
 
 A clean CI run (`.ci/run` in a fresh clone of commit `6853319`) took 14
-minutes on this machine, and one of commit `67b10ce` took 27 minutes with two
-layout runs beside it. The bench with the mutants and the early sign-off of
+minutes on this machine, and one of commit `43f85a9` took 19 minutes with a
+whole sign-off run beside it. The bench with the mutants and the early sign-off of
 the placed DEF take most of it. `make signoff` from a clean checkout took 77
 minutes (runs/008), 61 of them in the sign-off run.
 
