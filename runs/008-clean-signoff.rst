@@ -95,6 +95,18 @@ Every check passed but the record, whose pending row was left from before the
 first record. The run wrote its figures to runs/signoff.csv, which was
 committed, and the row was removed.
 
+A second ``make signoff``, without ``--record``, in a fresh clone of commit
+``43f85a9``, rebuilt the same layout, passed every project check and ended
+with the verdict below in 83 minutes. Its figures equal those of the first
+run to the last digit.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3990 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS tex_l15: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 .. list-table::
    :header-rows: 1
 

@@ -83,7 +83,7 @@ named in the first column.
      - n/a
    * - 008-clean-signoff
      - MISS_ENTRIES 6, 117,426 cells, 2:1 die
-     - make signoff from a clean checkout
+     - make signoff from a clean checkout, SIGNOFF PASS
      - +34.2
      - 0
      - +11.7

@@ -21,13 +21,12 @@ wiring above M3.
 
 The RTL is frozen at commit `e544dbb`, and the outline with it: a core of
 407.808 x 204.120 um and a die of 416.880 x 208.440 um (86,894.5 um2), 2:1,
-at 46% utilization. The design is routed to GDS with hand-off views. The
-whole sign-off run of `make signoff` from a clean checkout of commit
-`bfa5a9f` (runs/008) passed 28 checks, both modes at every corner among them,
-and failed only the record, whose pending row the run itself made stale. That
-run's figures stand in runs/signoff.csv, the pending list is empty, and the
-design is not signed off until a whole run gives SIGNOFF PASS. The figures
-below come from runs/008 unless another run is named.
+at 46% utilization. The base revision is signed off. `make signoff` from a
+clean checkout of commit `43f85a9` rebuilt everything to GDS and the hand-off
+views, passed every project check and ended with `SIGNOFF PASS tex_l15: 29
+passed`, both modes at every corner among them (runs/008). The figures below
+come from that run, which repeated those of the run before it exactly,
+unless another run is named. The pending list is empty.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
