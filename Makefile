@@ -11,15 +11,20 @@ include scripts/checks.mk
 -include model/model.mk
 
 SIGNOFF_CONFIG := signoff/tex_l15.toml
+ECO_SIGNOFF_CONFIG := signoff/tex_l15_eco.toml
 SIGNOFF_ARGS ?= -j 8
 PLACED_DEF := $(FLOW_WORK)/tex_l15_placed.def
 FLOORPLAN_CHECK = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	FLOW_CONFIG=flow/config.mk PIN_ORDER_FILE=flow/pin_order.cfg \
 	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-.PHONY: all placed-image routed-image bench function signoff early check-floorplan check-floorplan-selftest ci
+.PHONY: all views-eco placed-image routed-image bench function signoff early check-floorplan check-floorplan-selftest ci
 
-all: views placed-image routed-image
+all: views views-eco placed-image routed-image
+
+# Write the change order's hand-off views
+views-eco: $(FLOW_WORK)/tex_l15_eco.def
+	$(MAKE) views VIEW_VARIANT=eco
 
 # Draw the placed layout
 PYTHON_EXE ?= python3
@@ -42,10 +47,18 @@ bench:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
 
-# Build to GDS and the views, then run the project checks and the whole sign-off
-signoff: views four-state bumps
+# Build both revisions to GDS and the views, then run the project checks
+# and the whole sign-off of each. The change order's sign-off runs even
+# where the base's fails, and either failure fails the target.
+signoff: views views-eco four-state bumps
+	$(MAKE) check-eco
+	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(FLOW_WORK)/views_eco/tex_l15.v EQCHECK_DIR=build/eqcheck/eco
 	$(MAKE) checks SCAN_NETLIST=$(VIEW_DIR)/tex_l15.v
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/full
+	$(MAKE) checks CHECKS_DIR=build/checks/eco SCAN_NETLIST=$(FLOW_WORK)/views_eco/tex_l15.v \
+		VT_LAYOUT=$(FLOW_WORK)/tex_l15_eco.def
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/full; base=$$?; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/eco; eco=$$?; \
+	test $$base -eq 0 && test $$eco -eq 0
 
 # Check constraints and taps on the placed layout
 early: $(PLACED_DEF)
@@ -64,3 +77,4 @@ check-floorplan-selftest: $(PLACED_DEF)
 # Everything that CI runs
 ci: function place check-floorplan check-floorplan-selftest early
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=build/flow/tex_l15_placed.v
+	signoff validate $(ECO_SIGNOFF_CONFIG)

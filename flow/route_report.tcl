@@ -17,6 +17,9 @@ read_db [file join $::env(RESULTS_DIR) $::env(REPORT_ODB)]
 set mode $::env(REPORT_MODE)
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/tex_l15_$mode.sdc
+if {[info exists ::env(REPORT_EXTRA_SDC)]} {
+  read_sdc $::env(REPORT_EXTRA_SDC)
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 if {[info exists ::env(REPORT_SPEF)]} {

@@ -87,6 +87,9 @@ if {$step eq "layout"} {
   rename_port_named_nets
   set ::clock_tree_built 1
   read_sdc $view_sdc
+  if {[info exists ::env(VIEW_EXTRA_SDC)]} {
+    read_sdc $::env(VIEW_EXTRA_SDC)
+  }
   read_spef -corner $corner [file join $view_dir tex_l15.spef]
   puts "Views: $corner setup slack [format %.1f [worst_slack -max]] ps, hold slack [format %.1f [worst_slack -min]] ps"
 

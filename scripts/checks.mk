@@ -110,7 +110,7 @@ VIEW_CHECK = tclsh scripts/check_views.tcl
 # The check runs on every call, so a view that was damaged after its rule
 # ran still fails.
 views: $(VIEW_FILES) scripts/check_views.tcl
-	$(VIEW_CHECK) $(VIEW_DIR) $(FLOW_WORK)/tex_l15.def
+	$(VIEW_CHECK) $(VIEW_DIR) $(VIEW_LAYOUT).def
 
 # Link every view into the folder $(1)
 VIEW_LINKS = rm -rf $(1) && mkdir -p $(1) && \
@@ -161,3 +161,24 @@ bumps-selftest: $(BUMPS_DEF) scripts/bump_sources.py
 	@! $(MAKE) --no-print-directory bumps BUMPS_DEF=$(CHECKS_DIR)/shifted_m9.def > $(CHECKS_DIR)/bumps_selftest.log 2>&1
 	@cat $(CHECKS_DIR)/bumps_selftest.log
 	@echo "bumps: failed on the shifted M9 stripes, as it must"
+
+# Change order budget
+# Macros stay in place and hold buffers stay under 10% of the cell area.
+# Sign-off's frozen check counts the touched cells.
+ECO_CHECK = python3 scripts/check_eco.py --lefs $(UTILIZATION_LEFS) --base $(FLOW_WORK)/tex_l15.def
+
+.PHONY: check-eco check-eco-selftest
+
+check-eco: $(FLOW_WORK)/tex_l15_eco.def scripts/check_eco.py
+	$(ECO_CHECK) --eco $(FLOW_WORK)/tex_l15_eco.def
+
+# Show that the check fails on a data RAM moved by one row and a hold limit of 1%
+check-eco-selftest: $(FLOW_WORK)/tex_l15_eco.def scripts/check_eco.py
+	@mkdir -p $(CHECKS_DIR)
+	@perl -pe 'if (!$$done && s/(fakeram7_256x256 \+ FIXED \( \d+ )(\d+)/$$1 . ($$2 + 270)/e) { $$done = 1 }' \
+		$(FLOW_WORK)/tex_l15_eco.def > $(CHECKS_DIR)/moved_macro.def
+	@! $(ECO_CHECK) --eco $(CHECKS_DIR)/moved_macro.def --hold-limit 1 > $(CHECKS_DIR)/eco_selftest.log 2>&1
+	@cat $(CHECKS_DIR)/eco_selftest.log
+	@grep -q "FAIL, 1 macros moved" $(CHECKS_DIR)/eco_selftest.log
+	@grep -q "not under 1.0 %" $(CHECKS_DIR)/eco_selftest.log
+	@echo "check eco: failed on the moved data RAM and the 1% hold limit, as it must"
