@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOORPLAN_SCRIPTS := $(addprefix $(CURDIR)/flow/,config.mk floorplan.tcl pins.tcl pin_order.cfg scan_swap.tcl macro_place.tcl pdn.tcl)
 PLACE_SCRIPTS := $(addprefix $(CURDIR)/flow/,global_place_post.tcl scan_stitch.tcl place_checks.tcl detail_place_post.tcl place_report.tcl)
 
-.PHONY: floorplan place cts route final gds eco-check flow-clean
+.PHONY: floorplan place cts route final gds eco-check eco flow-clean
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST) $(FLOW_SDC)
 	mkdir -p $(FLOW_RESULTS)
@@ -89,24 +89,37 @@ final: $(FLOW_WORK)/tex_l15.def
 gds: $(FLOW_WORK)/tex_l15.gds
 
 # Hand-off views, one router session for the layout views and one per corner
-VIEW_DIR := $(FLOW_WORK)/views
+# VIEW_VARIANT=eco writes the change order's views from its own database,
+# with its constraints beside the modes' own.
+VIEW_VARIANT ?= base
 VIEW_CORNERS := ss tt ff
-VIEW_COPIES := tex_l15.gds tex_l15_func.sdc tex_l15_shift.sdc pin_order.cfg
+VIEW_SDC_FILES := constraints/tex_l15_func.sdc constraints/tex_l15_shift.sdc
+ifeq ($(VIEW_VARIANT),eco)
+VIEW_DIR := $(FLOW_WORK)/views_eco
+VIEW_LAYOUT := $(FLOW_WORK)/tex_l15_eco
+VIEW_SDC_FILES += constraints/tex_l15_eco.sdc
+VIEW_ORFS_ARGS := FLOW_VARIANT=eco VIEW_EXTRA_SDC=$(CURDIR)/constraints/tex_l15_eco.sdc
+else
+VIEW_DIR := $(FLOW_WORK)/views
+VIEW_LAYOUT := $(FLOW_WORK)/tex_l15
+VIEW_ORFS_ARGS :=
+endif
+VIEW_COPIES := tex_l15.gds $(notdir $(VIEW_SDC_FILES)) pin_order.cfg
 VIEW_FILES := $(addprefix $(VIEW_DIR)/,tex_l15.lef tex_l15.v tex_l15.spef \
 	$(foreach corner,$(VIEW_CORNERS),tex_l15_$(corner).lib) $(VIEW_COPIES))
-VIEW_SOURCES := $(CURDIR)/flow/views.tcl constraints/tex_l15_func.sdc constraints/tex_l15_shift.sdc flow/pin_order.cfg
+VIEW_SOURCES := $(CURDIR)/flow/views.tcl $(VIEW_SDC_FILES) flow/pin_order.cfg
 
-$(VIEW_FILES) &: $(FLOW_WORK)/tex_l15.def $(FLOW_WORK)/tex_l15.gds $(VIEW_SOURCES)
+$(VIEW_FILES) &: $(VIEW_LAYOUT).def $(VIEW_LAYOUT).gds $(VIEW_SOURCES)
 	rm -rf $(VIEW_DIR)
 	mkdir -p $(VIEW_DIR)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_layout \
-		NUM_CORES=4 VIEW_DIR=$(VIEW_DIR) VIEW_STEP=layout
+		NUM_CORES=4 VIEW_DIR=$(VIEW_DIR) VIEW_STEP=layout $(VIEW_ORFS_ARGS)
 	for corner in $(VIEW_CORNERS); do \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
-			NUM_CORES=4 VIEW_DIR=$(VIEW_DIR) VIEW_STEP=$$corner || exit 1; \
+			NUM_CORES=4 VIEW_DIR=$(VIEW_DIR) VIEW_STEP=$$corner $(VIEW_ORFS_ARGS) || exit 1; \
 	done
-	cp $(FLOW_WORK)/tex_l15.gds $(VIEW_DIR)/tex_l15.gds
-	cp constraints/tex_l15_func.sdc constraints/tex_l15_shift.sdc flow/pin_order.cfg $(VIEW_DIR)/
+	cp $(VIEW_LAYOUT).gds $(VIEW_DIR)/tex_l15.gds
+	cp $(VIEW_SDC_FILES) flow/pin_order.cfg $(VIEW_DIR)/
 
 # The change order's limits on the routed base, one mode and corner a session.
 # The base is frozen, so this rule never remakes it and stops where it is missing.
@@ -121,6 +134,33 @@ eco-check: $(CURDIR)/flow/eco_check.tcl
 				RUN_LOG_NAME_STEM=eco_check_$${mode}_$$corner || exit 1; \
 		done; \
 	done
+
+
+# Change order on the routed base
+# The change order's script runs on the base's routed database, so the base
+# is never remade here. Its extraction runs in OpenROAD, as sign-off's does,
+# since the router's own extraction reads less slew on long nets.
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/tex_l15/eco
+ECO_REPORTS := $(FLOW_WORK)/reports/asap7/tex_l15/eco
+ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
+ECO_SCRIPTS := $(addprefix $(CURDIR)/,flow/eco.tcl flow/eco_extract.tcl constraints/tex_l15_eco.sdc)
+EXTRACT_EXE ?= $(shell command -v openroad)
+
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(ECO_SCRIPTS)
+	rm -rf $(ECO_RESULTS) $(ECO_REPORTS)
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(FLOW_WORK)/logs/asap7/tex_l15/eco $(FLOW_WORK)/objects/asap7/tex_l15/eco
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+		ECO_BASE_ODB=$(FLOW_RESULTS)/6_final.odb EXTRACT_EXE=$(EXTRACT_EXE)
+
+$(FLOW_WORK)/tex_l15_eco.def $(FLOW_WORK)/tex_l15_eco.gds &: $(ECO_RESULTS)/6_1_fill.odb $(FINAL_SCRIPTS)
+	rm -f $(ECO_RESULTS)/6_final.*
+	$(ECO_ORFS) do-6_report do-gds
+	cp $(ECO_RESULTS)/6_final.def $(FLOW_WORK)/tex_l15_eco.def
+	cp $(ECO_RESULTS)/6_final.gds $(FLOW_WORK)/tex_l15_eco.gds
+	$(call ROUTE_REPORT,6_final,FLOW_VARIANT=eco FLOW_REPORT_DIR=$(ECO_REPORTS) REPORT_ODB=6_final.odb \
+		REPORT_SPEF=$(ECO_RESULTS)/6_final.spef REPORT_EXTRA_SDC=$(CURDIR)/constraints/tex_l15_eco.sdc)
+
+eco: $(FLOW_WORK)/tex_l15_eco.def
 
 
 flow-clean:
