@@ -120,9 +120,9 @@ record in runs/. Figures in the failing cases are those of the plan and are esti
      - serious (estimate)
      - The base repairs hold to 10 ps of slack at both corners and in both
        modes, and slew toward 90 ps where that costs little.
-     - runs/005-change-order-check.rst: with 10 ps of hold uncertainty and
-       a 90 ps limit no endpoint or pin fails on the routed base, then the
-       change order's round records
+     - runs/009-change-order.rst: on the routed base with 10 ps of hold
+       uncertainty no hold end fails and 3 pins are over 90 ps, and the change
+       order's one round touches 7 cells of the 3,522 allowed
    * - R12
      - Four columns of 96.5 um leave about 9 um beside bank 0 in the south
        band, too narrow for taps and the registers' logic.

@@ -568,22 +568,90 @@ Change order
 ============
 
 The change order raises the hold uncertainty to 10 ps at both corners and
-tightens the signal transition limit to 90 ps, against a frozen database in
-which up to 3% of instances may be added, resized or moved and hold buffers
-stay under 10% of cell area. It is designed in from the base.
+tightens the signal transition limit to 90 ps, for the next stepping. The
+current stepping ships without it, so both revisions are delivered: the base
+(``tex_l15``) and the change order (``tex_l15_eco``). The change order is a
+script on the base's routed database. RTL, pins, macro placement and the clock
+tree stay as they are, up to 3% of the instances may be added, resized or
+moved, setup must stay met at SS, and hold buffers stay under 10% of the cell
+area.
+
+Budget
+------
 
 About 2,300 macro input nets need hold repair at the fast corner against the
 RAMs' 50 ps input hold, and repair leaves many endpoints within one buffer
 delay of its margin. Raising the hold uncertainty by 5 ps afterwards would
 touch about 2,800 instances, which was first weighed against 3% of 65,000 to
-85,000 instances. The first placement has 116,161 cells and 7,494 taps, so 3%
-is now about 3,700 instances, but the same 3% must also cover the slew repair.
-The base therefore repairs hold to 10 ps of slack at both corners and in both
-modes, and repairs slew toward 90 ps where that costs little. The change order
-is then left with the endpoints and nets that the base could not reach. On
-the routed base, with 10 ps of hold uncertainty and a 90 ps limit, no hold
-endpoint is below 0 and two pins at SS are over 90 ps (runs/008-clean-signoff.rst).
-The change order's own rounds have not been run.
+85,000 instances. The routed base has 117,426 cells with fill and taps aside,
+so 3% is 3,522 cells, and the same 3% must also cover the slew repair. The
+base therefore repairs hold to 10 ps of slack at both corners and in both
+modes, and repairs slew toward 90 ps where that costs little, so that the
+change order is left with the endpoints and nets that the base could not
+reach.
+
+Rounds
+------
+
+``make eco`` reads the base's routed database and both revisions' constraints:
+the mode's own file, then ``constraints/tex_l15_eco.sdc``, which sets the hold
+uncertainty of both clocks to 10 ps and the transition limit to 90 ps. Clock
+nets, the cells that drive them, every register and every macro are marked
+don't-touch, so that the tree and its sinks keep their masters and places.
+
+Each round then does the following:
+
+1. It extracts the layout as sign-off does and times it at SS, TT and FF.
+2. It removes the fill, resizes or buffers every net whose slew is within 5%
+   of the limit, and puts a buffer halfway along each long net whose slew
+   resizing could not bring under that target.
+3. It repairs hold only where an end is short of 2 ps of slack, and setup only
+   where it has become negative.
+4. It places the new and resized cells between the unchanged ones, which are
+   locked meanwhile, and routes again every net on a changed cell.
+5. It fills the rows and extracts again.
+
+The rounds stop once no pin is over 90 ps at any corner, no hold end is
+negative and setup is met, and the script fails after three rounds if they
+are not. ``build/flow/reports/asap7/tex_l15/eco/eco_rounds.txt`` records
+the figures of the base and after each round.
+
+The extraction of each round runs in OpenROAD from a DEF, because the
+router's own extraction spreads the resistance of a long net differently and
+read 22 ps less slew at the far load of one net of the base than sign-off.
+
+The table gives the rounds on the base of runs/008. One round sufficed. It
+resized five drivers and split two long nets near the south edge, which left
+seven cells touched against the 3,522 allowed (runs/009-change-order.rst).
+
+==============================  ==========  =============
+Figure                          Base        After round 1
+==============================  ==========  =============
+Setup WNS at SS (ps)            +35.8       +35.8
+Hold WNS at FF, 10 ps (ps)      +6.7        +6.7
+Hold WNS at TT, 10 ps (ps)      +12.5       +12.5
+Worst slew at SS (ps)           93.4        84.8
+Worst slew at TT (ps)           87.7        77.8
+Worst slew at FF (ps)           85.8        75.5
+Pins over 90 ps                 3           0
+Cells added, resized, moved     n/a         2, 5, 0
+Hold buffers, share of area     3.75%       3.75%
+==============================  ==========  =============
+
+Sign-off of the change order
+----------------------------
+
+``signoff/tex_l15_eco.toml`` runs every check of the base on the change
+order's layout, with both modes read from the mode's file and the change
+order's file together. Its limits add the 10 ps hold uncertainty of both
+clocks in both modes. The 90 ps limit stands in the change order's
+constraints, which sign-off holds slew to, because the locked limits already
+set a transition limit that another file can't replace. The ``[frozen]``
+table compares the layout with the base's routed DEF and keeps ports, logic,
+clock tree, pins, pin order and outline, and a goal holds the cells added,
+resized and moved to 3,522. ``make check-eco`` checks the rest: every macro
+in its base place and orientation, and hold buffers under 10% of the cell
+area.
 
 
 Verification

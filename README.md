@@ -6,8 +6,9 @@ port with six miss entries a bank, an invalidation port that posts address
 ranges, and AHB-Lite registers on their own clock. It is built in ASAP7 for
 1.06 GHz as one flat level with 20 SRAM macros. The specification is
 [doc/plan.rst](doc/plan.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst), and the review table is
-[doc/design_review.rst](doc/design_review.rst).
+[doc/interface.rst](doc/interface.rst), the review table is
+[doc/design_review.rst](doc/design_review.rst), and what a parent needs of
+both revisions is in [doc/integration.rst](doc/integration.rst).
 
 ![Placed layout](doc/images/placed.png)
 
@@ -50,7 +51,22 @@ unless another run is named. The pending list is empty.
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30, 20 of 20 | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | sign-off `coverage` |
 | Power at the workload, typical corner | estimate 103 to 123 mW | 194.4 mW, 146.0 mW of it in the macros | sign-off `power` |
-| Change-order limits on the routed base | within 3% of instances, hold buffers under 10% of cell area | no hold endpoint below 0 with 10 ps uncertainty, 2 pins over 90 ps, hold buffers 3.75% of cell area | `make eco-check` |
+| Change-order limits on the routed base | within 3% of instances, hold buffers under 10% of cell area | no hold endpoint below 0 with 10 ps uncertainty, 3 pins over 90 ps, hold buffers 3.75% of cell area | runs/009, round 0 |
+
+The change order (`tex_l15_eco`) is a script on the routed base. It raises
+the hold uncertainty to 10 ps and tightens the transition limit to 90 ps, and
+one round resized five cells and split two long nets (runs/009). Its figures
+are in the second table.
+
+| Target of the change order | Specification | Measured | Run |
+|---|---|---|---|
+| Hold at FF and SS with 10 ps uncertainty, both modes | met | +6.7 ps | runs/009, round 1 |
+| Max transition | 90 ps | 84.8 ps at SS, on a clock leaf | runs/009, round 1 |
+| Setup at SS | stays met | +35.8 ps | runs/009, round 1 |
+| Instances added, resized or moved | at most 3% (3,522 cells) | 7 (2 added, 5 resized) | sign-off `frozen`, runs/009 |
+| RTL, pins, macro placement, clock tree | frozen | unchanged | sign-off `frozen`, `make check-eco` |
+| Hold buffers | under 10% of cell area | 3.75% | `make check-eco` |
+| Equivalence with the frozen RTL | proved | proved | sign-off `equiv`, `rtl` |
 
 Open items:
 
@@ -63,8 +79,9 @@ Open items:
 - The placer piles logic in the middle of the north band. Port slices and bank
   fronts are not fenced under their pins and banks, and timing and routing
   close without it.
-- The change order's own rounds, its configuration and its database are not
-  built yet.
+- `make eco-check` times the base on the router's own extraction, which reads
+  less slew on long nets than sign-off. It found 2 pins over 90 ps where the
+  change order's first measurement, on sign-off's extraction, found 3.
 
 ## Using the repository
 
@@ -84,7 +101,10 @@ equivalence tools are described in [tools/README.rst](tools/README.rst).
 | `make views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, both modes' SDC and the pin order, in `build/flow/views/` |
 | `make bumps` | holds signoff/tex_l15.bumps.toml, the bump feed points of the IR run, to the routed grid (`make bumps-update` writes it) |
 | `make eco-check` | times the routed base with the change order's limits |
-| `make signoff` | builds to GDS and the views, runs the project checks and the whole sign-off, outside CI (`SIGNOFF_ARGS` adds options such as `--record`) |
+| `make eco` | runs the change order's rounds on the routed base and writes its DEF and GDS, `build/flow/tex_l15_eco.*` |
+| `make views-eco` | the change order's hand-off views, in `build/flow/views_eco/` |
+| `make check-eco` | holds the change order's macros to the base and its hold buffers under 10% of cell area |
+| `make signoff` | builds both revisions to GDS and the views, runs the project checks of both and the whole sign-off of each (`signoff/tex_l15.toml`, `signoff/tex_l15_eco.toml`), outside CI (`SIGNOFF_ARGS` adds options such as `--record`) |
 
 A clean CI run (`.ci/run` in a fresh clone of commit `6853319`) took 14
 minutes on this machine, and one of commit `43f85a9` took 19 minutes with a
@@ -110,6 +130,7 @@ input and must fail.
 | `make check-vt` | counts cells by Vt in the routed DEF, or the placed DEF until routing exists, leaving out tap, fill and decap cells and the macros | pass, SLVT 7.45% of 117,426 cells (runs/008) |
 | `make check-utilization` | (cells + taps + macros) over the core area, and the aspect ratio, of the floorplan DEF | pass, 46.28%, core 407.808 x 204.120 um, 1.998:1 |
 | `make bumps` | the committed bump feed points against the M9 stripes of the routed DEF | pass (runs/008) |
+| `make check-eco` | every macro of the change order in its base place and orientation, and hold buffers (`hold*` cells) as a share of the cell area | pass, 20 of 20 macros, 3.75% (runs/009) |
 | `make views` | every hand-off view exists, names tex_l15, matches the routed DEF's outline and pins, and the Liberty corners are in order | pass (runs/008) |
 
 Every self-test fails as it must: a flipped data RAM fails the floorplan
