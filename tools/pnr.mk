@@ -1,6 +1,7 @@
 # Layout with laypnr
 
 PNR_EXE ?= $(shell command -v laypnr)
+EXTRACT_EXE ?= $(shell command -v openroad)
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/tex_l15/base
@@ -123,18 +124,22 @@ $(VIEW_FILES) &: $(VIEW_LAYOUT).def $(VIEW_LAYOUT).gds $(VIEW_SOURCES)
 
 # The change order's limits on the routed base, one mode and corner a session.
 # The base is frozen, so this rule never remakes it and stops where it is missing.
-eco-check: $(CURDIR)/flow/eco_check.tcl
+# Its routed DEF is extracted in OpenROAD, as sign-off extracts it.
+ECO_CHECK_SPEF := $(FLOW_REPORTS)/eco_check_base.spef
+
+eco-check: $(CURDIR)/flow/eco_check.tcl $(CURDIR)/flow/eco_extract.tcl
 	test -f $(FLOW_RESULTS)/6_final.odb
-	test -f $(FLOW_RESULTS)/6_final.spef
+	test -f $(FLOW_WORK)/tex_l15.def
 	mkdir -p $(FLOW_REPORTS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=eco_check_extract \
+		OPENROAD_EXE=$(EXTRACT_EXE) EXTRACT_DEF=$(FLOW_WORK)/tex_l15.def EXTRACT_SPEF=$(ECO_CHECK_SPEF)
 	for mode in func shift; do \
 		for corner in slow fast; do \
 			$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_check.tcl FLOW_REPORT_DIR=$(FLOW_REPORTS) \
-				CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef \
+				CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SPEF=$(ECO_CHECK_SPEF) \
 				RUN_LOG_NAME_STEM=eco_check_$${mode}_$$corner || exit 1; \
 		done; \
 	done
-
 
 # Change order on the routed base
 # The change order's script runs on the base's routed database, so the base
@@ -144,7 +149,6 @@ ECO_RESULTS := $(FLOW_WORK)/results/asap7/tex_l15/eco
 ECO_REPORTS := $(FLOW_WORK)/reports/asap7/tex_l15/eco
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
 ECO_SCRIPTS := $(addprefix $(CURDIR)/,flow/eco.tcl flow/eco_extract.tcl constraints/tex_l15_eco.sdc)
-EXTRACT_EXE ?= $(shell command -v openroad)
 
 $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(ECO_SCRIPTS)
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS)
