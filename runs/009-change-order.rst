@@ -92,6 +92,26 @@ six frozen items (ports, logic, clock tree, pins, pin order, outline) and gave
 What this changes for runs 005 and 008
 --------------------------------------
 
-``make eco-check`` times the base on the router's SPEF, so its count of 2 pins
-over 90 ps in runs 005 and 008 is one short. The round-0 figures above are
-those of sign-off's extraction.
+``make eco-check`` timed the base on the router's SPEF, so its count of 2 pins
+over 90 ps in runs 005 and 008 was one short. It now extracts the routed DEF
+in OpenROAD first, and reads the same base as follows, one mode and corner a
+session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - func
+     - shift
+   * - Hold WNS at FF, SS with 10 ps (ps)
+     - +6.7, +22.1
+     - +6.7, +22.1
+   * - Setup WNS at SS (ps)
+     - +35.9
+     - +70.3
+   * - Pins (nets) over 90 ps at SS
+     - 3 (2)
+     - 3 (2)
+   * - Pins over 90 ps at FF, worst slew there
+     - 0, 85.8 ps
+     - 0, 85.8 ps

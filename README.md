@@ -79,9 +79,6 @@ Open items:
 - The placer piles logic in the middle of the north band. Port slices and bank
   fronts are not fenced under their pins and banks, and timing and routing
   close without it.
-- `make eco-check` times the base on the router's own extraction, which reads
-  less slew on long nets than sign-off. It found 2 pins over 90 ps where the
-  change order's first measurement, on sign-off's extraction, found 3.
 
 ## Using the repository
 
