@@ -653,6 +653,11 @@ resized and moved to 3,522. ``make check-eco`` checks the rest: every macro
 in its base place and orientation, and hold buffers under 10% of the cell
 area.
 
+Both revisions passed a whole sign-off from one ``make signoff``
+(runs/009-change-order.rst). The change order met setup at SS with +34.1 ps
+and hold with +6.7 ps at FF under 10 ps of uncertainty, and its worst slew is
+84.6 ps, on a clock tree buffer that it keeps as built.
+
 
 Verification
 ============

@@ -1,8 +1,7 @@
 Change order on the routed base
 ===============================
 
-``make eco`` ran the change order's script on the routed base of run 008,
-whose layout ``make`` rebuilds exactly from commit ``43f85a9`` onwards. It
+``make eco`` ran the change order's script on the routed base of run 008. It
 reads the base's database with the mode's constraints and
 ``constraints/tex_l15_eco.sdc`` (10 ps hold uncertainty on both clocks, a
 90 ps transition limit), and repairs in rounds until no pin is over 90 ps at
@@ -115,3 +114,81 @@ session:
    * - Pins over 90 ps at FF, worst slew there
      - 0, 85.8 ps
      - 0, 85.8 ps
+
+Sign-off of both revisions
+--------------------------
+
+``make signoff SIGNOFF_ARGS="-j 8 --record"`` ran in a fresh clone of commit
+``96f8aee`` with an empty environment apart from ``PATH``. It rebuilt the
+base to the layout of run 008 (every recorded figure equal), ran the change
+order to the same round figures as above, wrote the views of both revisions,
+passed every project check on both, proved the change order's netlist equal
+to the RTL with the equivalence tool in 24 s, and ended with both verdicts
+below. It took 174 minutes, about 74 of them in the base's sign-off and 72 in the
+change order's. Later commits change only the documents, the run records,
+``make eco-check`` and one comment of ``scripts/check_eco.py``.
+
+.. code-block:: text
+
+   four state: PASS, no control output X or Z after reset
+   bumps: signoff/tex_l15.bumps.toml matches the routed grid
+   scan shift: PASS, all 16 chains                      (base)
+   check vt: pass, SLVT 7.45 % of cells, at most 28 %   (base)
+   scan shift: PASS, all 16 chains                      (change order)
+   check vt: pass, SLVT 7.46 % of cells, at most 28 %   (change order)
+   check utilization: pass, utilization 46.28 % within 45 to 47 %
+   check eco: 20 of 20 macros in place
+   check eco: pass, macros in place, hold buffers 3.75 % under 10.0 %
+   eqcheck: exit 0 after 24 s
+   SIGNOFF PASS tex_l15: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  frozen       6 of 6 items passed, 721 s
+   PASS  electrical   13 of 13 items passed, 1090 s
+   PASS  slack        36 of 36 items passed, 1106 s
+   PASS  goals        11 of 11 items passed, 0 s
+   SIGNOFF PASS tex_l15_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The record is N/A in both, since ``--record`` wrote the figures to
+runs/signoff.csv instead of comparing them. The base's rows did not change,
+and the change order's rows were added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Base
+     - Change order
+   * - Hold uncertainty, transition limit
+     - 5 ps, 120 ps
+     - 10 ps, 90 ps
+   * - Setup slack, worst of both modes and three corners
+     - +34.2 ps (func, SS)
+     - +34.1 ps (func, SS)
+   * - Hold slack at FF, TT, SS
+     - +11.7, +17.5, +27.2 ps
+     - +6.7, +12.5, +22.2 ps
+   * - Worst slew at SS, TT, FF
+     - 93.4, 87.7, 85.8 ps
+     - 84.6, 77.8, 75.5 ps, on ``clkbuf_3_0_0_clk_core/A``
+   * - Clock skew, port skew at SS
+     - 32.3 ps, 17.6 ps
+     - 32.3 ps, 17.6 ps
+   * - Clock-pin slew at TT
+     - 35.6 ps
+     - 35.6 ps
+   * - IR drop VDD, VSS
+     - 1.57%, 2.34%
+     - 1.57%, 2.34%
+   * - Power at the workload
+     - 194.35 mW
+     - 194.35 mW
+   * - Frozen items, cells touched
+     - n/a
+     - ports, logic, clock tree, pins, pin order and outline unchanged;
+       2 added, 5 resized, 0 moved, 0 removed, 11 nets routed again
+   * - DRC
+     - 0 beyond stock classes
+     - 0 beyond stock classes
+
+The change order's worst slew lies on a buffer input of the clock tree, which
+the change order keeps as built. The base's tree was built to 45 ps at its
+sinks, and its upper nets reach 84.6 ps, 5.4 ps under the new limit.

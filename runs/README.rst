@@ -92,10 +92,10 @@ named in the first column.
      - 17,810
    * - 009-change-order
      - MISS_ENTRIES 6, 117,428 cells, change order on the base of 008
-     - one ECO round, routed and filled
-     - +35.8
+     - one ECO round, GDS and whole sign-off of both revisions, SIGNOFF PASS
+     - +34.1
      - 0
      - +6.7 (10 ps uncertainty)
      - n/a
-     - 0 router
-     - 17,811
+     - 0 router, 0 deck beyond stock classes
+     - 17,810

@@ -84,7 +84,7 @@ def main():
         print(f"check eco: macro {name} was {base[name]}, is {eco.get(name)}")
     print(f"check eco: {len(macros) - len(changed_macros)} of {len(macros)} macros in place")
 
-    # Take the cells, fill, taps and macros aside
+    # Select the standard cells, without fill, taps and macros
     def is_cell(master):
         if master not in masters:
             fail(f"no LEF gives the master {master}")

@@ -22,12 +22,14 @@ wiring above M3.
 
 The RTL is frozen at commit `e544dbb`, and the outline with it: a core of
 407.808 x 204.120 um and a die of 416.880 x 208.440 um (86,894.5 um2), 2:1,
-at 46% utilization. The base revision is signed off. `make signoff` from a
-clean checkout of commit `43f85a9` rebuilt everything to GDS and the hand-off
-views, passed every project check and ended with `SIGNOFF PASS tex_l15: 29
-passed`, both modes at every corner among them (runs/008). The figures below
-come from that run, which repeated those of the run before it exactly,
-unless another run is named. The pending list is empty.
+at 46% utilization. Both revisions are signed off: the base (`tex_l15`) and
+the change order (`tex_l15_eco`), which raises the hold uncertainty to 10 ps
+and tightens the transition limit to 90 ps. `make signoff` from a clean
+checkout of commit `96f8aee` rebuilt both to GDS and the hand-off views,
+passed every project check on both and ended with `SIGNOFF PASS tex_l15: 28
+passed` and `SIGNOFF PASS tex_l15_eco: 29 passed`, both modes at every corner
+among them (runs/009). The base's figures equal those of runs/008, which the
+table below names where it gives them. The pending list is empty.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -53,20 +55,20 @@ unless another run is named. The pending list is empty.
 | Power at the workload, typical corner | estimate 103 to 123 mW | 194.4 mW, 146.0 mW of it in the macros | sign-off `power` |
 | Change-order limits on the routed base | within 3% of instances, hold buffers under 10% of cell area | no hold endpoint below 0 with 10 ps uncertainty, 3 pins over 90 ps, hold buffers 3.75% of cell area | runs/009, round 0 |
 
-The change order (`tex_l15_eco`) is a script on the routed base. It raises
-the hold uncertainty to 10 ps and tightens the transition limit to 90 ps, and
-one round resized five cells and split two long nets (runs/009). Its figures
-are in the second table.
+The change order is a script on the routed base. One round resized five
+cells and split two long nets, and left the rest of the layout as it was
+(runs/009).
 
 | Target of the change order | Specification | Measured | Run |
 |---|---|---|---|
-| Hold at FF and SS with 10 ps uncertainty, both modes | met | +6.7 ps | runs/009, round 1 |
-| Max transition | 90 ps | 84.8 ps at SS, on a clock leaf | runs/009, round 1 |
-| Setup at SS | stays met | +35.8 ps | runs/009, round 1 |
-| Instances added, resized or moved | at most 3% (3,522 cells) | 7 (2 added, 5 resized) | sign-off `frozen`, runs/009 |
+| Hold at FF and SS with 10 ps uncertainty, both modes | met | +6.7 ps | sign-off `slack` |
+| Max transition | 90 ps | 84.6 ps, on a clock tree buffer | sign-off `electrical` |
+| Setup at SS, both modes | stays met | +34.1 ps func, +70.3 ps shift | sign-off `slack` |
+| Instances added, resized or moved | at most 3% (3,522 cells) | 7 (2 added, 5 resized) | sign-off `frozen`, `goals` |
 | RTL, pins, macro placement, clock tree | frozen | unchanged | sign-off `frozen`, `make check-eco` |
 | Hold buffers | under 10% of cell area | 3.75% | `make check-eco` |
-| Equivalence with the frozen RTL | proved | proved | sign-off `equiv`, `rtl` |
+| Equivalence with the frozen RTL | proved | proved | sign-off `equiv`, `rtl`, and the equivalence tool |
+| Every target of the base | as above | met; IR drop, power, skew and clock-pin slew equal the base's, SLVT 7.46%, every scan chain shifts | sign-off, `make checks` |
 
 Open items:
 
@@ -103,11 +105,11 @@ equivalence tools are described in [tools/README.rst](tools/README.rst).
 | `make check-eco` | holds the change order's macros to the base and its hold buffers under 10% of cell area |
 | `make signoff` | builds both revisions to GDS and the views, runs the project checks of both and the whole sign-off of each (`signoff/tex_l15.toml`, `signoff/tex_l15_eco.toml`), outside CI (`SIGNOFF_ARGS` adds options such as `--record`) |
 
-A clean CI run (`.ci/run` in a fresh clone of commit `6853319`) took 14
-minutes on this machine, and one of commit `43f85a9` took 19 minutes with a
-whole sign-off run beside it. The bench with the mutants and the early sign-off of
-the placed DEF take most of it. `make signoff` from a clean checkout took 77
-minutes (runs/008), 61 of them in the sign-off run.
+A clean CI run (`.ci/run` in a fresh clone of commit `96f8aee`) took 17
+minutes on this machine, with `make signoff` running beside it. The bench with the mutants and the early sign-off of
+the placed DEF take most of it. `make signoff` from a clean checkout took 174
+minutes for both revisions (runs/009), about 146 of them in the two sign-off
+runs.
 
 `make` with no target builds to GDS and the hand-off views and draws both
 pictures. Everything is rebuilt from committed files into `build/`.
