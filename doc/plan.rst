@@ -602,8 +602,8 @@ don't-touch, so that the tree and its sinks keep their masters and places.
 Each round then does the following:
 
 1. It extracts the layout as sign-off does and times it at SS, TT and FF.
-2. It removes the fill, resizes or buffers every net whose slew is within 5%
-   of the limit, and puts a buffer halfway along each long net whose slew
+2. It removes the fill, resizes or buffers every net whose slew is over 95%
+   of the limit (85.5 ps), and puts a buffer halfway along each long net that
    resizing could not bring under that target.
 3. It repairs hold only where an end is short of 2 ps of slack, and setup only
    where it has become negative.
