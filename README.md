@@ -150,8 +150,8 @@ each take about 5 minutes (a Verilator build), so they run outside CI.
 | tb/ | top-level testbench and its reference model |
 | model/ | Murphi models of the invalidation messages and the bank pipeline |
 | tests/cases/ | test inputs that the project writes, the model counterexamples among them |
-| constraints/ | SDC of the `func` and `shift` modes |
-| flow/ | floorplan, pins, power grid, scan and placement scripts, and the pin order |
+| constraints/ | SDC of the `func` and `shift` modes, and the change order's additions |
+| flow/ | floorplan, pins, power grid, scan, placement, clock tree and change order scripts, and the pin order |
 | scripts/ | the project's checks, the bump feed points and the layout pictures |
 | tools/ | everything that names the team's own tools |
 | signoff/ | sign-off configuration, locked limits and open items |
