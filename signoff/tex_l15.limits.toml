@@ -3,7 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size of about 50,000 cells, taken twice as a ceiling
+# planned size for the size check of the synthesized netlist, twice the
+# estimate of about 50,000 cells
 cells = 100000
 
 [limits]
@@ -88,3 +89,8 @@ min = 3.98
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 9
+
+# outline at 46% utilization, frozen with the RTL
+[[goal]]
+figure = "die_area_um2"
+max = 86895
