@@ -3,7 +3,8 @@
 EQUIVALENCE_NETLIST ?= build/synth/tex_l15.v
 EQCHECK_NETLIST ?= $(EQUIVALENCE_NETLIST)
 EQCHECK_HINTS ?= build/synth/stages
-EQCHECK_DIR ?= build/eqcheck/$(basename $(notdir $(EQCHECK_NETLIST)))
+EQUIVALENCE_DIR ?= build/eqcheck/$(basename $(notdir $(EQCHECK_NETLIST)))
+EQCHECK_DIR := $(EQUIVALENCE_DIR)
 EQCHECK_WALL_S ?= 3600
 
 EQCHECK_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
