@@ -52,7 +52,7 @@ function:
 # where the base's fails, and either failure fails the target.
 signoff: views views-eco four-state bumps
 	$(MAKE) check-eco
-	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(FLOW_WORK)/views_eco/tex_l15.v EQCHECK_DIR=build/eqcheck/eco
+	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(FLOW_WORK)/views_eco/tex_l15.v EQUIVALENCE_DIR=build/equivalence/eco
 	$(MAKE) checks SCAN_NETLIST=$(VIEW_DIR)/tex_l15.v
 	$(MAKE) checks CHECKS_DIR=build/checks/eco SCAN_NETLIST=$(FLOW_WORK)/views_eco/tex_l15.v \
 		VT_LAYOUT=$(FLOW_WORK)/tex_l15_eco.def

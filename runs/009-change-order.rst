@@ -139,7 +139,7 @@ change order's. Later commits change only the documents, the run records,
    check utilization: pass, utilization 46.28 % within 45 to 47 %
    check eco: 20 of 20 macros in place
    check eco: pass, macros in place, hold buffers 3.75 % under 10.0 %
-   eqcheck: exit 0 after 24 s
+   equivalence of the change order: exit 0 after 24 s
    SIGNOFF PASS tex_l15: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    PASS  frozen       6 of 6 items passed, 721 s
    PASS  electrical   13 of 13 items passed, 1090 s
