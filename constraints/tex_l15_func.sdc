@@ -17,7 +17,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Scan enable is held low in functional operation, so the scan data inputs of the flops are not timed here.
+# Hold scan enable low in functional operation
+# The scan flop's checks on its scan input don't depend on the enable, so the
+# scan links are still timed here, at the functional period.
 # The layout flow sets SCAN_EN_FREE to leave it free, so that timing repair also covers the shift paths.
 if {![info exists ::env(SCAN_EN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]

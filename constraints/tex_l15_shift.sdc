@@ -17,7 +17,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Scan enable is held high while the chains shift, so the functional data inputs of the flops are not timed here.
+# Hold scan enable high while the chains shift
+# The scan flop's checks on its data input don't depend on the enable, so the
+# functional paths are still timed here, at the shift period.
 set_case_analysis 1 [get_ports scan_en]
 
 # Derate cells and nets

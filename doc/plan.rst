@@ -303,14 +303,82 @@ minimum length, are given in *tex_l15 interface*, section "Resets".
 Timing exceptions
 -----------------
 
-The constraints hold every crossing between the two clocks to a maximum delay
-of one ``clk_core`` period (943.4 ps), without clock latency, in each
-direction, and take hold off those paths. The bound is shorter than the
-two-flop synchronizers' latency, so a bridge payload is stable before the side
-that reads it sees the request or acknowledge that qualifies it. The path from
-``rst_core_n`` to its synchronizer has the same bound, and ``hresetn`` is timed
-as an ``hclk`` input like the AHB-Lite ports. There are no clock groups and no
-false paths beyond these hold exceptions.
+Each mode reads seven exceptions, so sign-off counts 14. Four of them bound the
+crossings between ``clk_core`` and ``hclk`` to one ``clk_core`` period
+(943.4 ps) without clock latency, in each direction, and take hold off those
+paths. The bound is shorter than the two-flop synchronizers' latency, so a
+bridge payload is stable before the side that reads it sees the request or
+acknowledge that qualifies it. Two give the path from ``rst_core_n`` to its
+synchronizer the same bound and no hold check. The last holds ``scan_en`` at
+the mode's value. There are no multicycle paths, no clock groups and no false
+paths beyond the hold exceptions, and ``hresetn`` is timed as an ``hclk``
+input like the AHB-Lite ports.
+
+The table gives the endpoints that each exception covers at the slow corner.
+A ``set_max_delay`` and the ``set_false_path -hold`` beside it cover the same
+endpoints, so the 1,472 endpoints that sign-off adds up are 368 pins, each
+counted twice in each mode. No exception covers a path that starts and ends on
+one clock, so none needs a proof or a testbench assertion of its own. The
+change order's constraints add no exception.
+
+=====  ==========================  =========  ================  ==================================  ======================
+Mode   Exception                   Endpoints  Clocks            Covers                              Backing
+=====  ==========================  =========  ================  ==================================  ======================
+func   ``set_case_analysis 0`` on  none       none              scan enable of the 23,726 scan      mode setting, cuts no
+       ``scan_en``                                              flops and test enable of the 65     path
+                                                                clock gates, held low
+func   ``set_max_delay 943.4``     1          ``rst_core_n``    ``rst_core_n`` into the first       asynchronous input
+       from ``rst_core_n``                    (none) to         stage of its synchronizer
+                                              ``clk_core``
+func   ``set_false_path -hold``    1          ``rst_core_n``    the same path                       asynchronous input
+       from ``rst_core_n``                    (none) to
+                                              ``clk_core``
+func   ``set_max_delay 943.4``     333        ``hclk`` to       request into its synchronizer (1),  between asynchronous
+       from ``hclk`` to                       ``clk_core``      bridge word, write flag and write   clocks
+       ``clk_core``                                             data into the seeds (64),
+                                                                threshold (11), sweep command (1),
+                                                                counters (224) and response
+                                                                register (32)
+func   ``set_false_path -hold``    333        ``hclk`` to       the same paths                      between asynchronous
+       from ``hclk`` to                       ``clk_core``                                          clocks
+       ``clk_core``
+func   ``set_max_delay 943.4``     34         ``clk_core`` to   acknowledge and core-up flag into   between asynchronous
+       from ``clk_core`` to                   ``hclk``          their synchronizer (2), response    clocks
+       ``hclk``                                                 register into ``ahb_hrdata`` (32)
+func   ``set_false_path -hold``    34         ``clk_core`` to   the same paths                      between asynchronous
+       from ``clk_core`` to                   ``hclk``                                              clocks
+       ``hclk``
+shift  ``set_case_analysis 1`` on  none       none              the same pins held high, and the    mode setting, cuts no
+       ``scan_en``                                              40 enables of the RAMs held low     path
+shift  ``set_max_delay 943.4``     1          ``rst_core_n``    ``rst_core_n`` into the first       asynchronous input
+       from ``rst_core_n``                    (none) to         stage of its synchronizer
+                                              ``clk_core``
+shift  ``set_false_path -hold``    1          ``rst_core_n``    the same path                       asynchronous input
+       from ``rst_core_n``                    (none) to
+                                              ``clk_core``
+shift  ``set_max_delay 943.4``     333        ``hclk`` to       request into its synchronizer (1),  between asynchronous
+       from ``hclk`` to                       ``clk_core``      bridge word, write flag and write   clocks
+       ``clk_core``                                             data into the seeds (64),
+                                                                threshold (11), sweep command (1),
+                                                                counters (224) and response
+                                                                register (32)
+shift  ``set_false_path -hold``    333        ``hclk`` to       the same paths                      between asynchronous
+       from ``hclk`` to                       ``clk_core``                                          clocks
+       ``clk_core``
+shift  ``set_max_delay 943.4``     34         ``clk_core`` to   acknowledge and core-up flag into   between asynchronous
+       from ``clk_core`` to                   ``hclk``          their synchronizer (2), response    clocks
+       ``hclk``                                                 register into ``ahb_hrdata`` (32)
+shift  ``set_false_path -hold``    34         ``clk_core`` to   the same paths                      between asynchronous
+       from ``clk_core`` to                   ``hclk``                                              clocks
+       ``hclk``
+=====  ==========================  =========  ================  ==================================  ======================
+
+Every endpoint of the crossings is either the first stage of a two-flop
+synchronizer or a payload register that a synchronized request or acknowledge
+qualifies, as the crossing entries of the sign-off configuration list them.
+The case analysis cuts no path. The scan inputs of the flops stay timed against
+their clock in the functional mode, because the cells' checks on them do not
+depend on the scan enable.
 
 Clock gates
 -----------
