@@ -11,7 +11,8 @@ FLOW_SDC ?= constraints/tex_l15_func.sdc
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 # The repair after detailed routing runs the router's own command, so its
-# hook stands in this folder.
+# hook stands in this folder. The hold repairs before it take the router's
+# own option that pads only the ends under the hold margin.
 #
 # The netlist comes from synthesis, so the stock flow's own synthesis files
 # are marked old (-o). Its database of the netlist is then never remade by
@@ -24,6 +25,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) \
 	SDC_FILE=$(abspath $(FLOW_SDC)) \
 	POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/route_post.tcl \
+	HOLD_REPAIR_ARGS=-hold_missed_only \
 	-o $(FLOW_RESULTS)/1_2_yosys.v \
 	-o $(FLOW_RESULTS)/1_2_yosys.sdc
 
@@ -55,7 +57,7 @@ $(FLOW_WORK)/tex_l15_placed.def: $(FLOW_WORK)/tex_l15_floorplan.def $(PLACE_SCRI
 place: $(FLOW_WORK)/tex_l15_placed.def
 
 CTS_SCRIPTS := $(addprefix $(CURDIR)/flow/,route.mk cts_pre.tcl cts_post.tcl)
-ROUTE_SCRIPTS := $(CURDIR)/tools/route_post.tcl
+ROUTE_SCRIPTS := $(CURDIR)/tools/route_post.tcl $(CURDIR)/flow/global_route_pre.tcl
 FINAL_SCRIPTS := $(addprefix $(CURDIR)/flow/,final_pre.tcl route_report.tcl)
 ROUTE_REPORT = for mode in func shift; do \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_report.tcl FLOW_REPORT_DIR=$(FLOW_REPORTS) \
