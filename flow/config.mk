@@ -58,8 +58,17 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
 # placement
-export PLACE_DENSITY = 0.62
+# The cells after the tree take 0.31 of the room that the macros leave
+# (17,000 of 55,900 um2). The density target spreads them over half as much
+# again, which leaves each bin room for the tree, the hold buffers and the
+# router's repairs.
+export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
+
+# Keep none of the buffers that timing-driven placement inserts
+# Its repair runs while cells still move, and kept about 31,000 buffers and
+# inverters for a slack that the later repairs reach with 8,000 fewer cells.
+export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/detail_place_post.tcl

@@ -182,9 +182,14 @@ report_worst_slack -min -digits 1
 repair_design -slew_margin 25 -verbose
 
 # Repair setup and hold
-# The hold margin keeps 10 ps at every end, so that a later rise of the hold
-# uncertainty touches few cells.
-repair_timing_helper
+# The hold margin keeps 5 ps at every end, which with the constraints' 5 ps
+# covers the change order's 10 ps of hold uncertainty. Ends that already meet
+# the margin get no padding, when HOLD_REPAIR_ARGS says so.
+set hold_args {}
+if {[info exists ::env(HOLD_REPAIR_ARGS)]} {
+  set hold_args $::env(HOLD_REPAIR_ARGS)
+}
+repair_timing_helper {*}$hold_args
 detailed_placement
 check_placement -verbose
 

@@ -13,9 +13,10 @@ CTS_BUFFERS = $(foreach size,4 6f 8 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
 export CTS_ARGS = -repair_clock_nets -max_skew 30 -max_slew 45 -buf_list "$(CTS_BUFFERS)"
 
 # timing repair after the tree
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
 
 # global and detailed routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/global_route_pre.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
