@@ -32,7 +32,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOORPLAN_SCRIPTS := $(addprefix $(CURDIR)/flow/,config.mk floorplan.tcl pins.tcl pin_order.cfg scan_swap.tcl macro_place.tcl pdn.tcl)
 PLACE_SCRIPTS := $(addprefix $(CURDIR)/flow/,global_place_post.tcl scan_stitch.tcl place_checks.tcl detail_place_post.tcl place_report.tcl)
 
-.PHONY: floorplan place cts route final gds eco-check eco flow-clean
+.PHONY: floorplan place cts route final gds eco-check eco growth flow-clean
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST) $(FLOW_SDC)
 	mkdir -p $(FLOW_RESULTS)
@@ -171,3 +171,37 @@ eco: $(FLOW_WORK)/tex_l15_eco.def
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/objects $(FLOW_WORK)/reports $(FLOW_WORK)/*.def
+
+# Cell growth by flow step and kind of net, and where the hold buffers sit
+# Each stage's database is listed in a session of its own, and the hold
+# buffers' ends are timed one mode and corner a session on the routed DEF's
+# extraction.
+GROWTH_DIR := $(FLOW_WORK)/growth
+GROWTH_STAGES := 1_synth 2_1_floorplan 2_3_floorplan_tapcell 2_floorplan 3_3_place_gp \
+	3_4_place_resized 3_5_place_dp 4_1_cts 5_1_grt 5_2_route 6_final
+GROWTH_SCRIPTS := $(CURDIR)/flow/cell_growth.tcl $(CURDIR)/scripts/cell_growth.py $(CURDIR)/flow/eco_extract.tcl
+
+$(GROWTH_DIR)/growth.txt: $(FLOW_RESULTS)/6_final.odb $(FLOW_WORK)/tex_l15.def $(GROWTH_SCRIPTS)
+	rm -rf $(GROWTH_DIR)
+	mkdir -p $(GROWTH_DIR)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cell_growth.tcl RUN_LOG_NAME_STEM=growth_list \
+		GROWTH_DIR=$(GROWTH_DIR)/listings GROWTH_STAGE_DIR=$(FLOW_RESULTS) \
+		GROWTH_STAGES="$(GROWTH_STAGES)" GROWTH_NET_STAGES=6_final
+	python3 scripts/cell_growth.py --listings $(GROWTH_DIR)/listings --stages $(GROWTH_STAGES) \
+		--endpoints $(GROWTH_DIR)/endpoints.txt > $(GROWTH_DIR)/first_pass.txt
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=growth_extract \
+		OPENROAD_EXE=$(EXTRACT_EXE) EXTRACT_DEF=$(FLOW_WORK)/tex_l15.def EXTRACT_SPEF=$(GROWTH_DIR)/base.spef
+	for mode in func shift; do \
+		for corner in fast slow; do \
+			$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cell_growth.tcl RUN_LOG_NAME_STEM=growth_hold_$${mode}_$$corner \
+				GROWTH_STEP=hold GROWTH_MODE=$$mode GROWTH_CORNER=$$corner GROWTH_DIR=$(GROWTH_DIR)/hold \
+				GROWTH_TIMING_ODB=$(FLOW_RESULTS)/6_final.odb GROWTH_SPEF=$(GROWTH_DIR)/base.spef \
+				GROWTH_ENDPOINTS=$(GROWTH_DIR)/endpoints.txt || exit 1; \
+		done; \
+	done
+	python3 scripts/cell_growth.py --listings $(GROWTH_DIR)/listings --stages $(GROWTH_STAGES) \
+		--hold $(GROWTH_DIR)/hold/hold_func_fast.tsv $(GROWTH_DIR)/hold/hold_func_slow.tsv \
+		$(GROWTH_DIR)/hold/hold_shift_fast.tsv $(GROWTH_DIR)/hold/hold_shift_slow.tsv \
+		--details $(GROWTH_DIR)/hold_details.tsv > $@
+
+growth: $(GROWTH_DIR)/growth.txt
