@@ -244,10 +244,15 @@ for {set round 1} {$round <= $max_rounds && ![limits_met $before]} {incr round} 
   }
 
   # Repair hold where it is short of the target
-  # Hold repair also pads ends that meet narrowly, so it runs only when an
-  # end misses the target, to keep the touched cells few.
+  # Hold repair also pads ends that meet narrowly unless HOLD_REPAIR_ARGS
+  # says otherwise, so it runs only when an end misses the target, to keep
+  # the touched cells few.
+  set hold_args {}
+  if {[info exists ::env(HOLD_REPAIR_ARGS)]} {
+    set hold_args $::env(HOLD_REPAIR_ARGS)
+  }
   if {[worst_slack -min] < $hold_target} {
-    repair_timing -hold -hold_margin $hold_target -skip_pin_swap -skip_gate_cloning -skip_vt_swap
+    repair_timing -hold -hold_margin $hold_target -skip_pin_swap -skip_gate_cloning -skip_vt_swap {*}$hold_args
   }
 
   # Repair setup where the rounds cost it
