@@ -57,6 +57,79 @@ if {$step eq "layout"} {
   puts "Views: writing tex_l15.spef"
   write_spef [file join $view_dir tex_l15.spef]
 
+} elseif {$step in {func shift}} {
+
+  # Read both corners
+  set mode $step
+  define_corners slow fast
+  foreach corner {slow fast} prefix {WC BC} {
+    foreach lib_file [concat $::env(${prefix}_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+      read_liberty -corner $corner $lib_file
+    }
+  }
+
+  # Read the routed block in one mode
+  # A port delay with a reference pin can't be replaced in OpenSTA, so each
+  # mode is read in a session of its own.
+  read_db $final_odb
+  rename_port_named_nets
+  set ::clock_tree_built 1
+  read_sdc $::env(PROJECT_ROOT)/constraints/tex_l15_$mode.sdc
+  if {[info exists ::env(VIEW_EXTRA_SDC)]} {
+    read_sdc $::env(VIEW_EXTRA_SDC)
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner [file join $view_dir tex_l15.spef]
+  }
+  puts "Views: $mode setup slack [format %.1f [worst_slack -max -corner slow]] ps at slow, hold slack [format %.1f [worst_slack -min -corner fast]] ps at fast"
+
+  # Write the mode's constraints as plain commands
+  set written_sdc [file join $::env(OBJECTS_DIR) tex_l15_${mode}_written.sdc]
+  write_sdc -digits 4 $written_sdc
+  set sdc_file [open $written_sdc]
+  set written [read $sdc_file]
+  close $sdc_file
+
+  # Name the driving cell without its library
+  # With both corners loaded, write_sdc names the slow library, which a
+  # session at another corner does not have.
+  set written [regsub -all -line {^(set_driving_cell) -library \S+} $written {\1}]
+
+  # Find the reference pins of the port delays
+  set reference_pins {}
+  foreach {match name} [regexp -all -inline {\-reference_pin \[get_pins \{([^\}]+)\}\]} $written] {
+    lappend reference_pins $name
+  }
+  set reference_pins [lsort -unique $reference_pins]
+  if {[llength $reference_pins] == 0} {
+    error "no port delay of $mode has a reference pin"
+  }
+
+  # Write the hand-off constraints
+  # The port delays keep the reference pin that the mode's own constraints
+  # pick on this tree with both corners loaded, so a timer reads the pin's
+  # arrival at its own corner. The arrivals are noted for timers that take
+  # no reference pin.
+  set view_sdc [file join $view_dir tex_l15_$mode.sdc]
+  set sdc_file [open $view_sdc w]
+  set title "tex_l15 [dict get {func functional shift {scan shift}} $mode] mode on the routed block"
+  if {[info exists ::env(VIEW_EXTRA_SDC)]} {
+    append title ", change order"
+  }
+  puts $sdc_file "# $title"
+  puts $sdc_file ""
+  puts $sdc_file "# Port delays count from the clock arrival at these register pins"
+  foreach name $reference_pins {
+    set pin [get_pins $name]
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    puts $sdc_file "# [get_full_name $pin] [format %.1f $late] ps late at slow, [format %.1f $early] ps early at fast"
+  }
+  puts $sdc_file ""
+  puts -nonewline $sdc_file [regsub {^(#[^\n]*\n)*} $written ""]
+  close $sdc_file
+  puts "Views: wrote [file tail $view_sdc] with [llength $reference_pins] reference pins"
+
 } else {
 
   # Read one corner
