@@ -91,38 +91,81 @@ final: $(FLOW_WORK)/tex_l15.def
 
 gds: $(FLOW_WORK)/tex_l15.gds
 
-# Hand-off views, one router session for the layout views and one per corner
+# Hand-off views, one router session for the layout views, one per mode
+# and one per corner
 # VIEW_VARIANT=eco writes the change order's views from its own database,
-# with its constraints beside the modes' own.
+# with its constraints folded into each mode's hand-off constraints.
 VIEW_VARIANT ?= base
 VIEW_CORNERS := ss tt ff
+VIEW_MODES := func shift
 VIEW_SDC_FILES := constraints/tex_l15_func.sdc constraints/tex_l15_shift.sdc
 ifeq ($(VIEW_VARIANT),eco)
 VIEW_DIR := $(FLOW_WORK)/views_eco
 VIEW_LAYOUT := $(FLOW_WORK)/tex_l15_eco
 VIEW_SDC_FILES += constraints/tex_l15_eco.sdc
 VIEW_ORFS_ARGS := FLOW_VARIANT=eco VIEW_EXTRA_SDC=$(CURDIR)/constraints/tex_l15_eco.sdc
+VIEW_CHECK_ARGS := FLOW_VARIANT=eco CHECK_EXTRA_SDC=$(CURDIR)/constraints/tex_l15_eco.sdc
 else
 VIEW_DIR := $(FLOW_WORK)/views
 VIEW_LAYOUT := $(FLOW_WORK)/tex_l15
 VIEW_ORFS_ARGS :=
+VIEW_CHECK_ARGS :=
 endif
-VIEW_COPIES := tex_l15.gds $(notdir $(VIEW_SDC_FILES)) pin_order.cfg
+VIEW_COPIES := tex_l15.gds pin_order.cfg
 VIEW_FILES := $(addprefix $(VIEW_DIR)/,tex_l15.lef tex_l15.v tex_l15.spef \
-	$(foreach corner,$(VIEW_CORNERS),tex_l15_$(corner).lib) $(VIEW_COPIES))
+	$(foreach corner,$(VIEW_CORNERS),tex_l15_$(corner).lib) \
+	$(foreach mode,$(VIEW_MODES),tex_l15_$(mode).sdc) $(VIEW_COPIES))
 VIEW_SOURCES := $(CURDIR)/flow/views.tcl $(VIEW_SDC_FILES) flow/pin_order.cfg
 
+# The mode steps read the layout step's SPEF, and each mode has a session
+# of its own.
 $(VIEW_FILES) &: $(VIEW_LAYOUT).def $(VIEW_LAYOUT).gds $(VIEW_SOURCES)
 	rm -rf $(VIEW_DIR)
 	mkdir -p $(VIEW_DIR)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_layout \
 		NUM_CORES=4 VIEW_DIR=$(VIEW_DIR) VIEW_STEP=layout $(VIEW_ORFS_ARGS)
-	for corner in $(VIEW_CORNERS); do \
-		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
-			NUM_CORES=4 VIEW_DIR=$(VIEW_DIR) VIEW_STEP=$$corner $(VIEW_ORFS_ARGS) || exit 1; \
+	for step in $(VIEW_MODES) $(VIEW_CORNERS); do \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$step \
+			NUM_CORES=4 VIEW_DIR=$(VIEW_DIR) VIEW_STEP=$$step $(VIEW_ORFS_ARGS) || exit 1; \
 	done
 	cp $(VIEW_LAYOUT).gds $(VIEW_DIR)/tex_l15.gds
-	cp $(VIEW_SDC_FILES) flow/pin_order.cfg $(VIEW_DIR)/
+	cp flow/pin_order.cfg $(VIEW_DIR)/
+
+# Hand-off constraints against the committed ones, in OpenROAD
+# Each mode and corner is read once with the committed constraints and once
+# with the hand-off ones, which must not need sign-off's helper.
+VIEW_CHECK_DIR := $(FLOW_REPORTS)/views_check_$(VIEW_VARIANT)
+
+.PHONY: views-check views-check-selftest
+
+views-check: $(VIEW_FILES) $(CURDIR)/flow/views_check.tcl
+	mkdir -p $(VIEW_CHECK_DIR)
+	for mode in $(VIEW_MODES); do \
+		for corner in slow fast; do \
+			for role in committed standalone; do \
+				$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views_check.tcl OPENROAD_EXE=$(EXTRACT_EXE) \
+					NUM_CORES=4 CHECK_VIEW_DIR=$(VIEW_DIR) CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+					CHECK_ROLE=$$role CHECK_RESULT_DIR=$(VIEW_CHECK_DIR) $(VIEW_CHECK_ARGS) \
+					RUN_LOG_NAME_STEM=views_check_$${mode}_$${corner}_$$role || exit 1; \
+			done; \
+		done; \
+	done
+
+# Show that the check fails on a hand-off SDC with one port delay changed
+views-check-selftest: views-check
+	rm -rf $(VIEW_CHECK_DIR)_damaged
+	mkdir -p $(VIEW_CHECK_DIR)_damaged/views
+	ln -s $(VIEW_DIR)/tex_l15.v $(VIEW_DIR)/tex_l15.spef $(VIEW_CHECK_DIR)_damaged/views/
+	sed '0,/set_input_delay 380.0000 \(.*\)-max\(.*l1_0_req_addr\[5\]\)/s//set_input_delay 1380.0000 \1-max\2/' \
+		$(VIEW_DIR)/tex_l15_func.sdc > $(VIEW_CHECK_DIR)_damaged/views/tex_l15_func.sdc
+	! cmp -s $(VIEW_DIR)/tex_l15_func.sdc $(VIEW_CHECK_DIR)_damaged/views/tex_l15_func.sdc
+	cp $(VIEW_CHECK_DIR)/views_check_func_slow.txt $(VIEW_CHECK_DIR)_damaged/
+	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views_check.tcl OPENROAD_EXE=$(EXTRACT_EXE) NUM_CORES=4 \
+		CHECK_VIEW_DIR=$(VIEW_CHECK_DIR)_damaged/views CHECK_MODE=func CHECK_CORNER=slow \
+		CHECK_ROLE=standalone CHECK_RESULT_DIR=$(VIEW_CHECK_DIR)_damaged \
+		RUN_LOG_NAME_STEM=views_check_damaged > $(VIEW_CHECK_DIR)_damaged/check.log 2>&1
+	grep -q "FAIL func slow setup_wns_ps" $(VIEW_CHECK_DIR)_damaged/check.log
+	@echo "views-check: failed on the changed port delay, as it must"
 
 # The change order's limits on the routed base, one mode and corner a session.
 # The base is frozen, so this rule never remakes it and stops where it is missing.
