@@ -248,3 +248,34 @@ $(GROWTH_DIR)/growth.txt: $(FLOW_RESULTS)/6_final.odb $(FLOW_WORK)/tex_l15.def $
 		--details $(GROWTH_DIR)/hold_details.tsv > $@
 
 growth: $(GROWTH_DIR)/growth.txt
+
+# Worst paths of a routed revision, one mode and corner a session
+# VIEW_VARIANT=eco takes the change order's layout and adds its constraints.
+# The layout is never remade here, so the rule stops where its DEF is missing.
+# Its DEF is extracted in OpenROAD first, as sign-off extracts it. The two
+# corners of a mode run side by side, and each session keeps its own log.
+WORST_DIR := $(FLOW_REPORTS)/worst_paths_$(VIEW_VARIANT)
+WORST_SPEF := $(WORST_DIR)/tex_l15.spef
+WORST_EXTRA_SDC := $(if $(filter eco,$(VIEW_VARIANT)),$(CURDIR)/constraints/tex_l15_eco.sdc)
+
+.PHONY: worst-paths
+
+worst-paths: $(CURDIR)/flow/worst_paths.tcl $(CURDIR)/flow/eco_extract.tcl scripts/worst_paths.py
+	test -f $(VIEW_LAYOUT).def
+	rm -rf $(WORST_DIR)
+	mkdir -p $(WORST_DIR)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=worst_paths_extract \
+		OPENROAD_EXE=$(EXTRACT_EXE) NUM_CORES=4 $(VIEW_ORFS_ARGS) \
+		EXTRACT_DEF=$(VIEW_LAYOUT).def EXTRACT_SPEF=$(WORST_SPEF)
+	for mode in func shift; do \
+		pids=""; \
+		for corner in slow fast; do \
+			$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/worst_paths.tcl RUN_LOG_NAME_STEM=worst_paths_$${mode}_$$corner \
+				OPENROAD_EXE=$(EXTRACT_EXE) NUM_CORES=4 $(VIEW_ORFS_ARGS) \
+				WORST_DEF=$(VIEW_LAYOUT).def WORST_SPEF=$(WORST_SPEF) WORST_EXTRA_SDC=$(WORST_EXTRA_SDC) \
+				WORST_MODE=$$mode WORST_CORNER=$$corner WORST_DIR=$(WORST_DIR) > /dev/null & \
+			pids="$$pids $$!"; \
+		done; \
+		for pid in $$pids; do wait $$pid || exit 1; done; \
+	done
+	python3 scripts/worst_paths.py $(WORST_DIR) --output $(WORST_DIR)/worst_paths.rst
