@@ -447,12 +447,38 @@ keeps cycle 4 within the channel's width. The bank pipeline of cycles 3 to 5 is
 placed in the channel, and the bank return register sits at its top beside the
 read pins.
 
-The north band is the remaining 125 um. Under each L1 port's pins lies its port
-slice, above each bank its bank front and miss table, and in the centre the L2
-interface and the post engine. The request and return crossbars run east and
-west through this band. The AHB slave, the bridge, the registers and the reset
-synchronizers sit at its west end, because the south band leaves no room for a
-west strip.
+The north band is the remaining 125 um. The logic of the port slices, the bank
+fronts, the miss tables, the crossbars, the L2 interface and the post engine is
+placed there as one cluster around the crossbars, not slice by slice under the
+pin groups. Because each port reaches every bank, the crossbars pull both ends
+of every path to the middle of the band. Fences that put each port slice under
+its pins, or each bank front over its column, left the other side of the
+crossbars in the middle and made every crossbar wire span the distance to a
+fence. The table gives the trials at global routing
+(runs/010-placement-trials.rst).
+
+==============================  ==========  =========  ============  ==========
+Placement                       Overflow    Wire (um)  Slack (ps)    Power (mW)
+==============================  ==========  =========  ============  ==========
+cluster at density 0.62         72          1,533,760  +21.6         107.2
+port registers fenced at pins   69          1,583,888  +15.0         108.6
+port slices fenced under pins   1,775       1,956,579  +0.5          124.6
+bank fronts fenced over banks   stopped     n/a        -638, placed  n/a
+cluster at density 0.45, built  80          1,556,577  +23.7         103.2
+==============================  ==========  =========  ============  ==========
+
+Overflow counts the global router's edges over the adjusted capacity, slack is
+the worst setup slack at SS after the router's repair, and power is the
+standard cells' at SS with the flow's default activity. The built placement
+uses a density of 0.45. The cells after the tree take 0.31 of the core that
+the macros leave (17,000 of 55,900 um2), and the density gives them half as
+much room again for the tree, the hold buffers and the router's repairs. At
+0.45 the cluster spans most of the band's width, from the inner half of L1
+port 0's pins to the inner half of L1 port 3's, so the outer ends of the two
+outer pin groups reach their registers over up to 80 um of wire, within the
+ports' 380 ps budget. The AHB slave, the bridge, the registers and the reset
+synchronizers sit at the band's west end, because the south band leaves no
+room for a west strip.
 
 The layout scripts find each macro by its master name and by the bank, data RAM
 and tag RAM numbers in its instance path. If you restructure the RTL, keep
