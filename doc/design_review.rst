@@ -9,6 +9,9 @@ The plan was then fixed. Findings R1 to R13 come from that review, and C1 to C4
 from a second review of the fixed plan. Findings L1 to L7 come from a review of
 the outline, power grid and clock tree sections after layout results changed
 them, by a reviewer who read only the statement of work and those sections.
+Findings F1 to F7 come from a review of the signed-off layouts of both
+revisions and of the hand-off, made from the repository and the layout
+pictures with no flow run.
 
 Each finding is covered by a bench run, named by its ``+test``, or by a run
 record in runs/. Figures in the failing cases are those of the plan and are estimates.
@@ -221,6 +224,67 @@ record in runs/. Figures in the failing cases are those of the plan and are esti
      - minor
      - The measured drop of the routed block is given with its run.
      - runs/008-clean-signoff.rst
+   * - F1
+     - The placed picture of run 008 showed nearly all logic in the middle
+       third of the north band. The registers of L1 port 0 had their median
+       74 um east of their pin group and those of port 3 42 um west of theirs,
+       while the specification placed each port slice under its pins and
+       each bank front over its column.
+     - serious
+     - Fences by the data flow were tried: port registers at their pins,
+       whole port slices under their pins, and bank fronts over their
+       columns. Each lost on wire length, overflow, slack and power, because
+       the crossbars join every port to every bank. The cluster is kept at a
+       density derived from the cell area (0.45 for 0.62), and the
+       specification's section "Placement" describes it with the figures.
+     - runs/010-placement-trials.rst
+   * - F2
+     - The routed base held 117,426 cells against 70,918 synthesized, and
+       38,000 of the added cells were explained nowhere.
+     - serious
+     - The growth is broken down by flow step and kind of net by ``make
+       growth``. Timing-driven placement had kept 31,241 buffers of its own
+       repair. It now keeps none, and the base holds 101,526 cells.
+     - runs/011-cell-growth-and-hold.rst
+   * - F3
+     - Hold repair added 8,490 buffers, and its last round added 3,464 for 5
+       ends under its margin.
+     - minor
+     - Every hold repair pads only the ends under its margin, and the margin
+       is 5 ps. The base holds 1,342 hold buffers (0.67% of cell area), 389
+       of them on scan links. Each is placed by end class, mode and corner.
+     - runs/011-cell-growth-and-hold.rst
+   * - F4
+     - No run record gave the worst paths of the final layouts.
+     - minor
+     - ``make worst-paths`` writes the five worst setup paths of each mode at
+       SS and the five worst hold ends at FF, split into cell, wire, macro,
+       port and clock terms, for either revision.
+     - runs/013-worst-paths.rst
+   * - F5
+     - Sign-off counted 14 exceptions over 1,472 endpoints, and no document
+       said which.
+     - minor
+     - The specification's section "Timing exceptions" lists each with its
+       endpoints. None covers a path inside one clock.
+     - sign-off ``sdc`` and ``record``
+   * - F6
+     - The Makefile named the equivalence tool's folder variable, and a run
+       record quoted the tool's log line.
+     - minor
+     - Both moved under tool-neutral names; the tool's names stand only in
+       tools/.
+     - none needed
+   * - F7
+     - The hand-off SDC sourced sign-off's helper by an absolute path, so a
+       parent's timer without that installation stopped at its first line.
+     - serious
+     - ``make views`` writes each mode's constraints as plain SDC, with the
+       change order's folded in for its revision and the reference pins'
+       clock arrivals noted. ``make views-check`` reads them in an OpenROAD
+       session without the helper and compares setup and hold with the
+       committed constraints.
+     - runs/015-standalone-constraints.rst
 
 The counterexamples of the Murphi models are replayed at the ports by
 ``+test=murphi`` and listed in *tex_l15 specification*, section "Model

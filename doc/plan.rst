@@ -473,10 +473,11 @@ standard cells' at SS with the flow's default activity. The built placement
 uses a density of 0.45. The cells after the tree take 0.31 of the core that
 the macros leave (17,000 of 55,900 um2), and the density gives them half as
 much room again for the tree, the hold buffers and the router's repairs. At
-0.45 the cluster spans most of the band's width, from the inner half of L1
-port 0's pins to the inner half of L1 port 3's, so the outer ends of the two
-outer pin groups reach their registers over up to 80 um of wire, within the
-ports' 380 ps budget. The AHB slave, the bridge, the registers and the reset
+0.45 the cluster spans most of the band's width. The registers of L1 port 0
+have their median at x = 156 um, 75 um east of that port's pin group, and
+those of L1 port 3 at 325 um, 10 um west of its group, so port 0's pins reach
+their registers over 75 to 155 um of wire. The port paths still meet their
+380 ps budget at SS. The AHB slave, the bridge, the registers and the reset
 synchronizers sit at the band's west end, because the south band leaves no
 room for a west strip.
 
