@@ -1,77 +1,385 @@
 =========================
-tex_l15 integration notes
+tex_l15 integration guide
 =========================
 
-tex_l15 is delivered in two revisions of one layout. The base (``tex_l15``)
-is the one that the current stepping ships. The change order
-(``tex_l15_eco``) is the same layout after the next stepping's hold and slew
-repair, with 10 ps of hold uncertainty and a 90 ps transition limit. Both have
-the same pins, macros, clock tree and outline, and differ in seven standard
-cells (runs/009-change-order.rst). Take the change order's views for a parent
-that signs off with the next stepping's rules.
+tex_l15 is the texture L1.5 cache of one shader array, a flat ASAP7 block
+with 20 SRAM macros that runs ``clk_core`` at 1.06 GHz and its AHB-Lite
+registers on ``hclk``. It is delivered in two revisions of one layout. The
+base (``tex_l15``) is the one that the current stepping ships. The change
+order (``tex_l15_eco``) is the same layout after a scripted hold and slew
+repair for the next stepping's sign-off rules, which raise the hold
+uncertainty to 10 ps and tighten the signal transition limit to 90 ps. Both
+revisions have the same outline, pins, macros and clock tree. Take the change
+order's views if your chip signs off with the next stepping's rules, and the
+base's otherwise.
 
-What you receive
-================
+The figures of this guide come from the current layout. Its clean sign-off is
+recorded in runs/014-clean-signoff.rst and the change order's rounds in
+runs/012-change-order-on-new-base.rst. Figures that only sign-off measures
+(IR drop, power, sign-off's skew and slew) are given there.
 
-``make`` builds every view of both revisions from the repository. Each
-revision's views sit in one folder, with the same file names.
+Views
+=====
 
-=========================  ==============================  =================================
-View                       Base, in ``build/flow/views/``  Change order, in ``views_eco/``
-=========================  ==============================  =================================
-GDS                        ``tex_l15.gds``                 ``tex_l15.gds``
-abstract                   ``tex_l15.lef``                 ``tex_l15.lef``
-netlist, without fill      ``tex_l15.v``                   ``tex_l15.v``
-parasitics                 ``tex_l15.spef``                ``tex_l15.spef``
-timing at SS, TT, FF       ``tex_l15_ss.lib`` and so on    ``tex_l15_ss.lib`` and so on
-constraints                ``tex_l15_func.sdc``,           the same, and ``tex_l15_eco.sdc``
-                           ``tex_l15_shift.sdc``
-pin order                  ``pin_order.cfg``               ``pin_order.cfg``
-=========================  ==============================  =================================
+``make`` builds every view of both revisions from a checkout, in
+``make views`` and ``make views-eco``. The base's views are in
+``build/flow/views/`` and the change order's in ``build/flow/views_eco/``,
+with the same file names in both.
 
-The routed databases are ``build/flow/results/asap7/tex_l15/base/6_final.odb``
-and ``.../eco/6_final.odb``, and the routed DEFs are
-``build/flow/tex_l15.def`` and ``build/flow/tex_l15_eco.def``.
+=================  ===========================  ==============================================
+View               File                         Contents
+=================  ===========================  ==============================================
+layout             ``tex_l15.gds``              the routed block with fill, merged with the
+                                                cells' layouts. The SRAMs are empty cells,
+                                                since the kit's SRAMs have no layout
+abstract           ``tex_l15.lef``              outline, pins and obstructions
+netlist            ``tex_l15.v``                every logic cell and macro, without fill,
+                                                decap and tap cells
+parasitics         ``tex_l15.spef``             one extraction, which serves every corner,
+                                                since the kit's rules hold one model
+timing models      ``tex_l15_ss.lib``,          the functional mode at SS (0.63 V, 100 C),
+                   ``tex_l15_tt.lib``,          TT (0.7 V, 0 C) and FF (0.77 V, 25 C)
+                   ``tex_l15_ff.lib``
+constraints        ``tex_l15_func_ss.sdc`` and  each mode at each corner as plain SDC
+                   so on, six in all            commands, which need no script of the
+                                                project
+pin order          ``pin_order.cfg``            the order of every pin group on its edge
+=================  ===========================  ==============================================
 
-The change order's constraints are the mode's own file followed by
-``tex_l15_eco.sdc``, which raises the hold uncertainty of both clocks to 10 ps
-and sets the transition limit to 90 ps. Read them in that order.
+The hand-off constraints are written for each mode (``func``, ``shift``) and
+corner (``ss``, ``tt``, ``ff``), so that each names the reference register
+that sign-off picks at that corner (see the section "Port timing"). The change
+order's constraints are folded into its own files, so each mode and corner is
+one file in both revisions, and its timing models were also written with
+them. The constraints in ``constraints/`` find their reference pins with a
+helper of the sign-off tool, so take the hand-off ones, which name them.
+``make views-check`` reads each hand-off file at SS and FF in an OpenROAD
+session without that helper and compares its setup and hold slack with the
+committed constraints' (runs/015-standalone-constraints.rst).
+
+The routed databases and DEFs of both revisions are these.
+
+==============  ===============================================  ==============================
+Revision        Database                                         DEF
+==============  ===============================================  ==============================
+base            ``build/flow/results/asap7/tex_l15/base/``       ``build/flow/tex_l15.def``
+                ``6_final.odb``
+change order    ``build/flow/results/asap7/tex_l15/eco/``        ``build/flow/tex_l15_eco.def``
+                ``6_final.odb``
+==============  ===============================================  ==============================
+
+The databases are written by the router that tools/README.rst names. If your
+OpenROAD build does not read them, read the DEF, which holds the same layout.
+
+The SRAMs have one typical Liberty view, which is read at every corner with a
+derate of 10% each way. Every figure that passes through an SRAM therefore
+rests on a typical model and is an estimate. These are the block's internal
+slack and the minimum period of the timing models, the power of the macros,
+and the IR drop that this power causes. The port arcs of the timing models
+start or end at port registers and do not pass through an SRAM.
 
 Outline and pins
 ================
 
-The die is 416.880 by 208.440 um, with the wide interfaces on the north edge
-in the shader array spine's order and AHB-Lite, clocks, resets and scan on the
-west edge. ``flow/pin_order.cfg`` is the one file that fixes the order. Signal
-pins are on M5 (north) and M4 (west), and the block routes signals on M1 to M7
-only, so M8 and M9 above it are the parent's except for the block's own mesh.
+The die is 416.880 by 208.440 um (2:1) and the core 407.808 by 204.120 um.
+The block routes signals on M1 to M7, and its supply mesh takes M8 and M9. The
+abstract obstructs every layer from M1 to M9 over the whole die, so route
+nothing of your own across the block.
 
-Clocks and port timing
-======================
+=====================  ======  =====  ===============================================
+Group                  Pins    Edge   Layer and place
+=====================  ======  =====  ===============================================
+L1 ports 0 and 1, L2,  1,663   north  M5, spread evenly from x = 6.6 to 410.2 um
+invalidation, L1
+ports 2 and 3
+AHB-Lite, clocks,      123     west   M4, from y = 88.7 to 203.8 um
+resets, scan
+VDD, VSS               76, 77  top    M9 stripes, 1.6 um wide, across the core
+=====================  ======  =====  ===============================================
 
-``clk_core`` and ``hclk`` are asynchronous. The port budgets of *tex_l15
-interface* count from the clock as it arrives at the block's port registers.
-The block's insertion delay at SS is about 270 to 300 ps for ``clk_core``, and
-the Liberty views carry it in their clock-to-output arcs, so you
-either clock the neighbours of a port that much later or send the block its
-clock that much earlier (*tex_l15 specification*, section "Clock tree").
+``pin_order.cfg`` gives the order of each group. The north edge runs west to
+east in the shader array spine's order (L1 port 0, L1 port 1, L2,
+invalidation, L1 port 2, L1 port 3), and the west edge south to north
+(AHB-Lite, then ``hclk``, ``clk_core``, ``hresetn``, ``rst_core_n``, then
+``scan_en``, ``scan_in``, ``scan_out``). Buses run from bit 0 up. The clock
+pins sit about 170 um from the south edge (``clk_core`` at y = 170.8 um and
+``hclk`` at 169.8 um). Pin positions and ports are given in full in the LEF
+and in *tex_l15 interface*.
 
-Supplies
-========
+Clocks
+======
 
-VDD and VSS come in on the M9 mesh, whose stripes are the block's supply pins.
-The block's own drop was measured from feed points at an assumed bump array,
-43.2 um a rail, which signoff/tex_l15.bumps.toml lists. Your grid must bring
-the supply to those points within what the block leaves of the 3% budget:
-0.66% on VSS and 1.43% on VDD (*tex_l15 specification*, section "Power grid
-and IR drop").
+========  ========================  =====================  ==================
+Clock     Period                    Uncertainty in the     Relation
+                                    constraints (setup,
+                                    hold)
+========  ========================  =====================  ==================
+clk_core  943.4 ps (1.06 GHz)       28 ps, 5 ps            asynchronous to
+                                                           hclk
+hclk      2.0 ns (500 MHz)          60 ps, 5 ps            asynchronous to
+                                                           clk_core
+========  ========================  =====================  ==================
 
-Resets and test
-===============
+The change order raises the hold uncertainty of both clocks to 10 ps. Every
+path between the two clocks ends at a synchronizer or at a payload register
+that a synchronized handshake qualifies, so you need no relation between
+their phases or frequencies.
 
-Each reset's effect and minimum length are in *tex_l15 interface*, section
-"Resets". In the shift mode both clock ports run at 100 MHz with ``scan_en``
-high, and 16 chains run from ``scan_in[N]`` to ``scan_out[N]``: chains 0 to
-14 on ``clk_core`` and chain 15 on ``hclk``. The chains invert, since ASAP7's
-scan flops have only an inverted output, and ``make scan-shift`` shows how to
-drive them.
+Each clock has one tree from its pin, and the table gives its insertion delay
+in two ways. The models' arcs are the ``min_clock_tree_path`` and
+``max_clock_tree_path`` of the timing models at an ideal edge on the pin. The
+other two columns were measured in OpenSTA on the base's netlist and SPEF with
+its hand-off constraints, which drive the pin from a BUFx4. They give the
+spread over every register and SRAM clock pin (``report_clock_latency``) and
+the arrival at the register that the port delays count from
+(``report_arrival``). All of them hold the 5% derate of the constraints. The
+change order keeps the tree, and its models give the same arcs to 0.1 ps.
+
+========  ======  ====================  ====================  ====================
+Clock     Corner  Model arcs, ideal     Every sink, from a    Reference register,
+                  edge (ps)             BUFx4 (ps)            from a BUFx4 (ps)
+========  ======  ====================  ====================  ====================
+clk_core  SS      249.4 to 298.8        245.1 to 324.1        249.9 to 290.4
+clk_core  TT      198.5 to 230.8        193.8 to 248.8        198.0 to 229.0
+clk_core  FF      168.2 to 197.2        163.6 to 211.7        171.4 to 197.6
+hclk      SS      47.4 to 53.1          66.0 to 80.0          67.1 to 78.9
+hclk      TT      38.9 to 43.2          49.2 to 59.5          49.9 to 58.6
+hclk      FF      34.3 to 38.0          40.8 to 49.2          41.3 to 48.2
+========  ======  ====================  ====================  ====================
+
+Each figure runs from the early arrival to the late one of a rising edge. The
+latest sink of ``clk_core`` at every corner is an SRAM clock pin. The BUFx4
+gives the clock pins a slew of 20 ps on ``clk_core`` and 45 ps on ``hclk`` at
+SS, which is most of the difference between the first two columns on
+``hclk``.
+
+The insertion delay grows with the slew that you deliver at the pin. At SS it
+rises by about 13 ps on either clock between an ideal edge and the models'
+largest slew, and the models give it as a table of input slew. Keep the slew
+at the clock pins under the models' ``max_transition``, which is about 119 ps
+on ``clk_core`` and 107 ps on ``hclk`` at every corner.
+
+Inside the block the flow reads the worst slew at a register, clock gate or
+SRAM clock pin as 52.4 ps at TT, at the clock gate of L1 port 1's capture
+registers, against sign-off's limit of 60 ps. Sign-off's own reading is in
+runs/014.
+
+Port timing
+===========
+
+Every data port is registered inside the block. The budgets below are the
+part of the clock period that your side of each path may take.
+
+==========================  ==========  ============  ===================
+Ports                       Clock       Budget, each  Minimum delay you
+                                        way           must keep
+==========================  ==========  ============  ===================
+``l1_*``                    clk_core    380 ps        0 ps
+``inv_*``                   clk_core    470 ps        0 ps
+``l2_*``                    clk_core    510 ps        0 ps
+``scan_in[0..14]``,         clk_core    470 ps        0 ps
+``scan_out[0..14]``
+``ahb_*``, ``hresetn``      hclk        900 ps        0 ps
+``scan_in[15]``,            hclk        470 ps        0 ps
+``scan_out[15]``
+==========================  ==========  ============  ===================
+
+In the shift mode every port has a budget of 2,000 ps against its clock. The
+constraints drive every input from a BUFx4 and load every output with 5 fF,
+and the L2 outputs with 10 fF. The block meets hold at a minimum delay of 0 ps
+with those drivers. The timing models were written from ideal input edges, so
+check their hold arcs if you drive an input faster than a BUFx4.
+
+A port delay in the constraints counts from the clock as it arrives at one
+register inside the block, which the ``-reference_pin`` option of each
+``set_input_delay`` and ``set_output_delay`` names. It is the register whose
+arrival lies nearest the mean of the clock's registers at that corner, so each
+corner has its own hand-off file. An
+input budget of 380 ps therefore means that the data must reach the block's
+pin within 380 ps of the clock edge at that register, and an output budget of
+380 ps leaves your logic 380 ps from the block's pin to your register, up to
+the next edge at that register.
+
+To meet the budgets you clock your registers that face the block at the same
+time as the block's reference register. Either clock them later by the
+block's insertion delay, or give the block's clock pin its edge that much
+earlier. The header of each hand-off SDC gives the reference pins and their
+late and early arrivals at its corner, for a timer that takes no reference
+pin.
+
+If you time the block from its timing models, a timer that reads the
+``clock_tree_path`` arcs balances your tree against the block's insertion for
+you, and the models' clock-to-output and setup arcs already include it. The
+models are timed with the constraints' derates and without clock uncertainty.
+Add your own uncertainty, and do not derate the model a second time. The
+models have no arcs on ``scan_en``, which is held constant, on
+``ahb_htrans[0]``, which the slave does not read, or on ``l2_req_id[15:6]``,
+which are tied low.
+
+The hand-off constraints read the block as the top design. If you instance it
+under a hierarchy, put the instance's path in front of each reference pin,
+since it names a pin inside the block.
+
+Resets
+======
+
+=================  ==============================  ===================================================
+Reset              Kind                            Minimum length
+=================  ==============================  ===================================================
+``rst_core_n``     asserted asynchronously,        8 ``clk_core`` cycles and 4 ``hclk`` cycles, which
+                   active low, three-flop          is 8 ns at the functional periods, with both clocks
+                   synchronizer                    running
+``hresetn``        synchronous to ``hclk``,        8 ``hclk`` cycles (16 ns), with ``clk_core``
+                   active low, no synchronizer     running
+=================  ==============================  ===================================================
+
+``rst_core_n`` resets the ``clk_core`` domain and ``hresetn`` the AHB slave.
+``hresetn`` is timed like the AHB-Lite inputs, with 900 ps. The path from
+``rst_core_n`` to its synchronizer is bounded to one ``clk_core`` period and
+has no hold check. After ``rst_core_n`` rises the banks clear their tag and
+filter RAMs, and every ready output rises 69 ``clk_core`` cycles after the
+first edge that samples it high. The L2 side of the L2 port must be reset with
+``rst_core_n``, or drained of the block's reads before it is asserted. What
+each reset does alone and together is given in *tex_l15 interface*, section
+"Resets".
+
+Scan
+====
+
+Every flop is a scan flop on one of 16 chains, and no chain crosses clocks.
+The chains are stitched by placement, so their order follows the layout. The
+lengths are those of the layout's stitching (the ``Scan:`` lines of
+``build/flow/logs/asap7/tex_l15/base/3_3_place_gp.log``), and the polarity is
+traced from each revision's netlist by ``scripts/scan_chains.py``.
+
+=========  =========================  ========  ======  =====================
+Chain      Ports                      Clock     Flops   ``scan_out`` against
+                                                        ``scan_in``
+=========  =========================  ========  ======  =====================
+0 to 13    ``scan_in[N]``,            clk_core  1,576   the same value
+           ``scan_out[N]``
+14         ``scan_in[14]``,           clk_core  1,577   inverted
+           ``scan_out[14]``
+15         ``scan_in[15]``,           hclk      85      inverted
+           ``scan_out[15]``
+=========  =========================  ========  ======  =====================
+
+The kit's scan flop has only an inverted output, and repair left pairs of
+inverters on some scan links, so a chain inverts when its count of flops and
+inverters is odd. Both revisions have the same chains, lengths and
+polarities. A bit that enters ``scan_in[N]`` before a rising edge appears on
+``scan_out[N]`` after as many rising edges as the chain has flops, so a full
+load of the longest chain takes 1,577 cycles, 15.8 us at 100 MHz.
+
+To shift, you do the following:
+
+1. Raise ``scan_en`` while both clocks are stopped, and let it settle.
+2. Run ``clk_core`` and ``hclk`` at 100 MHz. They may run in phase.
+3. Change each ``scan_in`` after a rising edge so that it settles within
+   2,000 ps of it, and capture each ``scan_out`` at the next rising edge,
+   with 2,000 ps for your side of the path.
+4. Stop both clocks before you lower ``scan_en``.
+
+While ``scan_en`` is high the SRAM wrappers hold every RAM enable low, so the
+RAMs keep their contents, and every clock gate is enabled through its test
+enable. ``make scan-shift`` shifts a pseudo-random pattern through all 16
+chains of the routed netlist in this way, with both resets held low.
+
+``scan_en`` is held constant by case analysis in both modes, low in the
+functional mode and high in the shift mode, so sign-off times no change of
+it. It reaches 23,798 loads through a buffer tree of three levels, and the
+RAM enables through the wrappers' gating. Its slowest path at SS, to the read
+enable of a tag RAM, takes 1.44 ns from the pin, measured in OpenSTA on the
+base's views with ``scan_en`` timed as a ``clk_core`` input. Change it only
+while both clocks are stopped, and start them no sooner than that after the
+change. Hold it low in functional operation.
+
+Supplies and IR drop
+====================
+
+VDD and VSS enter on the block's M9 stripes, which run the height of the
+core with one VDD and one VSS stripe every 5.4 um, above an M8 mesh of the
+same pitch. The block's grid is described in *tex_l15 specification*,
+section "Power grid and IR drop".
+
+The block's drop is measured from an assumed array of your bumps. Bumps of
+one rail are 43.2 um apart in a square array that starts 10.8 um from the
+die's lower left corner, and the VSS array is moved 21.6 um in both directions,
+so that the rails alternate like a chessboard. Each bump has a 16 um pad that
+joins every M9 stripe of its rail beneath it, which gives 195 feed points on
+VDD and 135 on VSS. ``signoff/tex_l15.bumps.toml`` lists them, and
+``make bumps`` fails when they no longer match the routed grid.
+
+The drops of the two levels add, and the limit is 3% of a rail at the typical
+corner (21 mV at 0.7 V). Your grid must bring each rail to these points within
+what the block leaves.
+
+=====  ===========================  ===========================
+Rail   Block's static drop          Left to your grid
+=====  ===========================  ===========================
+VDD    see runs/014                 3% less the block's drop
+VSS    see runs/014                 3% less the block's drop
+=====  ===========================  ===========================
+
+On the previous layout the block dropped 1.57% on VDD and 2.34% on VSS, which
+left 1.43% and 0.66% (runs/008). The drop rests on the macros' estimated
+power. A sparser bump array needs a grid of yours that reaches these points.
+
+Power
+=====
+
+Sign-off gives the power at the testbench's sustained workload at the typical
+corner (runs/014). Each macro's power is its Liberty model's at the workload
+plus the specification's figure for it (6 mW a data RAM, 1.5 mW a tag RAM and
+0.8 mW a filter RAM), so the macro part is an estimate. On the previous layout
+the block drew 194.4 mW, 146.0 mW of it in the macros (runs/008).
+
+Change order
+============
+
+The change order takes the next stepping's rules. It raises the hold
+uncertainty of both clocks to 10 ps at both corners and in both modes, and
+limits the transition of every signal net to 90 ps. Setup uncertainty is
+unchanged. ``make eco`` runs it as a script on the base's routed database,
+which keeps the RTL, the pins, the macros' places and the clock tree. It may
+add, resize or move up to 3% of the base's 101,526 cells (3,045 cells), setup
+must stay met at SS, and hold buffers must stay under 10% of the cell area.
+The script repairs in rounds until no pin is over 90 ps at SS, TT or FF, no
+hold end is negative and setup is met, and each round is measured on an
+extraction like sign-off's.
+
+One round sufficed (runs/012, from
+``build/flow/reports/asap7/tex_l15/eco/eco_rounds.txt``).
+
+=========================================  ==================  ==================
+Figure                                     Base                After round 1
+=========================================  ==================  ==================
+Setup WNS at SS (ps)                       +37.9               +37.9
+Hold WNS at SS, TT, FF with 10 ps (ps)     +13.6, +5.8, -3.4   +14.0, +6.4, +2.1
+Hold ends below 0                          19                  0
+Worst slew at SS, TT, FF (ps)              108.9, 73.0, 68.7   86.5, 71.4, 68.7
+Pins over 90 ps                            29                  0
+Cells added, resized, moved                none                122, 25, 0
+Hold buffers, share of cell area           1,342, 0.67%        1,449, 0.72%
+Nets routed again                          none                51
+=========================================  ==================  ==================
+
+The 147 cells touched are 4.8% of the budget. The worst slew after the round
+is on the input of a clock tree leaf buffer, which the change order keeps as
+built. Sign-off's figures of both revisions are in runs/014.
+
+Known limits
+============
+
+- The logic of the north band is placed as one cluster around the crossbars,
+  not under the pin groups. The registers of L1 port 0 lie about 75 um east of
+  its pins, and port paths carry that wire inside their budget (runs/010).
+- The specification's first plan of a placed clock trunk along the band
+  boundary is not built. The block keeps the tree builder's own tree, which
+  was earlier and no worse in skew (runs/007).
+- The SRAMs have typical models only, so every figure through them is an
+  estimate, as the section "Views" says.
+- The hand-off constraints name reference pins from the block's top. Under a
+  hierarchy each needs the instance's path in front of it.
+- The timing models cover the functional mode only. Time the shift mode from
+  the netlist, the SPEF and ``tex_l15_shift_ss.sdc`` and its other corners.

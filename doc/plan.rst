@@ -674,16 +674,13 @@ area.
 Budget
 ------
 
-About 2,300 macro input nets need hold repair at the fast corner against the
-RAMs' 50 ps input hold, and repair leaves many endpoints within one buffer
-delay of its margin. Raising the hold uncertainty by 5 ps afterwards would
-touch about 2,800 instances, which was first weighed against 3% of 65,000 to
-85,000 instances. The routed base has 117,426 cells with fill and taps aside,
-so 3% is 3,522 cells, and the same 3% must also cover the slew repair. The
-base therefore repairs hold to 10 ps of slack at both corners and in both
-modes, and repairs slew toward 90 ps where that costs little, so that the
-change order is left with the endpoints and nets that the base could not
-reach.
+The routed base has 101,526 cells with fill aside, so 3% is 3,045 cells, and
+the same 3% must cover hold and slew repair. Every hold repair of the base
+keeps 5 ps of slack on top of the constraints' 5 ps of uncertainty, which is
+the change order's 10 ps, and pads only the ends under that margin. The base
+also repairs slew toward 90 ps where that costs little. The change order is
+then left with the ends whose slack moved between the flow's extraction and
+sign-off's, and the nets that the base's repairs left between 90 and 120 ps.
 
 Rounds
 ------
@@ -715,22 +712,23 @@ The extraction of each round runs in OpenROAD from a DEF, because the
 router's own extraction spreads the resistance of a long net differently and
 read 22 ps less slew at the far load of one net of the base than sign-off.
 
-The table gives the rounds on the base of runs/008. One round sufficed. It
-resized five drivers and split two long nets near the south edge, which left
-seven cells touched against the 3,522 allowed (runs/009-change-order.rst).
+The table gives the rounds on the base of runs/010 and runs/011. One round
+sufficed. It resized 14 drivers and buffered 15 nets for slew, and inserted
+107 hold buffers on the 115 ends short of its 2 ps target, which left 147
+cells touched against the 3,045 allowed (runs/012-change-order-on-new-base.rst).
 
 ==============================  ==========  =============
 Figure                          Base        After round 1
 ==============================  ==========  =============
-Setup WNS at SS (ps)            +35.8       +35.8
-Hold WNS at FF, 10 ps (ps)      +6.7        +6.7
-Hold WNS at TT, 10 ps (ps)      +12.5       +12.5
-Worst slew at SS (ps)           93.4        84.8
-Worst slew at TT (ps)           87.7        77.8
-Worst slew at FF (ps)           85.8        75.5
-Pins over 90 ps                 3           0
-Cells added, resized, moved     n/a         2, 5, 0
-Hold buffers, share of area     3.75%       3.75%
+Setup WNS at SS (ps)            +37.9       +37.9
+Hold WNS at FF, 10 ps (ps)      -3.4        +2.1
+Hold WNS at TT, 10 ps (ps)      +5.8        +6.4
+Worst slew at SS (ps)           108.9       86.5
+Worst slew at TT (ps)           73.0        71.4
+Worst slew at FF (ps)           68.7        68.7
+Pins over 90 ps                 29          0
+Cells added, resized, moved     n/a         122, 25, 0
+Hold buffers, share of area     0.67%       0.72%
 ==============================  ==========  =============
 
 Sign-off of the change order
@@ -744,7 +742,7 @@ constraints, which sign-off holds slew to, because the locked limits already
 set a transition limit that another file can't replace. The ``[frozen]``
 table compares the layout with the base's routed DEF and keeps ports, logic,
 clock tree, pins, pin order and outline, and a goal holds the cells added,
-resized and moved to 3,522. ``make check-eco`` checks the rest: every macro
+resized and moved to 3,045. ``make check-eco`` checks the rest: every macro
 in its base place and orientation, and hold buffers under 10% of the cell
 area.
 

@@ -2,9 +2,9 @@ Placement trials
 ================
 
 The layout of run 008 packed nearly all logic into the middle third of the
-north band. The registers of L1 port 0 had their median at x = 155 um, 100 um
-east of their pins (0 to 81 um), and those of port 3 at 293 um against pins at
-335 to 414 um. Every bank's registers had their median between 146 and 236 um,
+north band. The registers of L1 port 0 had their median at x = 155 um, 74 um
+east of their pin group (0 to 81 um), and those of port 3 at 293 um, 42 um
+west of theirs (335 to 414 um). Every bank's registers had their median between 146 and 236 um,
 whatever its column. Global placement ran at a density of 0.62 while the cells
 need 0.29 of the free room (``GPL-1004``), and the timing-driven placement kept
 31,241 buffers and inverters of its own repair (run 011).
