@@ -57,20 +57,20 @@ if {$step eq "layout"} {
   puts "Views: writing tex_l15.spef"
   write_spef [file join $view_dir tex_l15.spef]
 
-} elseif {$step in {func shift}} {
+} elseif {[regexp {^(func|shift)_(ss|tt|ff)$} $step -> mode corner]} {
 
-  # Read both corners
-  set mode $step
-  define_corners slow fast
-  foreach corner {slow fast} prefix {WC BC} {
-    foreach lib_file [concat $::env(${prefix}_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
-      read_liberty -corner $corner $lib_file
-    }
+  # Read one corner
+  # Sign-off picks each port delay's reference pin at one corner at a time,
+  # so the hand-off constraints are written for each mode and corner in a
+  # session of their own, and a port delay with a reference pin can't be
+  # replaced in OpenSTA anyway.
+  set prefix [dict get {ss WC tt TC ff BC} $corner]
+  define_corners $corner
+  foreach lib_file [concat $::env(${prefix}_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+    read_liberty -corner $corner $lib_file
   }
 
   # Read the routed block in one mode
-  # A port delay with a reference pin can't be replaced in OpenSTA, so each
-  # mode is read in a session of its own.
   read_db $final_odb
   rename_port_named_nets
   set ::clock_tree_built 1
@@ -78,21 +78,19 @@ if {$step eq "layout"} {
   if {[info exists ::env(VIEW_EXTRA_SDC)]} {
     read_sdc $::env(VIEW_EXTRA_SDC)
   }
-  foreach corner {slow fast} {
-    read_spef -corner $corner [file join $view_dir tex_l15.spef]
-  }
-  puts "Views: $mode setup slack [format %.1f [worst_slack -max -corner slow]] ps at slow, hold slack [format %.1f [worst_slack -min -corner fast]] ps at fast"
+  read_spef -corner $corner [file join $view_dir tex_l15.spef]
+  puts "Views: $mode at $corner, setup slack [format %.1f [worst_slack -max]] ps, hold slack [format %.1f [worst_slack -min]] ps"
 
   # Write the mode's constraints as plain commands
-  set written_sdc [file join $::env(OBJECTS_DIR) tex_l15_${mode}_written.sdc]
+  set written_sdc [file join $::env(OBJECTS_DIR) tex_l15_${mode}_${corner}_written.sdc]
   write_sdc -digits 4 $written_sdc
   set sdc_file [open $written_sdc]
   set written [read $sdc_file]
   close $sdc_file
 
   # Name the driving cell without its library
-  # With both corners loaded, write_sdc names the slow library, which a
-  # session at another corner does not have.
+  # write_sdc names the corner's own library, which a timer that reads the
+  # cells from other files does not have.
   set written [regsub -all -line {^(set_driving_cell) -library \S+} $written {\1}]
 
   # Find the reference pins of the port delays
@@ -107,12 +105,11 @@ if {$step eq "layout"} {
 
   # Write the hand-off constraints
   # The port delays keep the reference pin that the mode's own constraints
-  # pick on this tree with both corners loaded, so a timer reads the pin's
-  # arrival at its own corner. The arrivals are noted for timers that take
-  # no reference pin.
-  set view_sdc [file join $view_dir tex_l15_$mode.sdc]
+  # pick on this tree at this corner. Its arrival is noted for timers that
+  # take no reference pin.
+  set view_sdc [file join $view_dir tex_l15_${mode}_$corner.sdc]
   set sdc_file [open $view_sdc w]
-  set title "tex_l15 [dict get {func functional shift {scan shift}} $mode] mode on the routed block"
+  set title "tex_l15 [dict get {func functional shift {scan shift}} $mode] mode at [string toupper $corner] on the routed block"
   if {[info exists ::env(VIEW_EXTRA_SDC)]} {
     append title ", change order"
   }
@@ -123,7 +120,7 @@ if {$step eq "layout"} {
     set pin [get_pins $name]
     set late [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_rise]
-    puts $sdc_file "# [get_full_name $pin] [format %.1f $late] ps late at slow, [format %.1f $early] ps early at fast"
+    puts $sdc_file "# [get_full_name $pin] [format %.1f $late] ps late, [format %.1f $early] ps early"
   }
   puts $sdc_file ""
   puts -nonewline $sdc_file [regsub {^(#[^\n]*\n)*} $written ""]

@@ -12,7 +12,7 @@ puts "Views check: $mode mode at $corner, $role constraints, in $view_dir"
 # A parent's timer has neither the helper nor its procs, so the file must
 # read without them and must not try to load them.
 if {$role eq "standalone"} {
-  set sdc_files [list [file join $view_dir tex_l15_$mode.sdc]]
+  set sdc_files [list [file join $view_dir tex_l15_${mode}_[dict get {slow ss fast ff} $corner].sdc]]
   foreach sdc_path $sdc_files {
     if {![file exists $sdc_path]} {
       error "FAIL $sdc_path is missing"
@@ -82,9 +82,6 @@ if {$role eq "committed"} {
 }
 
 # Compare with the committed figures
-# Setup is signed off at slow and hold at both corners. Setup at fast is
-# only shown, because the committed file picks its reference pin at each
-# corner alone and the hand-off file keeps the one picked at both.
 if {![file exists $result_file]} {
   error "FAIL no committed figures in $result_file, so run the committed session first"
 }
@@ -97,9 +94,7 @@ dict for {name value} $figures {
   set reference [dict get $committed $name]
   set gap [expr {abs($value - $reference)}]
   set verdict [expr {$gap <= $limit ? "pass" : "FAIL"}]
-  if {$corner eq "fast" && [string match setup_* $name]} {
-    set verdict shown
-  } elseif {$gap > $limit} {
+  if {$gap > $limit} {
     incr failed
   }
   puts [format "Views check: %s %s %s %s hand-off %.3f committed %.3f gap %.3f ps" \

@@ -27,9 +27,9 @@ proc read_text {path} {
 }
 
 # Check that every view is there
-set view_names [list tex_l15.gds tex_l15.lef tex_l15.v tex_l15.spef tex_l15_func.sdc tex_l15_shift.sdc pin_order.cfg]
+set view_names [list tex_l15.gds tex_l15.lef tex_l15.v tex_l15.spef pin_order.cfg]
 foreach corner $corners {
-  lappend view_names tex_l15_$corner.lib
+  lappend view_names tex_l15_$corner.lib tex_l15_func_$corner.sdc tex_l15_shift_$corner.sdc
 }
 set present {}
 foreach name $view_names {
@@ -123,8 +123,7 @@ if {[dict exists $present tex_l15.spef]} {
 }
 
 # Check each mode's clocks
-foreach mode {func shift} {
-  set name tex_l15_$mode.sdc
+foreach name [lsearch -all -inline $view_names *.sdc] {
   if {[dict exists $present $name]} {
     set sdc [read_text [dict get $present $name]]
     set ok [expr {[regexp {create_clock -name clk_core } $sdc] && [regexp {create_clock -name hclk } $sdc]}]
