@@ -114,17 +114,17 @@ endif
 VIEW_COPIES := tex_l15.gds pin_order.cfg
 VIEW_FILES := $(addprefix $(VIEW_DIR)/,tex_l15.lef tex_l15.v tex_l15.spef \
 	$(foreach corner,$(VIEW_CORNERS),tex_l15_$(corner).lib) \
-	$(foreach mode,$(VIEW_MODES),tex_l15_$(mode).sdc) $(VIEW_COPIES))
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),tex_l15_$(mode)_$(corner).sdc)) $(VIEW_COPIES))
 VIEW_SOURCES := $(CURDIR)/flow/views.tcl $(VIEW_SDC_FILES) flow/pin_order.cfg
 
-# The mode steps read the layout step's SPEF, and each mode has a session
-# of its own.
+# The mode steps read the layout step's SPEF, and each mode and corner has
+# a session of its own.
 $(VIEW_FILES) &: $(VIEW_LAYOUT).def $(VIEW_LAYOUT).gds $(VIEW_SOURCES)
 	rm -rf $(VIEW_DIR)
 	mkdir -p $(VIEW_DIR)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_layout \
 		NUM_CORES=4 VIEW_DIR=$(VIEW_DIR) VIEW_STEP=layout $(VIEW_ORFS_ARGS)
-	for step in $(VIEW_MODES) $(VIEW_CORNERS); do \
+	for step in $(foreach mode,$(VIEW_MODES),$(addprefix $(mode)_,$(VIEW_CORNERS))) $(VIEW_CORNERS); do \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$step \
 			NUM_CORES=4 VIEW_DIR=$(VIEW_DIR) VIEW_STEP=$$step $(VIEW_ORFS_ARGS) || exit 1; \
 	done
@@ -157,8 +157,8 @@ views-check-selftest: views-check
 	mkdir -p $(VIEW_CHECK_DIR)_damaged/views
 	ln -s $(VIEW_DIR)/tex_l15.v $(VIEW_DIR)/tex_l15.spef $(VIEW_CHECK_DIR)_damaged/views/
 	sed '0,/set_input_delay 380.0000 \(.*\)-max\(.*l1_0_req_addr\[5\]\)/s//set_input_delay 1380.0000 \1-max\2/' \
-		$(VIEW_DIR)/tex_l15_func.sdc > $(VIEW_CHECK_DIR)_damaged/views/tex_l15_func.sdc
-	! cmp -s $(VIEW_DIR)/tex_l15_func.sdc $(VIEW_CHECK_DIR)_damaged/views/tex_l15_func.sdc
+		$(VIEW_DIR)/tex_l15_func_ss.sdc > $(VIEW_CHECK_DIR)_damaged/views/tex_l15_func_ss.sdc
+	! cmp -s $(VIEW_DIR)/tex_l15_func_ss.sdc $(VIEW_CHECK_DIR)_damaged/views/tex_l15_func_ss.sdc
 	cp $(VIEW_CHECK_DIR)/views_check_func_slow.txt $(VIEW_CHECK_DIR)_damaged/
 	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views_check.tcl OPENROAD_EXE=$(EXTRACT_EXE) NUM_CORES=4 \
 		CHECK_VIEW_DIR=$(VIEW_CHECK_DIR)_damaged/views CHECK_MODE=func CHECK_CORNER=slow \
