@@ -97,12 +97,15 @@ equivalence tools are described in [tools/README.rst](tools/README.rst).
 | `make check-floorplan` | holds the placed layout to the floorplan and scan targets |
 | `make equivalence EQUIVALENCE_NETLIST=...` | proves a netlist equal to the RTL |
 | `make model` | the Murphi models, outside CI (needs the `rumur` package) |
-| `make views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, both modes' SDC and the pin order, in `build/flow/views/` |
+| `make views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, each mode's constraints at SS, TT and FF as plain SDC, and the pin order, in `build/flow/views/` |
+| `make views-check` | reads the hand-off constraints of each mode at SS and FF in OpenROAD without sign-off's helper and compares setup and hold with the committed constraints (`VIEW_VARIANT=eco` for the change order, `views-check-selftest` changes one port delay and must fail) |
 | `make bumps` | holds signoff/tex_l15.bumps.toml, the bump feed points of the IR run, to the routed grid (`make bumps-update` writes it) |
 | `make eco-check` | times the routed base with the change order's limits |
 | `make eco` | runs the change order's rounds on the routed base and writes its DEF and GDS, `build/flow/tex_l15_eco.*` |
 | `make views-eco` | the change order's hand-off views, in `build/flow/views_eco/` |
 | `make check-eco` | holds the change order's macros to the base and its hold buffers under 10% of cell area |
+| `make growth` | cells added and removed by each flow step, the kind of net of each added buffer, and where the hold buffers sit, in `build/flow/growth/` |
+| `make worst-paths` | the five worst setup paths of each mode at SS and hold ends at FF, split into cell, wire, macro, port and clock terms (`VIEW_VARIANT=eco` for the change order) |
 | `make signoff` | builds both revisions to GDS and the views, runs the project checks of both and the whole sign-off of each (`signoff/tex_l15.toml`, `signoff/tex_l15_eco.toml`), outside CI (`SIGNOFF_ARGS` adds options such as `--record`) |
 
 A clean CI run (`.ci/run` in a fresh clone of commit `96f8aee`) took 17
