@@ -55,7 +55,20 @@ every row. The views' SPEF is the router's extraction, so these slacks differ
 from sign-off's by a few picoseconds. The comparison is between the two
 constraint files on the same wires.
 
-ECO_RESULTS
+Results on the change order of run 014, whose files carry its 10 ps of hold
+uncertainty and 90 ps transition limit, in ps:
+
+=====  ======  ==========  ==========  =========  ==========
+Mode   Corner  Setup WNS   Hold WNS    Setup TNS  Hold TNS
+=====  ======  ==========  ==========  =========  ==========
+func   SS      29.964      13.659      0          0
+func   FF      230.454     1.366       0          0
+shift  SS      158.543     13.659      0          0
+shift  FF      503.337     2.578       0          0
+=====  ======  ==========  ==========  =========  ==========
+
+These too were equal to 0.000 ps in every row. Each revision's check took
+about 16 minutes in eight sessions of four threads.
 
 Not checked
 -----------

@@ -99,3 +99,39 @@ named in the first column.
      - n/a
      - 0 router, 0 deck beyond stock classes
      - 17,810
+   * - 010-placement-trials
+     - MISS_ENTRIES 6, nine placements of one netlist and floorplan
+     - global routing
+     - +23.7 after global routing, G
+     - 0
+     - +5.2 after the tree, G
+     - 80 over the adjusted capacity, G (19 to 1,775)
+     - not routed
+     - 16,954 after the tree, G
+   * - 011-cell-growth-and-hold
+     - MISS_ENTRIES 6, layouts of 008 and 014
+     - cell listing of every stage, hold ends timed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 17,810 and 16,990
+   * - 012-change-order-on-new-base
+     - MISS_ENTRIES 6, 101,648 cells, change order on the base of 014
+     - one ECO round to GDS
+     - +37.9
+     - 0
+     - +2.1 (10 ps uncertainty)
+     - n/a
+     - 0 router
+     - 16,999
+   * - 013-worst-paths
+     - MISS_ENTRIES 6, both revisions of 014
+     - worst five paths a mode and check
+     - +31.1
+     - 0
+     - +1.8, +2.1 (10 ps uncertainty)
+     - n/a
+     - n/a
+     - n/a
