@@ -161,8 +161,8 @@ on ``clk_core`` and 107 ps on ``hclk`` at every corner.
 
 Inside the block the flow reads the worst slew at a register, clock gate or
 SRAM clock pin as 52.4 ps at TT, at the clock gate of L1 port 1's capture
-registers, against sign-off's limit of 60 ps. Sign-off's own reading is in
-runs/014.
+registers. Sign-off reads 32.7 ps at the registers' clock pins, against its
+limit of 60 ps, and 33.4 ps of skew (runs/014).
 
 Port timing
 ===========
@@ -317,22 +317,23 @@ what the block leaves.
 =====  ===========================  ===========================
 Rail   Block's static drop          Left to your grid
 =====  ===========================  ===========================
-VDD    see runs/014                 3% less the block's drop
-VSS    see runs/014                 3% less the block's drop
+VDD    1.56% (10.9 mV)              1.44% (10.1 mV)
+VSS    2.24% (15.6 mV)              0.76% (5.4 mV)
 =====  ===========================  ===========================
 
-On the previous layout the block dropped 1.57% on VDD and 2.34% on VSS, which
-left 1.43% and 0.66% (runs/008). The drop rests on the macros' estimated
-power. A sparser bump array needs a grid of yours that reaches these points.
+Sign-off measured these drops on the routed base (runs/014). The worst VSS
+node lies at the south edge of bank 0's channel. The drop rests on the
+macros' estimated power. A sparser bump array needs a grid of yours that
+reaches these points.
 
 Power
 =====
 
-Sign-off gives the power at the testbench's sustained workload at the typical
-corner (runs/014). Each macro's power is its Liberty model's at the workload
-plus the specification's figure for it (6 mW a data RAM, 1.5 mW a tag RAM and
-0.8 mW a filter RAM), so the macro part is an estimate. On the previous layout
-the block drew 194.4 mW, 146.0 mW of it in the macros (runs/008).
+At the testbench's sustained workload and the typical corner the block draws
+195.0 mW, 146.0 mW of it in the macros (sign-off's ``power``, runs/014). Each
+macro's power is its Liberty model's at the workload plus the specification's
+figure for it (6 mW a data RAM, 1.5 mW a tag RAM and 0.8 mW a filter RAM), so
+the macro part is an estimate.
 
 Change order
 ============

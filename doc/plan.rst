@@ -131,8 +131,8 @@ slack left                         370
 
 The wire term stays small because the tag and filter RAMs are placed beside the
 data RAM address pins, so that cycle 4 stays within the 34 um channel. The
-worst path of the routed block is a port path with +34.2 ps at SS, so cycle 4
-keeps at least that (runs/008-clean-signoff.rst).
+worst path of the routed block is a port path with +36.4 ps at SS, so cycle 4
+keeps at least that (runs/014-clean-signoff.rst).
 
 Cycle 6
 -------
@@ -573,8 +573,8 @@ standard cells                                           46.9
 total                                                    192.9
 =======================================================  ==========
 
-The routed block drops 1.57% (11.0 mV) on VDD and 2.34% (16.3 mV) on VSS from
-these points (runs/008-clean-signoff.rst), which leaves 0.66% of the VSS
+The routed block drops 1.56% (10.9 mV) on VDD and 2.24% (15.6 mV) on VSS from
+these points (runs/014-clean-signoff.rst), which leaves 0.76% of the VSS
 budget to the parent's grid. The worst VSS node lies at the south edge of
 bank 0's channel, beside its tag RAMs, where the macros' keep-outs cut the
 block's straps.
@@ -630,8 +630,8 @@ Synthesis maps to RVT and LVT only, and the flops, clock buffers and taps are
 RVT. SLVT comes only from timing repair, where a path needs it, and must stay
 at most 28% of the standard cells. Synthesis at six entries uses no SLVT (92.3%
 RVT, 7.7% LVT), and repair during placement raised SLVT to 4.5%
-(runs/003-placement-six-entries.rst). The routed block has 7.45% SLVT, read
-from the final DEF by ``make check-vt`` (runs/008-clean-signoff.rst).
+(runs/003-placement-six-entries.rst). The routed block has 7.29% SLVT, read
+from the final DEF by ``make check-vt`` (runs/014-clean-signoff.rst).
 
 
 Scan

@@ -14,8 +14,14 @@ wire, macro, port and the clock's net cost (minus skew and CRPR for setup,
 skew less CRPR for hold). The script was seen to stop on a missing SPEF, an
 unset mode and constraints that left no setup end.
 
-The layouts are those of run 014, made by the same committed scripts.
-Sign-off's own worst slacks of run 014 agree with the first row of each table.
+The layouts are those of run 014, made by the same committed scripts (the
+DEFs are equal byte for byte). Sign-off's own worst paths of run 014 are the
+first rows here: hold at FF +1.85 ps (``walk_word[10]`` to the filter RAM's
+``wd_in[10]``) and shift setup at SS +167.2 ps agree to 0.1 ps. Functional
+setup at SS ends at the same register, ``credits[3]`` of L1 port 0, but
+sign-off reads +36.4 ps against +31.1 here; the difference lies in the port
+delay's reference arrival, which sign-off's helper resolves in its own timer,
+and was not traced further.
 
 Base
 ----
