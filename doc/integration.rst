@@ -15,8 +15,7 @@ base's otherwise.
 
 The figures of this guide come from the current layout. Its clean sign-off is
 recorded in runs/014-clean-signoff.rst and the change order's rounds in
-runs/012-change-order-on-new-base.rst. Figures that only sign-off measures
-(IR drop, power, sign-off's skew and slew) are given there.
+runs/012-change-order-on-new-base.rst, and every figure here names its run.
 
 Views
 =====
