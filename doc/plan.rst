@@ -591,9 +591,10 @@ Clock tree
 
 ``clk_core`` enters at the west edge, about 171 um from the south edge, and
 the tree builder balances one tree from the pin to every register and clock
-gate, with a skew bound of 30 ps and a slew aim of 45 ps at the slow corner.
-Its buffers are SLVT, which brings the latency at SS to about 270 to 300 ps,
-and its wires are estimated on M5. The SRAM clock pins are taken off the net
+gate, with a skew bound of 30 ps, a slew aim of 45 ps at the slow corner and
+sink clusters of at most 40 um, which keeps the clock gates that stand apart
+in the spread placement off one long leaf. Its buffers are SLVT, which brings
+the latency at SS to about 250 to 300 ps, and its wires are estimated on M5. The SRAM clock pins are taken off the net
 before the tree is built, since the builder would otherwise give the macros a
 tree of their own, clocked well before the flops. After the tree each SRAM
 gets an SLVT leaf buffer of its own, fed from the same net as the nearest
@@ -614,9 +615,10 @@ buffers, so the block keeps the builder's tree.
 The port budgets of the specification count from the clock as it arrives at
 the block's port registers, which is how sign-off measures them. The parent
 must therefore clock the neighbours of a port as late as the block's insertion
-delay of about 270 to 300 ps at SS, or send the block its clock that much
-earlier. The Liberty views of the block include the insertion delay in their
-clock-to-output arcs, about 266 to 300 ps at SS.
+delay of about 250 to 300 ps at SS (278 ps at the mean port register,
+runs/014-clean-signoff.rst), or send the block its clock that much earlier.
+The Liberty views of the block give the insertion delay as clock tree arcs,
+249 to 299 ps at SS, and include it in their clock-to-output arcs.
 
 ``hclk`` has its own small tree at the west end of the north band. Because the
 change order freezes both trees, each is built so that its slew stays under
@@ -747,9 +749,10 @@ in its base place and orientation, and hold buffers under 10% of the cell
 area.
 
 Both revisions passed a whole sign-off from one ``make signoff``
-(runs/009-change-order.rst). The change order met setup at SS with +34.1 ps
-and hold with +6.7 ps at FF under 10 ps of uncertainty, and its worst slew is
-84.6 ps, on a clock tree buffer that it keeps as built.
+(runs/014-clean-signoff.rst). The change order met setup at SS with +36.4 ps
+and hold with +2.1 ps at FF under 10 ps of uncertainty, touched 151 cells, and
+its worst slew is 86.4 ps, at the input of a clock tree leaf buffer that it
+keeps as built.
 
 
 Verification

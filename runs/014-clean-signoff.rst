@@ -6,8 +6,8 @@ Clean sign-off of both revisions
 frozen RTL, took the base to GDS with the placement of run 010 and the repairs
 of run 011, ran the change order's script on it (run 012), wrote the hand-off
 views of both revisions, ran the project's checks on both and then the whole
-sign-off of each. The run took ELAPSED minutes, SIGNOFF_MINUTES of them in the
-two sign-off runs.
+sign-off of each. The run took 143 minutes, about 128 of them in the two
+sign-off runs.
 
 The routed DEFs of this run are equal byte for byte to those of the working
 layout on which runs 012, 013 and 015 were measured.
@@ -50,7 +50,27 @@ Base
    drop/VSS         2.2354 % (at most 3), 15.6 mV at sram_clock_buffer_1 (60.48, 3.78)
    power total      195 mW on the run test=workload, mode func, corner TT
 
-ECO_BLOCK
+Change order
+------------
+
+.. code-block:: text
+
+   SIGNOFF PASS tex_l15_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   PASS  frozen       6 of 6 items passed, 499 s
+   PASS  electrical   13 of 13 items passed, 994 s
+   PASS  slack        36 of 36 items passed, 1006 s
+   PASS  goals        12 of 12 items passed, 0 s
+   setup/func/SS    0.036381 ns, l1_0_rsp_ready to g_port[0].u_port.credits[3]$_DFF_P_/D
+   hold/func/FF     0.002108 ns, g_port[0].u_port.g_slot[4].slot_data[15]$_DFF_P_/QN to g_port[0].u_port.g_slot[1].slot_id[13]$_DFF_P_/SI
+   slew/func/SS     0 pins over; worst clkbuf_leaf_13__026447_/A 0.08638 ns (at most 0.09)
+   frozen           ports, logic, clock_tree, pins, pin_order, outline: 0 changes
+   eco_touched_cells 151 (at most 3045)
+
+Sign-off counts 122 cells added, 25 resized and 4 moved, 151 against the
+3,045 allowed. The script's own count in run 012 found no moved cell; which 4
+cells sign-off counts as moved was not traced. Hold with 10 ps of
+uncertainty, the worst slew and setup equal the script's last round to
+0.1 ps.
 
 Against run 008
 ---------------

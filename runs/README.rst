@@ -135,3 +135,21 @@ named in the first column.
      - n/a
      - n/a
      - n/a
+   * - 014-clean-signoff
+     - MISS_ENTRIES 6, 101,526 cells (base), 101,648 (change order)
+     - make signoff from a clean checkout, SIGNOFF PASS of both
+     - +36.4
+     - 0
+     - +1.9, +2.1 (10 ps uncertainty)
+     - none beyond tracks (80 over the adjusted capacity)
+     - 0 router, 0 deck beyond stock classes
+     - 16,990 and 16,999
+   * - 015-standalone-constraints
+     - MISS_ENTRIES 6, views of both revisions of 014
+     - hand-off constraints read without sign-off's helper
+     - equal to the committed constraints
+     - 0
+     - equal to the committed constraints
+     - n/a
+     - n/a
+     - n/a

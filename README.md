@@ -27,7 +27,7 @@ the change order (`tex_l15_eco`), which raises the hold uncertainty to 10 ps
 and tightens the transition limit to 90 ps. `make signoff` from a clean
 checkout of commit `1cbabeb` rebuilt both to GDS and the hand-off views,
 passed every project check on both and ended with `SIGNOFF PASS tex_l15: 28 passed` and
-`@ECO_VERDICT@`, both modes at every corner among them (runs/014). Every
+`SIGNOFF PASS tex_l15_eco: 29 passed`, both modes at every corner among them (runs/014). Every
 figure below comes from that run unless the table names another. The pending
 list is empty. Later commits change the hand-off constraints, which are now
 written for each mode and corner, the documents and the records; they change
@@ -71,14 +71,14 @@ was (runs/012).
 
 | Target of the change order | Specification | Measured | Run |
 |---|---|---|---|
-| Hold at FF and SS with 10 ps uncertainty, both modes | met | @ECO_HOLD@ | sign-off `slack` |
-| Max transition | 90 ps | @ECO_SLEW@ | sign-off `electrical` |
-| Setup at SS, both modes | stays met | @ECO_SETUP_FUNC@ func, @ECO_SETUP_SHIFT@ shift | sign-off `slack` |
-| Instances added, resized or moved | at most 3% (3,045 cells) | @ECO_TOUCHED@ | sign-off `frozen`, `goals` |
+| Hold at FF and SS with 10 ps uncertainty, both modes | met | +2.1 ps at FF, +14.1 ps at SS | sign-off `slack` |
+| Max transition | 90 ps | 86.4 ps, on the input of a clock tree leaf buffer | sign-off `electrical` |
+| Setup at SS, both modes | stays met | +36.4 ps func, +167.2 ps shift | sign-off `slack` |
+| Instances added, resized or moved | at most 3% (3,045 cells) | 151 (122 added, 25 resized, 4 moved) | sign-off `frozen`, `goals` |
 | RTL, pins, macro placement, clock tree | frozen | unchanged | sign-off `frozen`, `make check-eco` |
 | Hold buffers | under 10% of cell area | 0.72% | `make check-eco` |
 | Equivalence with the frozen RTL | proved | proved | sign-off `equiv`, `rtl`, and the equivalence tool |
-| Every target of the base | as above | met; @ECO_BASE_NOTE@ | sign-off, `make checks` |
+| Every target of the base | as above | met; IR drop, power, skew and clock-pin slew equal the base's, SLVT 7.28%, every scan chain shifts | sign-off, `make checks` |
 
 Open items:
 
@@ -119,11 +119,11 @@ equivalence tools are described in [tools/README.rst](tools/README.rst).
 | `make worst-paths` | the five worst setup paths of each mode at SS and hold ends at FF, split into cell, wire, macro, port and clock terms (`VIEW_VARIANT=eco` for the change order) |
 | `make signoff` | builds both revisions to GDS and the views, runs the project checks of both and the whole sign-off of each (`signoff/tex_l15.toml`, `signoff/tex_l15_eco.toml`), outside CI (`SIGNOFF_ARGS` adds options such as `--record`) |
 
-A clean CI run (`.ci/run` in a fresh clone of commit `96f8aee`) took 17
-minutes on this machine, with `make signoff` running beside it. The bench with the mutants and the early sign-off of
-the placed DEF take most of it. `make signoff` from a clean checkout took 174
-minutes for both revisions (runs/009), about 146 of them in the two sign-off
-runs.
+A clean CI run (`.ci/run` in a fresh clone of commit `d44c0cf`) took 15
+minutes on this machine, with a sign-off run beside it. The bench with the
+mutants and the early sign-off of the placed DEF take most of it. `make
+signoff` from a clean checkout took 143 minutes for both revisions (runs/014),
+about 128 of them in the two sign-off runs.
 
 `make` with no target builds to GDS and the hand-off views and draws both
 pictures. Everything is rebuilt from committed files into `build/`.
