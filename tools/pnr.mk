@@ -133,7 +133,7 @@ $(VIEW_FILES) &: $(VIEW_LAYOUT).def $(VIEW_LAYOUT).gds $(VIEW_SOURCES)
 
 # Hand-off constraints against the committed ones, in OpenROAD
 # Each mode and corner is read once with the committed constraints and once
-# with the hand-off ones, which must not need sign-off's helper.
+# with the hand-off ones, which must not need sign-off's SDC script.
 VIEW_CHECK_DIR := $(FLOW_REPORTS)/views_check_$(VIEW_VARIANT)
 
 .PHONY: views-check views-check-selftest
