@@ -276,13 +276,13 @@ record in runs/. Figures in the failing cases are those of the plan and are esti
        tools/.
      - none needed
    * - F7
-     - The hand-off SDC sourced sign-off's helper by an absolute path, so a
+     - The hand-off SDC sourced sign-off's SDC script by an absolute path, so a
        parent's timer without that installation stopped at its first line.
      - serious
      - ``make views`` writes each mode's constraints as plain SDC, with the
        change order's folded in for its revision and the reference pins'
        clock arrivals noted. ``make views-check`` reads them in an OpenROAD
-       session without the helper and compares setup and hold with the
+       session without that script and compares setup and hold with the
        committed constraints.
      - runs/015-standalone-constraints.rst
 

@@ -51,9 +51,9 @@ that sign-off picks at that corner (see the section "Port timing"). The change
 order's constraints are folded into its own files, so each mode and corner is
 one file in both revisions, and its timing models were also written with
 them. The constraints in ``constraints/`` find their reference pins with a
-helper of the sign-off tool, so take the hand-off ones, which name them.
+script of the sign-off tool, so take the hand-off ones, which name them.
 ``make views-check`` reads each hand-off file at SS and FF in an OpenROAD
-session without that helper and compares its setup and hold slack with the
+session without that script and compares its setup and hold slack with the
 committed constraints' (runs/015-standalone-constraints.rst).
 
 The routed databases and DEFs of both revisions are these.

@@ -1,7 +1,7 @@
 # Before global routing
 
 # Pass the hold settings to the step's own repair
-# The stock step calls its repair helper without arguments, so the helper is
+# The stock step calls its repair procedure without arguments, so the procedure is
 # wrapped once to add HOLD_REPAIR_ARGS, as after the tree.
 if {[info exists ::env(HOLD_REPAIR_ARGS)] && [info commands stock_repair_timing_helper] eq ""} {
   rename repair_timing_helper stock_repair_timing_helper

@@ -9,7 +9,7 @@ set result_file [file join $::env(CHECK_RESULT_DIR) views_check_${mode}_$corner.
 puts "Views check: $mode mode at $corner, $role constraints, in $view_dir"
 
 # Refuse a hand-off SDC that leans on sign-off's installation
-# A parent's timer has neither the helper nor its procs, so the file must
+# A parent's timer has neither that script nor its procedures, so the file must
 # read without them and must not try to load them.
 if {$role eq "standalone"} {
   set sdc_files [list [file join $view_dir tex_l15_${mode}_[dict get {slow ss fast ff} $corner].sdc]]
@@ -58,7 +58,7 @@ foreach sdc_path $sdc_files {
   read_sdc $sdc_path
 }
 if {$role eq "standalone" && [llength [info commands mean_clock_arrival]] > 0} {
-  error "FAIL the session has the helper's commands after reading the hand-off SDC"
+  error "FAIL the session has that script's commands after reading the hand-off SDC"
 }
 read_spef -corner $corner [file join $view_dir tex_l15.spef]
 

@@ -20,7 +20,7 @@ first rows here: hold at FF +1.85 ps (``walk_word[10]`` to the filter RAM's
 ``wd_in[10]``) and shift setup at SS +167.2 ps agree to 0.1 ps. Functional
 setup at SS ends at the same register, ``credits[3]`` of L1 port 0, but
 sign-off reads +36.4 ps against +31.1 here; the difference lies in the port
-delay's reference arrival, which sign-off's helper resolves in its own timer,
+delay's reference arrival, which sign-off's SDC script resolves in its own timer,
 and was not traced further.
 
 Base

@@ -2,7 +2,7 @@ Standalone hand-off constraints
 ===============================
 
 The hand-off SDC of ``make views`` was the committed mode file, which sources
-sign-off's helper by an absolute path and picks each port delay's reference
+sign-off's SDC script by an absolute path and picks each port delay's reference
 register at run time. Read in an OpenROAD session with ``/opt/signoff`` hidden,
 the committed ``tex_l15_func.sdc`` stopped at its first command::
 
@@ -32,7 +32,7 @@ Check
 ``make views-check`` reads each mode at SS and FF twice in a clean OpenROAD
 session, once with the committed constraints and once with the hand-off file.
 The hand-off session refuses a file that holds ``source``, ``/opt/signoff``,
-the helper's commands or ``clock_tree_built``, and fails if the helper's
+that script's commands or ``clock_tree_built``, and fails if that script's
 command exists after reading it. Every figure must be within 0.5 ps of the
 committed session's. Both sessions read the views' netlist and SPEF. The
 self-test changes one L1 input delay from 380 to 1,380 ps and must fail::
@@ -74,7 +74,7 @@ Not checked
 -----------
 
 Only OpenROAD's timer read the files. ``make views-check`` checks the
-constraints' text for the helper and the helper's command after reading, and
+constraints' text for that script and that script's command after reading, and
 does not hide the installation itself. The typical corner's files were
 written and checked for their clocks by ``make views`` but not timed against
 the committed constraints.

@@ -146,7 +146,7 @@ named in the first column.
      - 16,990 and 16,999
    * - 015-standalone-constraints
      - MISS_ENTRIES 6, views of both revisions of 014
-     - hand-off constraints read without sign-off's helper
+     - hand-off constraints read without sign-off's SDC script
      - equal to the committed constraints
      - 0
      - equal to the committed constraints

@@ -109,7 +109,7 @@ equivalence tools are described in [tools/README.rst](tools/README.rst).
 | `make equivalence EQUIVALENCE_NETLIST=...` | proves a netlist equal to the RTL |
 | `make model` | the Murphi models, outside CI (needs the `rumur` package) |
 | `make views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, each mode's constraints at SS, TT and FF as plain SDC, and the pin order, in `build/flow/views/` |
-| `make views-check` | reads the hand-off constraints of each mode at SS and FF in OpenROAD without sign-off's helper and compares setup and hold with the committed constraints (`VIEW_VARIANT=eco` for the change order, `views-check-selftest` changes one port delay and must fail) |
+| `make views-check` | reads the hand-off constraints of each mode at SS and FF in OpenROAD without sign-off's SDC script and compares setup and hold with the committed constraints (`VIEW_VARIANT=eco` for the change order, `views-check-selftest` changes one port delay and must fail) |
 | `make bumps` | holds signoff/tex_l15.bumps.toml, the bump feed points of the IR run, to the routed grid (`make bumps-update` writes it) |
 | `make eco-check` | times the routed base with the change order's limits |
 | `make eco` | runs the change order's rounds on the routed base and writes its DEF and GDS, `build/flow/tex_l15_eco.*` |
@@ -145,7 +145,7 @@ input and must fail.
 | `make bumps` | the committed bump feed points against the M9 stripes of the routed DEF | pass (runs/014) |
 | `make check-eco` | every macro of the change order in its base place and orientation, and hold buffers (`hold*` cells) as a share of the cell area | pass, 20 of 20 macros, 0.72% (runs/014) |
 | `make views` | every hand-off view exists, names tex_l15, matches the routed DEF's outline and pins, each mode's constraints at each corner name both clocks, and the Liberty corners are in order | pass on both revisions (runs/014) |
-| `make views-check` | the hand-off constraints of each mode at SS and FF against the committed ones, read without sign-off's helper | pass, equal to 0.000 ps on both revisions (runs/015) |
+| `make views-check` | the hand-off constraints of each mode at SS and FF against the committed ones, read without sign-off's SDC script | pass, equal to 0.000 ps on both revisions (runs/015) |
 
 Every self-test fails as it must: a flipped data RAM fails the floorplan
 check, a scan input tied low halfway along chain 3 fails the trace and 33 of
