@@ -30,8 +30,9 @@ passed every project check on both and ended with `SIGNOFF PASS tex_l15: 28 pass
 `SIGNOFF PASS tex_l15_eco: 29 passed`, both modes at every corner among them (runs/014). Every
 figure below comes from that run unless the table names another. The pending
 list is empty. Later commits change the hand-off constraints, which are now
-written for each mode and corner, the documents and the records; they change
-no input of sign-off.
+written for each mode and corner (runs/015), comments, the documents and the
+records; they change no command that builds the layout or that sign-off
+reads.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
