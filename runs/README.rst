@@ -153,3 +153,12 @@ named in the first column.
      - n/a
      - n/a
      - n/a
+   * - 016-release-runs
+     - MISS_ENTRIES 6, layouts of 014
+     - sign-off with the release bars, both revisions
+     - +36.4
+     - 0
+     - +1.9, +2.1 (10 ps uncertainty)
+     - n/a
+     - 0 router, 0 deck beyond stock classes
+     - 16,990 and 16,999

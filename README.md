@@ -91,8 +91,9 @@ Open items:
   slice by slice under the pin groups. Fences by the data flow lost on wire
   length, overflow, slack and power (runs/010), and the specification gives
   the figures.
-- The release run of both revisions (`signoff run --release`) has not been
-  made.
+- Release 1.0 is not made. `signoff run --release` passed on both revisions
+  of the working layout, whose DEFs equal run 014's (runs/016), but no clean
+  `make signoff` of a release commit has run the release bars yet.
 
 ## Using the repository
 
