@@ -13,6 +13,7 @@ include scripts/checks.mk
 SIGNOFF_CONFIG := signoff/tex_l15.toml
 ECO_SIGNOFF_CONFIG := signoff/tex_l15_eco.toml
 SIGNOFF_ARGS ?= -j 8
+SIGNOFF_BARS ?= --release
 PLACED_DEF := $(FLOW_WORK)/tex_l15_placed.def
 FLOORPLAN_CHECK = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	FLOW_CONFIG=flow/config.mk PIN_ORDER_FILE=flow/pin_order.cfg \
@@ -48,16 +49,18 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
 
 # Build both revisions to GDS and the views, then run the project checks
-# and the whole sign-off of each. The change order's sign-off runs even
-# where the base's fails, and either failure fails the target.
+# and the whole sign-off of each with the release bars. The change order's
+# sign-off runs even where the base's fails, and either failure fails the
+# target. After a change that moves the recorded figures, run it once with
+# SIGNOFF_BARS=--record and commit runs/signoff.csv.
 signoff: views views-eco four-state bumps
 	$(MAKE) check-eco
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(FLOW_WORK)/views_eco/tex_l15.v EQUIVALENCE_DIR=build/equivalence/eco
 	$(MAKE) checks SCAN_NETLIST=$(VIEW_DIR)/tex_l15.v
 	$(MAKE) checks CHECKS_DIR=build/checks/eco SCAN_NETLIST=$(FLOW_WORK)/views_eco/tex_l15.v \
 		VT_LAYOUT=$(FLOW_WORK)/tex_l15_eco.def
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/full; base=$$?; \
-	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/eco; eco=$$?; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_BARS) $(SIGNOFF_ARGS) --out build/signoff/full; base=$$?; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_BARS) $(SIGNOFF_ARGS) --out build/signoff/eco; eco=$$?; \
 	test $$base -eq 0 && test $$eco -eq 0
 
 # Check constraints and taps on the placed layout

@@ -91,9 +91,9 @@ Open items:
   slice by slice under the pin groups. Fences by the data flow lost on wire
   length, overflow, slack and power (runs/010), and the specification gives
   the figures.
-- Release 1.0 is not made. `signoff run --release` passed on both revisions
-  of the working layout, whose DEFs equal run 014's (runs/016), but no clean
-  `make signoff` of a release commit has run the release bars yet.
+- Release 1.0 is not recorded yet. `make signoff` now runs sign-off with the
+  release bars on both revisions. They passed on the working layout, whose
+  DEFs equal run 014's (runs/016), before `make signoff` called them.
 
 ## Using the repository
 
@@ -119,7 +119,7 @@ equivalence tools are described in [tools/README.rst](tools/README.rst).
 | `make check-eco` | holds the change order's macros to the base and its hold buffers under 10% of cell area |
 | `make growth` | cells added and removed by each flow step, the kind of net of each added buffer, and where the hold buffers sit, in `build/flow/growth/` |
 | `make worst-paths` | the five worst setup paths of each mode at SS and hold ends at FF, split into cell, wire, macro, port and clock terms (`VIEW_VARIANT=eco` for the change order) |
-| `make signoff` | builds both revisions to GDS and the views, runs the project checks of both and the whole sign-off of each (`signoff/tex_l15.toml`, `signoff/tex_l15_eco.toml`), outside CI (`SIGNOFF_ARGS` adds options such as `--record`) |
+| `make signoff` | builds both revisions to GDS and the views, runs the project checks of both and the whole sign-off of each with the release bars (`signoff/tex_l15.toml`, `signoff/tex_l15_eco.toml`), outside CI (`SIGNOFF_BARS=--record` records the figures in runs/signoff.csv instead, `SIGNOFF_ARGS` holds the thread count) |
 
 A clean CI run (`.ci/run` in a fresh clone of commit `d44c0cf`) took 15
 minutes on this machine, with a sign-off run beside it. The bench with the
