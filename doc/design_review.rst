@@ -284,7 +284,8 @@ record in runs/. Figures in the failing cases are those of the plan and are esti
        clock arrivals noted. ``make views-check`` reads them in an OpenROAD
        session without that script and compares setup and hold with the
        committed constraints.
-     - runs/015-standalone-constraints.rst
+     - runs/015-standalone-constraints.rst, and again on the release in
+       runs/017-release-1.0.rst
 
 The counterexamples of the Murphi models are replayed at the ports by
 ``+test=murphi`` and listed in *tex_l15 specification*, section "Model

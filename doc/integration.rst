@@ -13,9 +13,12 @@ revisions have the same outline, pins, macros and clock tree. Take the change
 order's views if your chip signs off with the next stepping's rules, and the
 base's otherwise.
 
-The figures of this guide come from the current layout. Its clean sign-off is
-recorded in runs/014-clean-signoff.rst and the change order's rounds in
-runs/012-change-order-on-new-base.rst, and every figure here names its run.
+This guide describes release 1.0, commit ``1ce3687``. Its release run is
+recorded in runs/017-release-1.0.rst. That run rebuilt the layout of the
+clean sign-off in runs/014-clean-signoff.rst byte for byte and matched every
+recorded figure, so the figures that name run 014 hold for the release. The
+change order's rounds are in runs/012-change-order-on-new-base.rst, and every
+figure here names its run.
 
 Views
 =====
@@ -364,7 +367,10 @@ Hold buffers, share of cell area           1,342, 0.67%        1,449, 0.72%
 Nets routed again                          none                51
 =========================================  ==================  ==================
 
-The 147 cells touched are 4.8% of the budget. The worst slew after the round
+The 147 cells touched are 4.8% of the budget. Sign-off's ``frozen`` check
+counts 151, because four of the resized buffers (BUFx2 to BUFx4) were also
+shifted by detailed placement, by at most one row and 0.5 um, and it counts
+them as moved too. The script counts each of them once, as resized. The worst slew after the round
 is on the input of a clock tree leaf buffer, which the change order keeps as
 built. Sign-off's figures of both revisions are in runs/014.
 

@@ -744,7 +744,9 @@ constraints, which sign-off holds slew to, because the locked limits already
 set a transition limit that another file can't replace. The ``[frozen]``
 table compares the layout with the base's routed DEF and keeps ports, logic,
 clock tree, pins, pin order and outline, and a goal holds the cells added,
-resized and moved to 3,045. ``make check-eco`` checks the rest: every macro
+resized and moved to 3,045. The goal counts twice a resized cell that detailed
+placement also shifted, so it reads 151 where 147 cells changed (runs/017).
+``make check-eco`` checks the rest: every macro
 in its base place and orientation, and hold buffers under 10% of the cell
 area.
 

@@ -141,7 +141,7 @@ named in the first column.
      - +36.4
      - 0
      - +1.9, +2.1 (10 ps uncertainty)
-     - none beyond tracks (80 over the adjusted capacity)
+     - none beyond tracks (114 over the adjusted capacity)
      - 0 router, 0 deck beyond stock classes
      - 16,990 and 16,999
    * - 015-standalone-constraints
@@ -160,5 +160,14 @@ named in the first column.
      - 0
      - +1.9, +2.1 (10 ps uncertainty)
      - n/a
+     - 0 router, 0 deck beyond stock classes
+     - 16,990 and 16,999
+   * - 017-release-1.0
+     - MISS_ENTRIES 6, commit 1ce3687
+     - make signoff from a clean checkout with the release bars, SIGNOFF PASS of both
+     - +36.4
+     - 0
+     - +1.9, +2.1 (10 ps uncertainty)
+     - none beyond tracks (114 over the adjusted capacity)
      - 0 router, 0 deck beyond stock classes
      - 16,990 and 16,999

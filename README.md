@@ -12,7 +12,7 @@ both revisions is in [doc/integration.rst](doc/integration.rst).
 
 ![Placed layout](doc/images/placed.png)
 
-The picture shows the placed block of run 014: the four bank columns of data,
+The picture shows the placed block of runs 014 and 017: the four bank columns of data,
 tag and filter RAMs in the south band, the logic in the north band, the wide
 interfaces on the north edge and AHB-Lite, clocks, resets and scan on the
 west edge. [doc/images/routed.png](doc/images/routed.png) shows its signal
@@ -24,15 +24,19 @@ The RTL is frozen at commit `e544dbb`, and the outline with it: a core of
 407.808 x 204.120 um and a die of 416.880 x 208.440 um (86,894.5 um2), 2:1,
 at 46% utilization. Both revisions are signed off: the base (`tex_l15`) and
 the change order (`tex_l15_eco`), which raises the hold uncertainty to 10 ps
-and tightens the transition limit to 90 ps. `make signoff` from a clean
-checkout of commit `1cbabeb` rebuilt both to GDS and the hand-off views,
-passed every project check on both and ended with `SIGNOFF PASS tex_l15: 28 passed` and
-`SIGNOFF PASS tex_l15_eco: 29 passed`, both modes at every corner among them (runs/014). Every
-figure below comes from that run unless the table names another. The pending
-list is empty. Later commits change the hand-off constraints, which are now
-written for each mode and corner (runs/015), comments, the documents and the
-records; they change no command that builds the layout or that sign-off
-reads.
+and tightens the transition limit to 90 ps. The pending list is empty.
+
+| Release | Commit | Base | Change order | Run |
+|---|---|---|---|---|
+| 1.0 | `1ce3687` | `SIGNOFF PASS tex_l15: 29 passed` | `SIGNOFF PASS tex_l15_eco: 30 passed` | runs/017 |
+
+Release 1.0 is `make signoff` from a clean checkout of commit `1ce3687`. It
+rebuilt both revisions to GDS and the hand-off views, passed every project
+check on both, and ran sign-off with the release bars on each, both modes at
+every corner among them, with every recorded figure equal to runs/signoff.csv.
+CI passed at that commit in 897 s. Every figure below comes from run 017 at
+commit `1ce3687` unless the table names another run. Later commits change
+only the records and documents.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -75,13 +79,13 @@ was (runs/012).
 | Hold at FF and SS with 10 ps uncertainty, both modes | met | +2.1 ps at FF, +14.1 ps at SS | sign-off `slack` |
 | Max transition | 90 ps | 86.4 ps, on the input of a clock tree leaf buffer | sign-off `electrical` |
 | Setup at SS, both modes | stays met | +36.4 ps func, +167.2 ps shift | sign-off `slack` |
-| Instances added, resized or moved | at most 3% (3,045 cells) | 151 (122 added, 25 resized, 4 moved) | sign-off `frozen`, `goals` |
+| Instances added, resized or moved | at most 3% (3,045 cells) | 151 as sign-off counts them (122 added, 25 resized, 4 moved), 147 distinct cells, since the 4 moved are resized ones | sign-off `frozen`, `goals` |
 | RTL, pins, macro placement, clock tree | frozen | unchanged | sign-off `frozen`, `make check-eco` |
 | Hold buffers | under 10% of cell area | 0.72% | `make check-eco` |
 | Equivalence with the frozen RTL | proved | proved | sign-off `equiv`, `rtl`, and the equivalence tool |
 | Every target of the base | as above | met; IR drop, power, skew and clock-pin slew equal the base's, SLVT 7.28%, every scan chain shifts | sign-off, `make checks` |
 
-Open items:
+Open items, none of them a target of the specification:
 
 - The plan's placed clock trunk along the band boundary is not built. Three
   trunks ended 77 ps later than the tree builder's own tree with no better
@@ -91,9 +95,6 @@ Open items:
   slice by slice under the pin groups. Fences by the data flow lost on wire
   length, overflow, slack and power (runs/010), and the specification gives
   the figures.
-- Release 1.0 is not recorded yet. `make signoff` now runs sign-off with the
-  release bars on both revisions. They passed on the working layout, whose
-  DEFs equal run 014's (runs/016), before `make signoff` called them.
 
 ## Using the repository
 
@@ -121,11 +122,11 @@ equivalence tools are described in [tools/README.rst](tools/README.rst).
 | `make worst-paths` | the five worst setup paths of each mode at SS and hold ends at FF, split into cell, wire, macro, port and clock terms (`VIEW_VARIANT=eco` for the change order) |
 | `make signoff` | builds both revisions to GDS and the views, runs the project checks of both and the whole sign-off of each with the release bars (`signoff/tex_l15.toml`, `signoff/tex_l15_eco.toml`), outside CI (`SIGNOFF_BARS=--record` records the figures in runs/signoff.csv instead, `SIGNOFF_ARGS` holds the thread count) |
 
-A clean CI run (`.ci/run` in a fresh clone of commit `d44c0cf`) took 15
-minutes on this machine, with a sign-off run beside it. The bench with the
-mutants and the early sign-off of the placed DEF take most of it. `make
-signoff` from a clean checkout took 143 minutes for both revisions (runs/014),
-about 128 of them in the two sign-off runs.
+A clean CI run (`.ci/run` in a fresh clone of commit `1ce3687`) took 15
+minutes on this machine, with a build beside it. The bench with the mutants
+and the early sign-off of the placed DEF take most of it. `make signoff` from
+a clean checkout took 147 minutes for both revisions (runs/017), about 124 of
+them in the two sign-off runs.
 
 `make` with no target builds to GDS and the hand-off views and draws both
 pictures. Everything is rebuilt from committed files into `build/`.
@@ -142,12 +143,12 @@ input and must fail.
 | `make check-floorplan` | utilization, 2:1 core and die, macro keep-outs, pin sides and order, macro orientation and column, 16 chains by clock and length, no chain ending on a synchronizer's first stage, the scan enable tree, routing layers | every item passes (CI) |
 | `make scan-shift` | traces the 16 chains of the placed netlist, or of the routed one in `make signoff`, for length and polarity, then shifts a pseudo-random pattern through all of them at 10 ns with `scan_en` high and compares every `scan_out` bit | pass, 14 chains of 1,576 flops and one of 1,577 on `clk_core`, 85 flops on `hclk` |
 | `make four-state` | runs the RTL in the four-state simulator from unknowns through both resets at their minimum lengths and a short workload, and fails on any unknown ready, valid or AHB response output after reset, or unknown data while its valid is high | pass, no unknown output |
-| `make check-vt` | counts cells by Vt in the routed DEF, or the placed DEF until routing exists, leaving out tap, fill and decap cells and the macros | pass, SLVT 7.29% of 101,526 cells (base), 7.28% (change order) (runs/014) |
+| `make check-vt` | counts cells by Vt in the routed DEF, or the placed DEF until routing exists, leaving out tap, fill and decap cells and the macros | pass, SLVT 7.29% of 101,526 cells (base), 7.28% (change order) (runs/017) |
 | `make check-utilization` | (cells + taps + macros) over the core area, and the aspect ratio, of the floorplan DEF | pass, 46.28%, core 407.808 x 204.120 um, 1.998:1 |
-| `make bumps` | the committed bump feed points against the M9 stripes of the routed DEF | pass (runs/014) |
-| `make check-eco` | every macro of the change order in its base place and orientation, and hold buffers (`hold*` cells) as a share of the cell area | pass, 20 of 20 macros, 0.72% (runs/014) |
-| `make views` | every hand-off view exists, names tex_l15, matches the routed DEF's outline and pins, each mode's constraints at each corner name both clocks, and the Liberty corners are in order | pass on both revisions (runs/014) |
-| `make views-check` | the hand-off constraints of each mode at SS and FF against the committed ones, read without sign-off's SDC script | pass, equal to 0.000 ps on both revisions (runs/015) |
+| `make bumps` | the committed bump feed points against the M9 stripes of the routed DEF | pass (runs/017) |
+| `make check-eco` | every macro of the change order in its base place and orientation, and hold buffers (`hold*` cells) as a share of the cell area | pass, 20 of 20 macros, 0.72% (runs/017) |
+| `make views` | every hand-off view exists, names tex_l15, matches the routed DEF's outline and pins, each mode's constraints at each corner name both clocks, and the Liberty corners are in order | pass on both revisions (runs/017) |
+| `make views-check` | the hand-off constraints of each mode at SS and FF against the committed ones, read without sign-off's SDC script | pass, equal to 0.000 ps on both revisions (runs/015, 017) |
 
 Every self-test fails as it must: a flipped data RAM fails the floorplan
 check, a scan input tied low halfway along chain 3 fails the trace and 33 of
