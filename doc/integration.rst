@@ -59,6 +59,22 @@ script of the sign-off tool, so take the hand-off ones, which name them.
 session without that script and compares its setup and hold slack with the
 committed constraints' (runs/015-standalone-constraints.rst).
 
+The SPEF of the views is the flow's own extraction, not sign-off's, so a
+timer that reads the views gives slacks a few picoseconds from sign-off's.
+The table compares them in the functional mode (runs/017-release-1.0.rst).
+
+=============================  ====================  ====================
+Figure, ps                     Views in OpenROAD     Sign-off
+=============================  ====================  ====================
+Base, setup at SS              +30.0                 +36.4
+Base, hold at FF               +4.1                  +1.9
+Change order, setup at SS      +30.0                 +36.4
+Change order, hold at FF       +1.4                  +2.1
+=============================  ====================  ====================
+
+The views read the base's hold at FF 2.2 ps better than sign-off does, so
+keep that much margin if you repair hold across the boundary from them.
+
 The routed databases and DEFs of both revisions are these.
 
 ==============  ===============================================  ==============================

@@ -83,8 +83,8 @@ comparing the components of the two routed DEFs.
 Hand-off constraints
 --------------------
 
-``make views-check`` ran in the same clone on both revisions after the views
-were written. It read each mode's hand-off constraints at SS and FF in a
+``make signoff`` does not call ``make views-check``, so it was run separately
+in the same clone on both revisions, beside the sign-off runs. It read each mode's hand-off constraints at SS and FF in a
 clean OpenROAD session without sign-off's SDC script, and every setup and
 hold figure equalled the committed constraints' to 0.000 ps (16 of 16
 figures a revision).
