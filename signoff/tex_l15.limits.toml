@@ -94,3 +94,8 @@ max = 9
 [[goal]]
 figure = "die_area_um2"
 max = 86895
+
+# power at the workload at the typical corner, 12% below the 195.0 mW of release 1.0
+[[goal]]
+figure = "power_mw"
+max = 170
