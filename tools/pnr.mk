@@ -80,7 +80,8 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(ROUTE_SCRIPTS)
 route: $(FLOW_RESULTS)/5_route.odb
 
 # The final DEF is written before extraction, which drops the router's patches.
-$(FLOW_WORK)/tex_l15.def $(FLOW_WORK)/tex_l15.gds &: $(FLOW_RESULTS)/5_route.odb $(FINAL_SCRIPTS)
+# The routed database is a target too, since the change order starts from it.
+$(FLOW_WORK)/tex_l15.def $(FLOW_WORK)/tex_l15.gds $(FLOW_RESULTS)/6_final.odb &: $(FLOW_RESULTS)/5_route.odb $(FINAL_SCRIPTS)
 	rm -f $(FLOW_RESULTS)/6_*
 	$(ORFS) finish
 	cp $(FLOW_RESULTS)/6_final.def $(FLOW_WORK)/tex_l15.def
