@@ -171,3 +171,12 @@ named in the first column.
      - none beyond tracks (114 over the adjusted capacity)
      - 0 router, 0 deck beyond stock classes
      - 16,990 and 16,999
+   * - 018-power-release-1.0
+     - MISS_ENTRIES 6, commit 1ce3687, sign-off output and layout of 017
+     - power by class at the workload, TT: 195.0 mW, 79.8 mW of it in the 28 macro clock pins
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 16,990
