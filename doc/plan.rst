@@ -383,9 +383,29 @@ depend on the scan enable.
 Clock gates
 -----------
 
-Clock gates are the kit's ICG cell behind a wrapper, with the test enable on
+Clock gates are the kit's ICG cells behind a wrapper, with the test enable on
 ``scan_en``. They gate the large banks of registers that load on an enable,
-which are the miss entries' data buffers and the return storage.
+which are the miss entries' data buffers and the return storage, and from
+release 1.1 the clocks of the data RAMs and the tag RAMs' write ports.
+
+Each macro clock gate is an ICGx8DC behind its own wrapper, inside the RAM
+wrapper, and it is the macro pin's only driver. A data RAM's gate opens on the
+RAM's chip enable, which comes from the compare stage's registers (slot valid,
+kind and sector), so it stays off the tag-to-data path. A tag RAM's write gate
+opens on the write enable, which is a superset of the writes that does not
+wait for the tag compare. It is high during initialization, for a sweep's test
+write, for a fill, and for a lookup that a post can drop: one whose granule is
+in the active range or whose filter test is positive. Every tag write stays at
+the end of the compare cycle, as before. A write moved one cycle later would
+meet the next slot's write on the one write port, and a read of the same set
+that the forward path does not cover. At the workload no post is active and no
+filter bit is set, so the write gates stay closed. An assertion in the bank
+checks in every lookup that a closed write gate hides no drop (the write mask
+is zero), and the bench's runs with posts and drops exercise it. The tag read
+clocks and the filter clocks run in every lookup and are not gated.
+
+In scan shift the gates stay open through their test enable, as every clock
+gate does, and the RAM wrappers hold every enable low.
 
 
 Floorplan
@@ -516,6 +536,62 @@ are placed on M4 above the south band (more than 88 um from the south edge),
 because bank 0's data RAM blocks M4 below that.
 
 
+Power at the workload
+=====================
+
+The first estimate of the block's power at the workload was 103 to 123 mW,
+the specification's 63.2 mW for the 20 macros and 40 to 60 mW of logic. It
+left out the power of the macros' own Liberty models. Each clock pin of these
+models charges 1.345 pJ on every edge, rising and falling, whether or not the
+macro is enabled in that cycle, which is 2.85 mW a pin at 1.06 GHz. The 20
+macros have 28 clock pins (one on each data and filter RAM, a read and a write
+clock on each tag RAM), so in release 1.0 the clock pins alone draw 79.8 mW,
+and the block draws 195.0 mW at the workload at the typical corner
+(runs/018-power-release-1.0.rst).
+
+===========================================================  ===========  ===========
+Class at the workload, typical corner                        Release 1.0  Release 1.1
+                                                             (mW)         estimate (mW)
+===========================================================  ===========  ===========
+8 data RAM clock pins                                        22.8         9.1
+8 tag RAM read clock pins                                    22.8         22.8
+8 tag RAM write clock pins                                   22.8         0.6
+4 filter RAM clock pins                                      11.4         11.4
+other macro Liberty power (enables, outputs, leakage)        3.0          3.0
+specification's macro figures                                63.2         63.2
+macros                                                       146.0        110.1
+registers                                                    18.2         18.2
+repair buffers                                               16.2         16.2
+clock tree buffers and gates                                 8.1          8.6
+combinational logic                                          5.1          5.1
+port, hold and scan enable buffers                           1.4          1.4
+standard cells                                               49.0         49.5
+total                                                        195.0        159.6
+===========================================================  ===========  ===========
+
+The specification's macro figures are fixed, so only the macro clock pins and
+the standard cells can be brought down, and the clock pins are the larger and
+cheaper part. Release 1.1 gates two of them, each for a reason that the
+breakdown shows.
+
+- Each data RAM's chip enable is high in 39% to 41% of the cycles at the
+  workload, since a lookup reads one sector from one of the two data RAMs. A
+  data RAM clock that runs only then saves about 13.7 mW.
+- The real tag writes are rare (initialization and fills, 1.8% to 3.4% of the
+  cycles), but the bank drives the write enable in every lookup, with a zero
+  mask, so the write enable is high 81% of the time. A gate on that enable
+  would save only 4.2 mW. The write gate therefore opens on the superset
+  given in section "Clock gates", which at the workload is initialization and
+  fills, and saves about 22 mW.
+- The tag read and filter clocks are needed in every lookup, and gating them
+  would save at most 4.6 and 2.1 mW, so they run free.
+
+The 16 gates and their branch buffers add about 0.5 mW. The estimate gives
+about 160 mW against the goal of 170 mW, and a routed run of release 1.1
+replaces it with a measured figure. The standard cells are left as they are,
+since the repair buffers and registers that dominate them follow from timing
+and function.
+
 Power grid and IR drop
 ======================
 
@@ -594,12 +670,35 @@ the tree builder balances one tree from the pin to every register and clock
 gate, with a skew bound of 30 ps, a slew aim of 45 ps at the slow corner and
 sink clusters of at most 40 um, which keeps the clock gates that stand apart
 in the spread placement off one long leaf. Its buffers are SLVT, which brings
-the latency at SS to about 250 to 300 ps, and its wires are estimated on M5. The SRAM clock pins are taken off the net
-before the tree is built, since the builder would otherwise give the macros a
-tree of their own, clocked well before the flops. After the tree each SRAM
-gets an SLVT leaf buffer of its own, fed from the same net as the nearest
-register leaf, so the macro clock pins hang on the register tree with no
-intended skew. A later data RAM clock would buy nothing, since cycle 4 has
+the latency at SS to about 250 to 300 ps, and its wires are estimated on M5.
+
+The SRAM clock pins are taken off their nets before the tree is built, since
+the builder would otherwise give the macros a tree of their own, clocked well
+before the flops. The gates of the macro clocks are taken off ``clk_core``
+too. Left on it, a gate would be balanced as a sink, and its macro would be
+clocked one gate delay after the flops.
+
+After the tree each SRAM clock gets a leaf driver of its own, which stands
+beside the nearest register leaf buffer and carries the clock the last 5 to
+20 um to the pin. An ungated pin (a tag RAM's read clock, a filter RAM's
+clock) gets a new BUFx12f buffer, and a gated pin keeps its gate, given the
+SLVT flavour. At SS into one clock pin and a short wire (30 fF) the SLVT
+ICGx8DC takes 32 ps with 42 ps of slew, and the BUFx12f 30 ps with 33 ps. An
+ICGx1 would take 216 ps with 427 ps of slew, over both transition limits, and
+its macro's inputs would need about 230 ps of minimum delay at SS.
+
+The leaf drivers of one parent net are fed by a branch buffer, a BUFx12f that
+is a twin of the buffer driving that parent net: same input, same place. The
+macro clocks then pass as many stages as the flops' clocks and arrive with
+them, with no intended skew. Hung on the parent net itself, as the ungated
+buffers of release 1.0 were, the gates' 6 fF clock pins slowed that net to
+75 ps of slew at TT, over the 60 ps that the clock pins are held to. The
+scripts stop when a gated pin's net has no gate, when a gate is not clocked
+from ``clk_core``, when a parent net has no buffer, or when a clock is left
+without a driver, and a tag RAM's read and write clocks keep their own
+drivers.
+
+A later data RAM clock would buy nothing, since cycle 4 has
 slack to spare, and a data RAM clocked 50 ps late would need 105 ps of minimum
 delay on its locally launched inputs at the slow corner where a scan flop
 gives about 85 ps.
