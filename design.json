@@ -5,6 +5,7 @@
     "rtl/tex_l15_sync.sv",
     "rtl/tex_l15_rst_sync.sv",
     "rtl/tex_l15_icg.sv",
+    "rtl/tex_l15_ram_icg.sv",
     "rtl/tex_l15_hash.sv",
     "rtl/tex_l15_ram_data.sv",
     "rtl/tex_l15_ram_tag.sv",

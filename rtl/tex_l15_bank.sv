@@ -244,6 +244,7 @@ module tex_l15_bank
   logic                      tag_read_enable;
   logic [SET_W-1:0]          tag_read_address;
   logic [63:0]               tag_read_data [2];
+  logic                      tag_write_open;
   logic [1:0]                tag_write_enable;
   logic [SET_W-1:0]          tag_write_address;
   logic [WAYS*WORD_W-1:0]    tag_write_data;
@@ -824,8 +825,26 @@ module tex_l15_bank
   // Tag RAM ports
   assign tag_read_enable = channel_tags | scan_tag_read;
   assign tag_read_address = (sweep_state == SWEEP_SCAN) ? scan_read_set : channel_set;
-  assign tag_write_enable[0] = init_busy | compare_tags | (test_valid & ~test_way[1]);
-  assign tag_write_enable[1] = init_busy | compare_tags | (test_valid & test_way[1]);
+
+  // Open the tag write clocks on a superset of the writes
+  // The write stays at the end of the compare cycle, so the gate cannot wait for
+  // the tag match. It opens for a fill, and for a lookup that a post can drop,
+  // which is one in the active range or with a positive filter test.
+  assign tag_write_open = compare_valid
+                        & (compare_fill | ((compare_kind == SLOT_LOOKUP) & (compare_in_range | filter_positive)));
+  assign tag_write_enable[0] = init_busy | tag_write_open | (test_valid & ~test_way[1]);
+  assign tag_write_enable[1] = init_busy | tag_write_open | (test_valid & test_way[1]);
+
+  // Check that every masked write finds its write clock open
+  for (genvar r = 0; r < 2; r++) begin : g_write_check
+    always_ff @(posedge clk) begin
+      if (!rst && (init_busy || compare_tags || (test_valid && test_way[1] == r))
+          && |tag_write_mask[r * 64 +: 64]) begin
+        assert (tag_write_enable[r])
+          else $error("tag RAM %0d write with a mask and its write clock stopped", r);
+      end
+    end
+  end
 
   always_comb begin
     if (init_busy) begin

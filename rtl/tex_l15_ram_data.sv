@@ -12,9 +12,19 @@ module tex_l15_ram_data
   output logic [DATA_W-1:0] read_data
 );
 
+  logic ram_clock;
+
+  // Clock the macro only in a cycle that reads or writes it
+  tex_l15_ram_icg u_clock_gate (
+    .clk        (clk),
+    .enable     (enable),
+    .test_enable(scan_en),
+    .gated_clk  (ram_clock)
+  );
+
   // Hold the macro idle in scan shift
   fakeram7_256x256 u_macro (
-    .clk    (clk),
+    .clk    (ram_clock),
     .ce_in  (enable & ~scan_en),
     .we_in  (write_enable & ~scan_en),
     .addr_in(address),

@@ -1,6 +1,7 @@
 rtl/tex_l15_pkg.sv
 rtl/tex_l15_hash.sv
 rtl/tex_l15_icg.sv
+rtl/tex_l15_ram_icg.sv
 rtl/tex_l15_sync.sv
 rtl/tex_l15_rst_sync.sv
 rtl/tex_l15_ram_data.sv
@@ -19,6 +20,7 @@ rtl/tex_l15_bridge_core.sv
 rtl/tex_l15_ahb_slave.sv
 rtl/tex_l15.sv
 macros/ICGx1_ASAP7_75t_R.sv
+macros/ICGx8DC_ASAP7_75t_L.sv
 macros/fakeram7_256x256.sv
 macros/fakeram7_64x28.sv
 macros/fakeregfile_64x64.sv
