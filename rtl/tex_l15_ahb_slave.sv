@@ -128,4 +128,14 @@ module tex_l15_ahb_slave (
     end
   end
 
+  // Check that the read data holds from the edge that raises the synchronized
+  // acknowledge until the slave loads it, because only a max-delay bound covers
+  // its crossing.
+  always_ff @(posedge hclk) begin
+    if (hresetn && state == SLAVE_WAIT && acknowledge_seen) begin
+      assert ($stable(response_rdata))
+        else $error("bridge response data changed while the AHB side took it");
+    end
+  end
+
 endmodule

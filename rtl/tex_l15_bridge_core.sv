@@ -59,6 +59,18 @@ module tex_l15_bridge_core (
   assign word = request_word;
   assign wdata = request_wdata;
 
+  // Check that the payload holds from the edge that raises the synchronized
+  // request until the acknowledge rises, because only a max-delay bound covers
+  // its crossing. Skip the three edges after reset, as deep as the reset
+  // synchronizer and earlier than any request can be taken, to avoid checking a
+  // random start state.
+  always_ff @(posedge clk) begin
+    if (!rst && $past(!rst, 3) && request_seen && !acknowledge) begin
+      assert ($stable({request_word, request_write, request_wdata}))
+        else $error("bridge request payload changed while the core took it");
+    end
+  end
+
   // Hold the read data for the AHB side
   always_ff @(posedge clk) begin
     if (access) begin
