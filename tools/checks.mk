@@ -33,3 +33,75 @@ four-state-selftest: $(RTL_FILES) tests/four_state_tb.sv
 	@test "$$(cat $(FOUR_STATE_DIR)_selftest/status)" -ne 0
 	@grep -q "rsp_valid is X or Z" $(FOUR_STATE_DIR)_selftest/run.log
 	@echo "four-state: failed on the unreset rsp_valid, as it must"
+
+# Bridge payload assertions with Poppy
+
+BRIDGE_DIR := $(CHECKS_DIR)/bridge_payload
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BRIDGE_SOURCES = $(abspath $(RTL_FILES) $(wildcard macros/*.sv) $(BENCH_FILES))
+
+# Run the testbench with the plusargs $(2) on the sources listed in $(1)/files.f
+define bench_run
+	@echo "poppy sim $(2) in $(1), log in $(1)/run.log"
+	@cd $(1) && { poppy sim -f files.f --top tex_l15_tb --seed 1 --timescale 1ns/1ps $(2); echo $$? > status; } > run.log 2>&1
+endef
+
+# Copy the RTL to $(1)/rtl and list the copy's sources in $(1)/files.f
+define bench_copy
+	@mkdir -p $(1)/rtl
+	@cp $(RTL_FILES) $(1)/rtl/
+	@printf '%s\n' $(BRIDGE_SOURCES) | sed 's|$(CURDIR)/rtl/|$(abspath $(1))/rtl/|' > $(1)/files.f
+endef
+
+.PHONY: bridge-payload-selftest
+
+# Show that the bridge assertions pass on the RTL and fail on a payload that moves
+bridge-payload-selftest: $(RTL_FILES) $(BENCH_FILES)
+	@rm -rf $(BRIDGE_DIR)
+	@mkdir -p $(BRIDGE_DIR)/clean
+	@printf '%s\n' $(BRIDGE_SOURCES) > $(BRIDGE_DIR)/clean/files.f
+	$(call bench_run,$(BRIDGE_DIR)/clean,+test=ahb)
+	@test "$$(cat $(BRIDGE_DIR)/clean/status)" -eq 0 || { tail -n 20 $(BRIDGE_DIR)/clean/run.log; exit 1; }
+	@! grep -q "changed while" $(BRIDGE_DIR)/clean/run.log
+	@echo "bridge payload: the RTL passes, $$(tail -n 1 $(BRIDGE_DIR)/clean/run.log)"
+	$(call bench_copy,$(BRIDGE_DIR)/request)
+	@sed -i "s/^    if (accepting && transfer) begin$$/    if ((accepting \&\& transfer) || state == SLAVE_WAIT) begin/" $(BRIDGE_DIR)/request/rtl/tex_l15_ahb_slave.sv
+	@! cmp -s rtl/tex_l15_ahb_slave.sv $(BRIDGE_DIR)/request/rtl/tex_l15_ahb_slave.sv
+	@echo "bridge payload: the AHB slave copy reloads the word and write flag in every wait cycle"
+	$(call bench_run,$(BRIDGE_DIR)/request,+test=ahb)
+	@test "$$(cat $(BRIDGE_DIR)/request/status)" -ne 0
+	@grep -q "bridge request payload changed while the core took it" $(BRIDGE_DIR)/request/run.log
+	@echo "bridge payload: $$(grep -c 'bridge request payload changed' $(BRIDGE_DIR)/request/run.log) takes failed on the moving request, as they must"
+	$(call bench_copy,$(BRIDGE_DIR)/response)
+	@sed -i "s/^    if (access) begin$$/    if (request_seen) begin/" $(BRIDGE_DIR)/response/rtl/tex_l15_bridge_core.sv
+	@! cmp -s rtl/tex_l15_bridge_core.sv $(BRIDGE_DIR)/response/rtl/tex_l15_bridge_core.sv
+	@echo "bridge payload: the core side copy reloads the read data while the request is high"
+	$(call bench_run,$(BRIDGE_DIR)/response,+test=random +seed=1)
+	@test "$$(cat $(BRIDGE_DIR)/response/status)" -ne 0
+	@grep -q "bridge response data changed while the AHB side took it" $(BRIDGE_DIR)/response/run.log
+	@echo "bridge payload: $$(grep -c 'bridge response data changed' $(BRIDGE_DIR)/response/run.log) reads failed on the moving response, as they must"
+
+# Tag write gate assertion with Poppy
+
+TAG_GATE_DIR := $(CHECKS_DIR)/tag_write_gate
+TAG_GATE_TEST ?= +test=review
+
+.PHONY: tag-write-gate-selftest
+
+# Show that a tag write gate that misses a filter drop fails its assertion
+tag-write-gate-selftest: $(RTL_FILES) $(BENCH_FILES)
+	@rm -rf $(TAG_GATE_DIR)
+	@mkdir -p $(TAG_GATE_DIR)/clean
+	@printf '%s\n' $(BRIDGE_SOURCES) > $(TAG_GATE_DIR)/clean/files.f
+	$(call bench_run,$(TAG_GATE_DIR)/clean,$(TAG_GATE_TEST))
+	@test "$$(cat $(TAG_GATE_DIR)/clean/status)" -eq 0 || { tail -n 20 $(TAG_GATE_DIR)/clean/run.log; exit 1; }
+	@! grep -q "write clock stopped" $(TAG_GATE_DIR)/clean/run.log
+	@echo "tag write gate: the RTL passes, $$(tail -n 1 $(TAG_GATE_DIR)/clean/run.log)"
+	$(call bench_copy,$(TAG_GATE_DIR))
+	@sed -i "s/(compare_in_range | filter_positive)/compare_in_range/" $(TAG_GATE_DIR)/rtl/tex_l15_bank.sv
+	@! cmp -s rtl/tex_l15_bank.sv $(TAG_GATE_DIR)/rtl/tex_l15_bank.sv
+	@echo "tag write gate: the bank copy leaves the positive filter test out of the write gate"
+	$(call bench_run,$(TAG_GATE_DIR),$(TAG_GATE_TEST))
+	@test "$$(cat $(TAG_GATE_DIR)/status)" -ne 0
+	@grep -q "write with a mask and its write clock stopped" $(TAG_GATE_DIR)/run.log
+	@echo "tag write gate: $$(grep -c 'write clock stopped' $(TAG_GATE_DIR)/run.log) writes failed on the stopped clock, as they must"
