@@ -31,8 +31,12 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
+# The core was sized at 46% utilization when the RTL froze (release 1.0), and
+# its outline is kept since. The floorplan step sizes the core again from the
+# netlist and stops when that size strays over 0.5 um from the frozen one.
 export CORE_TARGET_UTILIZATION = 46
 export CORE_TARGET_ASPECT = 0.5
+export CORE_FROZEN_UM = 407.808 204.120
 export CORE_MARGIN_UM = 2.16
 export PRE_FLOORPLAN_TCL = $(FLOW_ROOT)/floorplan.tcl
 export FOOTPRINT_TCL = $(FLOW_ROOT)/pins.tcl

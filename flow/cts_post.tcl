@@ -4,8 +4,8 @@ set block [ord::get_db_block]
 
 # Walk a clock tree from its port
 # Buffers and inverters are followed, and the inversions counted, so that a
-# leaf net is known with its polarity. Clock gates end the walk, because an
-# SRAM must never be clocked behind a gate.
+# leaf net is known with its polarity. Clock gates end the walk, since an
+# SRAM clock must be fed from the ungated tree.
 proc clock_leaves {port} {
   set block [ord::get_db_block]
   set leaves {}
@@ -46,31 +46,33 @@ proc driver_point {net} {
   return {}
 }
 
-# Give each SRAM a leaf buffer of its own
+# Give each SRAM clock a leaf driver of its own
 # An SRAM clock pin loads as much as 40 flops, so it is not put on a
-# register leaf, whose slew it would ruin. A new buffer beside the SRAM takes
-# the same input as the nearest register leaf buffer, so that the SRAM sees
-# the latency of the flops around it, with no skew on purpose.
+# register leaf, whose slew it would ruin. A pin that was on clk_core gets a
+# new buffer, and a gated pin keeps its own gate. Either driver stands beside
+# the nearest register leaf buffer and carries the clock the last 5 to 20 um
+# to the pin. A tag RAM's read and write clocks keep their own drivers.
 set leaves [clock_leaves clk_core]
 puts "Clock tree: [llength $leaves] register leaf nets on clk_core"
 set leaf_points [lmap net $leaves {
   list $net {*}[driver_point $net]
 }]
-set sram_pins {}
+set sram_clocks [dict create]
 foreach pin $::sram_clock_pins {
   lassign $pin inst_name pin_name old_net
-  if {$old_net ne "clk_core"} {
-    error "SRAM pin $inst_name/$pin_name was on $old_net, not on clk_core"
-  }
-  dict lappend sram_pins $inst_name $pin_name
+  dict lappend sram_clocks [list $inst_name $old_net] $pin_name
 }
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set branch_loads [dict create]
 set index 0
-dict for {inst_name pin_names} $sram_pins {
+dict for {key pin_names} $sram_clocks {
+  lassign $key inst_name old_net
   set inst [$block findInst $inst_name]
   set box [[$inst findITerm [lindex $pin_names 0]] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+  # Find the nearest register leaf
   set best ""
   set best_distance 0
   foreach leaf $leaf_points {
@@ -79,6 +81,7 @@ dict for {inst_name pin_names} $sram_pins {
     if {$best eq "" || $distance < $best_distance} {
       set best $net
       set best_distance $distance
+      set best_point [list $leaf_x $leaf_y]
     }
   }
   foreach iterm [$best getITerms] {
@@ -90,17 +93,67 @@ dict for {inst_name pin_names} $sram_pins {
     error "leaf [$best getName] is driven by [[$leaf_buffer getMaster] getName], not by a buffer"
   }
   set parent [[$leaf_buffer findITerm A] getNet]
-  set net [odb::dbNet_create $block "sram_clock_$index"]
+
+  # Drive an ungated pin from a new buffer
+  # A gated pin keeps its gate, in the tree's SLVT flavour. The gate's
+  # macro drive matches the buffer's delay into one clock pin and its wire.
+  if {$old_net eq "clk_core"} {
+    set net [odb::dbNet_create $block "sram_clock_$index"]
+    set driver [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
+    [$driver findITerm Y] connect $net
+    set driver_input A
+  } elseif {[dict exists $::sram_clock_gates $old_net]} {
+    set net [$block findNet $old_net]
+    set driver [$block findInst [dict get $::sram_clock_gates $old_net]]
+    set flavour [string map {_ASAP7_75t_L _ASAP7_75t_SL _ASAP7_75t_R _ASAP7_75t_SL} [[$driver getMaster] getName]]
+    $driver swapMaster [[ord::get_db] findMaster $flavour]
+    set driver_input CLK
+  } else {
+    error "SRAM pin $inst_name/[lindex $pin_names 0] was on $old_net, neither clk_core nor a gated net"
+  }
   $net setSigType CLOCK
-  set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  $driver setLocation {*}$best_point
+  $driver setPlacementStatus PLACED
   foreach pin_name $pin_names {
     [$inst findITerm $pin_name] connect $net
   }
-  puts [format "Clock tree: %s on sram_clock_%d, fed from %s beside leaf %s (%.1f um)" $inst_name $index [$parent getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+  dict lappend branch_loads [$parent getName] [$driver findITerm $driver_input]
+  puts [format "Clock tree: %s %s on %s by %s beside leaf %s (%.1f um)" $inst_name $pin_names [$net getName] \
+    [[$driver getMaster] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+  incr index
+}
+if {$index != [dict size $sram_clocks] || [llength $::sram_clock_pins] == 0} {
+  error "SRAM clocks: $index of [dict size $sram_clocks] given a driver"
+}
+
+# Feed the SRAM clock drivers from branches of their own
+# A branch buffer is a twin of the buffer that drives the leaf's parent net:
+# same input, same place. It feeds only the SRAM clock drivers of that parent
+# and keeps their load off it. Hung on the parent net itself, the gates' 6 fF
+# clock pins and their wires slowed it to 75 ps of slew at TT.
+set index 0
+dict for {parent_name loads} $branch_loads {
+  set parent [$block findNet $parent_name]
+  set parent_buffer ""
+  foreach iterm [$parent getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set parent_buffer [$iterm getInst]
+    }
+  }
+  if {$parent_buffer eq "" || ![string match BUF* [[$parent_buffer getMaster] getName]]} {
+    error "parent net $parent_name of an SRAM clock has no buffer driving it"
+  }
+  set net [odb::dbNet_create $block "sram_branch_$index"]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $buffer_master "sram_branch_buffer_$index"]
+  [$buffer findITerm A] connect [[$parent_buffer findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}[$parent_buffer getOrigin]
+  $buffer setPlacementStatus PLACED
+  foreach iterm $loads {
+    $iterm connect $net
+  }
+  puts [format "Clock tree: sram_branch_%d beside %s feeds %d SRAM clock drivers" $index [$parent_buffer getName] [llength $loads]]
   incr index
 }
 global_connect

@@ -49,6 +49,17 @@ set row_height [ord::dbu_to_microns [$site getHeight]]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 
+# Keep the frozen outline
+# A netlist change of a few cells moves the sized core by a few sites, so the
+# frozen core stands as long as the new size stays near it.
+lassign $::env(CORE_FROZEN_UM) frozen_width frozen_height
+puts [format "Floorplan: sized core %.3f x %.3f um, frozen core %.3f x %.3f um" $core_width $core_height $frozen_width $frozen_height]
+if {abs($core_width - $frozen_width) > 0.5 || abs($core_height - $frozen_height) > 0.5} {
+  error "the netlist sizes the core over 0.5 um away from the frozen outline"
+}
+set core_width $frozen_width
+set core_height $frozen_height
+
 # Add the margins for pins
 # The north and south margins are CORE_MARGIN_UM. The west and east margins
 # are what makes the die itself 2:1, since the outline is the die that the

@@ -22,8 +22,8 @@ start = "build/flow/tex_l15.def"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 reason = "the change order keeps the RTL, pins, macro placement and clock tree of the routed base, and adds, resizes or moves only standard cells off the clock tree"
 
-# cells touched, at most 3% of the base's 101,526 cells
+# cells touched, at most 3% of the base's 102,757 cells
 [[goal]]
 figure = "eco_touched_cells"
 value = "cells_added + cells_resized + cells_moved"
-max = 3045
+max = 3082
