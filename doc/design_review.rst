@@ -11,7 +11,8 @@ the outline, power grid and clock tree sections after layout results changed
 them, by a reviewer who read only the statement of work and those sections.
 Findings F1 to F7 come from a review of the signed-off layouts of both
 revisions and of the hand-off, made from the repository and the layout
-pictures with no flow run.
+pictures with no flow run. Findings F8 to F11 come from the review of release
+1.0.
 
 Each finding is covered by a bench run, named by its ``+test``, or by a run
 record in runs/. Figures in the failing cases are those of the plan and are estimates.
@@ -286,7 +287,154 @@ record in runs/. Figures in the failing cases are those of the plan and are esti
        committed constraints.
      - runs/015-standalone-constraints.rst, and again on the release in
        runs/017-release-1.0.rst
+   * - F8
+     - ``make -j 8 signoff`` in a clean clone of release 1.0 stopped at once:
+       the change order's first stage needed the routed base database, which
+       no rule made. The serial make passed only because the views came first.
+     - serious
+     - The routed base database is a target of the rule that finishes the
+       base, beside its DEF and GDS.
+     - the release 1.1 runs, made with ``make -j 8 signoff`` from a clean
+       checkout (runs/020-release-1.1.rst)
+   * - F9
+     - The bank wrote both tag RAMs on every lookup, with a zero mask unless a
+       line was dropped, and clocked both data RAMs although a sector read
+       enables one. At the workload neither does work in nearly every cycle,
+       and their clock pins drew about 34 mW of the 195.0 mW.
+     - serious (power)
+     - Macro clock gates on the data RAM clocks and the tag RAMs' write
+       clocks, with the write enable narrowed to a superset of the writes
+       (specification, sections "Clock gates" and "Power at the workload").
+     - runs/018-power-release-1.0.rst, runs/019-macro-clock-gates.rst
+   * - F10
+     - The README gave the power target as an estimate of 103 to 123 mW
+       against 195.0 mW measured and said nothing of the gap. The estimate
+       left out the macros' Liberty power.
+     - minor
+     - The specification derives the power by class, with the 79.8 mW of the
+       28 macro clock pins, and gives release 1.1's estimate beside release
+       1.0's figure. The README's power row names the goal and both figures.
+     - runs/018-power-release-1.0.rst
+   * - F11
+     - No check covered the stability of the bridge's payload while its
+       request crossed between ``hclk`` and ``clk_core``, and sign-off's
+       crossing check does not judge data stability.
+     - minor
+     - Assertions in the core half of the bridge and in the AHB slave fail
+       when the request payload or the response data change while they are
+       taken. They are named beside the max-delay bound in the
+       specification's section "Timing exceptions".
+     - every bench run with AHB-Lite traffic, and ``make
+       bridge-payload-selftest``, which sees each fail on a mutated bridge
 
 The counterexamples of the Murphi models are replayed at the ports by
 ``+test=murphi`` and listed in *tex_l15 specification*, section "Model
 checking".
+
+Release 1.1
+===========
+
+The macro clock gates change the clocking, so the changed plan was reviewed
+again. Findings R1 to R4 of this table come from the review of the work order
+for release 1.1 and have their own numbering. Findings V1 to V6 come from a
+reviewer who read only the statement of work and the changed specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 31 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A tag write moved one cycle later, to wait for the tag compare, meets
+       the next slot's write on the one write port, and a read of the same
+       set that the forward path does not cover (the macro model returns X).
+     - serious
+     - Every tag write stays at the end of the compare cycle. The write gate
+       opens on a superset that does not wait for the compare:
+       initialization, a sweep's test write, a fill, or a lookup in the active
+       range or with a positive filter test. An assertion checks that every
+       write with a mask finds its write clock open.
+     - every bench run; ``make tag-write-gate-selftest`` sees the assertion
+       fail 338 times in ``+test=review`` on a gate without the filter term
+   * - R2
+     - The clock tree scripts took every SRAM clock pin off its net and
+       checked that it had been on ``clk_core``. On a gated net they would
+       stop, or put the pin back ungated.
+     - serious
+     - The scripts keep each pin's net. An ungated pin gets a new buffer, a
+       gated pin keeps its own gate, and a tag RAM's read and write clocks
+       keep their own drivers. They stop where a gated net has no gate, where
+       a gate is not clocked from ``clk_core``, or where a clock is left
+       without a driver.
+     - runs/019-macro-clock-gates.rst (the 28 clocks and their drivers), and
+       sign-off's ``equiv`` of the routed netlist
+   * - R3
+     - An ICGx1 drives a macro clock pin alone at about 179 ps and 357 ps of
+       slew at SS, over both transition limits, and a macro clocked that late
+       needs about 234 ps of minimum delay on some 3,200 inputs.
+     - serious
+     - The gate is an ICGx8DC in SLVT (32 ps and 42 ps of slew at SS into
+       30 fF), placed beside the nearest register leaf buffer and fed by a
+       branch buffer twin of that leaf's parent, so that the macro is clocked
+       with its flops.
+     - runs/019-macro-clock-gates.rst (gate slews and macro clock arrivals on
+       the routed base), sign-off ``clocks`` and ``electrical``
+   * - R4
+     - With the power row pending, ``make signoff`` with the release bars
+       fails, since nothing may be open.
+     - minor
+     - If the goal were missed after three attempts, the release run would be
+       a plain ``make signoff`` that ends SIGNOFF OPEN with only that row, and
+       release 1.0 would stay the signed-off release.
+     - runs/020-release-1.1.rst
+   * - V1
+     - The specification still named release 1.0's RTL freeze and its change
+       order figures, so a change order proved against that RTL could not
+       hold for release 1.1, whose clock pins differ in every idle cycle.
+     - serious
+     - Release 1.1 is a new base. Its RTL freeze commit is named, the base is
+       rebuilt, the change order runs again on it, and its 3% is counted on
+       the new base's cells. Release 1.0 figures are marked as such.
+     - runs/019-macro-clock-gates.rst, runs/020-release-1.1.rst
+   * - V2
+     - The gates' clock pin slews were given only into an assumed load, with
+       no figure at SS for the branch nets, which the change order cannot
+       repair since its clock tree is frozen.
+     - serious
+     - The slews at every gate's clock pin and output and at every branch
+       buffer were read on the routed base at SS, TT and FF.
+     - runs/019-macro-clock-gates.rst, and the change order's rounds, which
+       fail over 90 ps at any corner
+   * - V3
+     - The section on the threshold mix said that clock buffers are RVT,
+       while the tree is SLVT and the new gates are SLVT.
+     - minor
+     - The section is corrected. The SLVT share counts every clock cell.
+     - ``make check-vt`` in the release runs
+   * - V4
+     - The exception table counted 65 clock gates, which does not fit release
+       1.1.
+     - minor
+     - The specification gives the 81 gates by class, and the table counts
+       them.
+     - sign-off ``sdc``
+   * - V5
+     - An assertion on lookups alone would miss a fill whose write gate did
+       not open: the data RAM takes the sector, the tag keeps its old word,
+       and the next request misses and refetches correct data, so the bench
+       still passes.
+     - minor
+     - The assertion checks every write with a mask, whatever its source, in
+       each tag RAM. No cover statement was added for each enable term.
+     - every bench run (``+test=cases`` and ``+test=random`` fill and drop)
+   * - V6
+     - The power section rounded the duty cycles differently from one line to
+       the next (4.2 against 4.3 mW).
+     - minor
+     - The savings are those that the record computes from each pin's
+       measured duty cycle.
+     - runs/018-power-release-1.0.rst

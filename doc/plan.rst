@@ -318,14 +318,23 @@ The table gives the endpoints that each exception covers at the slow corner.
 A ``set_max_delay`` and the ``set_false_path -hold`` beside it cover the same
 endpoints, so the 1,472 endpoints that sign-off adds up are 368 pins, each
 counted twice in each mode. No exception covers a path that starts and ends on
-one clock, so none needs a proof or a testbench assertion of its own. The
-change order's constraints add no exception.
+one clock. The change order's constraints add no exception.
+
+The bound keeps the bridge payload's delay short, but a payload that moved
+while it was taken would still be wrong, so two assertions back the bound. One
+in the core half of the bridge fails if the bridge word, write flag or write
+data change between the edge that raises the synchronized request and the
+rise of the acknowledge. One in the AHB slave fails if the response data
+change between the edge that raises the synchronized acknowledge and the load
+of ``ahb_hrdata``. Every bench run with AHB-Lite traffic evaluates both at each
+transfer, and ``make bridge-payload-selftest`` shows each failing on a copy of
+the RTL whose payload moves while it is taken.
 
 =====  ==========================  =========  ================  ==================================  ======================
 Mode   Exception                   Endpoints  Clocks            Covers                              Backing
 =====  ==========================  =========  ================  ==================================  ======================
 func   ``set_case_analysis 0`` on  none       none              scan enable of the 23,726 scan      mode setting, cuts no
-       ``scan_en``                                              flops and test enable of the 65     path
+       ``scan_en``                                              flops and test enable of the 81     path
                                                                 clock gates, held low
 func   ``set_max_delay 943.4``     1          ``rst_core_n``    ``rst_core_n`` into the first       asynchronous input
        from ``rst_core_n``                    (none) to         stage of its synchronizer
@@ -385,8 +394,21 @@ Clock gates
 
 Clock gates are the kit's ICG cells behind a wrapper, with the test enable on
 ``scan_en``. They gate the large banks of registers that load on an enable,
-which are the miss entries' data buffers and the return storage, and from
-release 1.1 the clocks of the data RAMs and the tag RAMs' write ports.
+and from release 1.1 the clocks of the data RAMs and the tag RAMs' write
+ports.
+
+=====================================  =====  ===========
+Gated registers or clock               Gates  Cell
+=====================================  =====  ===========
+miss entry data buffers                24     ICGx1
+return storage slots of the ports      28     ICGx1
+port capture and output registers      8      ICGx1
+bank return registers                  4      ICGx1
+L2 fill register                       1      ICGx1
+data RAM clocks                        8      ICGx8DC
+tag RAM write clocks                   8      ICGx8DC
+total                                  81
+=====================================  =====  ===========
 
 Each macro clock gate is an ICGx8DC behind its own wrapper, inside the RAM
 wrapper, and it is the macro pin's only driver. A data RAM's gate opens on the
@@ -433,19 +455,27 @@ core at 46%, 35,784 / 0.46  77,791
 A 2:1 core of area A is sqrt(A/2) high, which gave 197.2 by 394.4 um, rounded
 to 395 by 198 um.
 
-The RTL is frozen at commit ``e544dbb``, and rtl/ and macros/ have not changed
-since. Its netlist, with six entries a bank and 70,938 cells, gives 13,682.1
-um2 of cells with every flop counted at its scan flop's size. With the macros'
-24,567.8 um2 the core takes ``(13,682.1 + 24,567.8) / 0.46 = 83,151.9`` um2,
-which is 407.808 by 204.120 um (83,241.8 um2) once snapped to the 0.054 um
-sites and 0.27 um rows. Margins of 2.16 um on the north and south edges and
-4.536 um on the west and east edges give a die of 416.880 by 208.440 um
-(86,894.5 um2), which is exactly 2:1, since the outline that the parent sees
-is the die. Utilization is 45.95% at the floorplan and 49.1%
-after placement, which adds repair buffers and the scan enable tree. The
-outline is frozen with the RTL, and four goals of the sign-off configuration
-hold the core and die to it. From the freeze on, an RTL change needs a reason from a
-report, a review or a failing test.
+The RTL of release 1.0 was frozen at commit ``e544dbb``. Its netlist, with
+six entries a bank and 70,938 cells, gives 13,682.1 um2 of cells with every
+flop counted at its scan flop's size. With the macros' 24,567.8 um2 the core
+takes ``(13,682.1 + 24,567.8) / 0.46 = 83,151.9`` um2, which is 407.808 by
+204.120 um (83,241.8 um2) once snapped to the 0.054 um sites and 0.27 um rows.
+Margins of 2.16 um on the north and south edges and 4.536 um on the west and
+east edges give a die of 416.880 by 208.440 um (86,894.5 um2), which is
+exactly 2:1, since the outline that the parent sees is the die. Utilization
+is 45.95% at the floorplan and 49.1% after placement, which adds repair
+buffers and the scan enable tree. The outline is frozen with the RTL, and four
+goals of the sign-off configuration hold the core and die to it. From the
+freeze on, an RTL change needs a reason from a report, a review or a failing
+test.
+
+Release 1.1 changes the RTL for the macro clock gates, with the power
+breakdown of section "Power at the workload" as its reason, and adds the
+bridge and tag write assertions. Its RTL is frozen at commit ``f04809e``. Its
+netlist of 71,146 cells gives 13,717.4 um2 of cells, which would size the core
+4 sites wider. The floorplan keeps the frozen outline as long as the sized
+core stays within 0.5 um of it, so release 1.1 has the outline of release 1.0,
+at 45.99% utilization at the floorplan.
 
 Placement
 ---------
@@ -727,9 +757,11 @@ change order freezes both trees, each is built so that its slew stays under
 Threshold voltage mix
 =====================
 
-Synthesis maps to RVT and LVT only, and the flops, clock buffers and taps are
-RVT. SLVT comes only from timing repair, where a path needs it, and must stay
-at most 28% of the standard cells. Synthesis at six entries uses no SLVT (92.3%
+Synthesis maps to RVT and LVT only, and the flops and taps are RVT. The clock
+tree is built of SLVT buffers (section "Clock tree"), and the 16 macro clock
+gates are given the SLVT flavour when they are placed. Otherwise SLVT comes
+only from timing repair, where a path needs it. SLVT must stay at most 28% of
+the standard cells, clock cells included. Synthesis at six entries uses no SLVT (92.3%
 RVT, 7.7% LVT), and repair during placement raised SLVT to 4.5%
 (runs/003-placement-six-entries.rst). The routed block has 7.29% SLVT, read
 from the final DEF by ``make check-vt`` (runs/014-clean-signoff.rst).
