@@ -14,10 +14,14 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 # hook stands in this folder. The hold repairs before it take the router's
 # own option that pads only the ends under the hold margin.
 #
+# The stock flow's makefile is not safe to run in parallel (its floorplan
+# stage asks for two of its own files at once), so it always runs with one
+# job, whatever -j the project's make has; each step is threaded by NUM_CORES.
+#
 # The netlist comes from synthesis, so the stock flow's own synthesis files
 # are marked old (-o). Its database of the netlist is then never remade by
 # itself, so the floorplan rule deletes it whenever a new netlist comes in.
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) \
 	OPENROAD_EXE=$(PNR_EXE) \
