@@ -216,6 +216,16 @@ $(FLOW_WORK)/tex_l15_eco.def $(FLOW_WORK)/tex_l15_eco.gds &: $(ECO_RESULTS)/6_1_
 
 eco: $(FLOW_WORK)/tex_l15_eco.def
 
+# Slew and arrival at every macro clock pin and its driver, at SS, TT and FF,
+# on the routed base with the flow's extraction
+.PHONY: macro-clocks
+
+macro-clocks: $(FLOW_RESULTS)/6_final.odb $(CURDIR)/flow/macro_clocks.tcl
+	mkdir -p $(FLOW_REPORTS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/macro_clocks.tcl RUN_LOG_NAME_STEM=macro_clocks \
+		FLOW_REPORT_DIR=$(FLOW_REPORTS)
+	column -t $(FLOW_REPORTS)/macro_clocks.tsv
+
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/objects $(FLOW_WORK)/reports $(FLOW_WORK)/*.def
