@@ -180,3 +180,12 @@ named in the first column.
      - n/a
      - n/a
      - 16,990
+   * - 019-macro-clock-gates
+     - MISS_ENTRIES 6, 71,146 cells, macro clock gates
+     - routed base and change order, sign-off power only: 158.9 mW
+     - +55.0 (flow)
+     - 0
+     - +3.4 (flow), +2.0 (change order, 10 ps)
+     - none beyond tracks (186 tracks on 184 edges)
+     - 0 router
+     - 17,043.6
