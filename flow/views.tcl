@@ -71,14 +71,18 @@ if {$step eq "layout"} {
   }
 
   # Read the routed block in one mode
+  # The wires come before the constraints, as sign-off reads them, because
+  # the constraints pick each port delay's reference pin by the arrivals that
+  # they see. Read without wires, the router and OpenROAD estimate them
+  # differently and picked different registers at FF.
   read_db $final_odb
   rename_port_named_nets
+  read_spef -corner $corner [file join $view_dir tex_l15.spef]
   set ::clock_tree_built 1
   read_sdc $::env(PROJECT_ROOT)/constraints/tex_l15_$mode.sdc
   if {[info exists ::env(VIEW_EXTRA_SDC)]} {
     read_sdc $::env(VIEW_EXTRA_SDC)
   }
-  read_spef -corner $corner [file join $view_dir tex_l15.spef]
   puts "Views: $mode at $corner, setup slack [format %.1f [worst_slack -max]] ps, hold slack [format %.1f [worst_slack -min]] ps"
 
   # Write the mode's constraints as plain commands

@@ -47,9 +47,12 @@ foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 read_verilog [file join $view_dir tex_l15.v]
 link_design tex_l15
 
-# Read the constraints and the wires
-# The committed constraints see the built tree through the flag that the
-# layout flow sets. The hand-off ones must not need it.
+# Read the wires and the constraints
+# The wires come first, as sign-off reads them, since the committed
+# constraints pick their reference pins by the arrivals that they see. The
+# committed constraints see the built tree through the flag that the layout
+# flow sets. The hand-off ones must not need it.
+read_spef -corner $corner [file join $view_dir tex_l15.spef]
 if {$role eq "committed"} {
   set ::clock_tree_built 1
 }
@@ -60,7 +63,6 @@ foreach sdc_path $sdc_files {
 if {$role eq "standalone" && [llength [info commands mean_clock_arrival]] > 0} {
   error "FAIL the session has that script's commands after reading the hand-off SDC"
 }
-read_spef -corner $corner [file join $view_dir tex_l15.spef]
 
 # Measure setup and hold
 set figures [dict create \
