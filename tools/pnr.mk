@@ -105,13 +105,13 @@ VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift
 VIEW_SDC_FILES := constraints/tex_l15_func.sdc constraints/tex_l15_shift.sdc
 ifeq ($(VIEW_VARIANT),eco)
-VIEW_DIR := $(FLOW_WORK)/views_eco
+VIEW_DIR ?= $(FLOW_WORK)/views_eco
 VIEW_LAYOUT := $(FLOW_WORK)/tex_l15_eco
 VIEW_SDC_FILES += constraints/tex_l15_eco.sdc
 VIEW_ORFS_ARGS := FLOW_VARIANT=eco VIEW_EXTRA_SDC=$(CURDIR)/constraints/tex_l15_eco.sdc
 VIEW_CHECK_ARGS := FLOW_VARIANT=eco CHECK_EXTRA_SDC=$(CURDIR)/constraints/tex_l15_eco.sdc
 else
-VIEW_DIR := $(FLOW_WORK)/views
+VIEW_DIR ?= $(FLOW_WORK)/views
 VIEW_LAYOUT := $(FLOW_WORK)/tex_l15
 VIEW_ORFS_ARGS :=
 VIEW_CHECK_ARGS :=
@@ -171,6 +171,26 @@ views-check-selftest: views-check
 		RUN_LOG_NAME_STEM=views_check_damaged > $(VIEW_CHECK_DIR)_damaged/check.log 2>&1
 	grep -q "FAIL func slow setup_wns_ps" $(VIEW_CHECK_DIR)_damaged/check.log
 	@echo "views-check: failed on the changed port delay, as it must"
+
+# Clock insertion delay of the hand-off views, one corner a session
+# The views are never remade here, so the rule stops where one is missing.
+# VIEW_DIR can name another build's views, which are only read.
+LATENCY_DIR := $(FLOW_REPORTS)/clock_latency_$(VIEW_VARIANT)
+LATENCY_VIEWS := $(addprefix $(VIEW_DIR)/,tex_l15.v tex_l15.spef \
+	$(foreach corner,$(VIEW_CORNERS),tex_l15_$(corner).lib tex_l15_func_$(corner).sdc))
+
+.PHONY: clock-latency
+
+clock-latency: $(CURDIR)/flow/clock_latency.tcl
+	ls -l $(LATENCY_VIEWS)
+	rm -rf $(LATENCY_DIR)
+	mkdir -p $(LATENCY_DIR)
+	for corner in $(VIEW_CORNERS); do \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_latency.tcl OPENROAD_EXE=$(EXTRACT_EXE) NUM_CORES=4 \
+			LATENCY_VIEW_DIR=$(VIEW_DIR) LATENCY_CORNER=$$corner LATENCY_RESULT_DIR=$(LATENCY_DIR) \
+			RUN_LOG_NAME_STEM=clock_latency_$$corner || exit 1; \
+	done
+	awk 'FNR > 1 || NR == 1' $(foreach corner,$(VIEW_CORNERS),$(LATENCY_DIR)/clock_latency_$(corner).tsv) | column -t
 
 # The change order's limits on the routed base, one mode and corner a session.
 # The base is frozen, so this rule never remakes it and stops where it is missing.
