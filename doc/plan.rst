@@ -617,8 +617,9 @@ breakdown shows.
   would save at most 4.6 and 2.1 mW, so they run free.
 
 The 16 gates and their branch buffers add about 0.5 mW. The estimate gives
-about 160 mW against the goal of 170 mW, and a routed run of release 1.1
-replaces it with a measured figure. The standard cells are left as they are,
+about 160 mW against the goal of 170 mW. The routed base of release 1.1 reads
+158.9 mW at the workload, 44.1 mW of it in the macro clock pins
+(runs/019-macro-clock-gates.rst). The standard cells are left as they are,
 since the repair buffers and registers that dominate them follow from timing
 and function.
 
@@ -807,8 +808,9 @@ area.
 Budget
 ------
 
-The routed base has 101,526 cells with fill aside, so 3% is 3,045 cells, and
-the same 3% must cover hold and slew repair. Every hold repair of the base
+The routed base of release 1.1 has 102,757 cells with fill aside, so 3% is
+3,082 cells (release 1.0's base had 101,526 and allowed 3,045), and the same
+3% must cover hold and slew repair. Every hold repair of the base
 keeps 5 ps of slack on top of the constraints' 5 ps of uncertainty, which is
 the change order's 10 ps, and pads only the ends under that margin. The base
 also repairs slew toward 90 ps where that costs little. The change order is
@@ -845,23 +847,24 @@ The extraction of each round runs in OpenROAD from a DEF, because the
 router's own extraction spreads the resistance of a long net differently and
 read 22 ps less slew at the far load of one net of the base than sign-off.
 
-The table gives the rounds on the base of runs/010 and runs/011. One round
-sufficed. It resized 14 drivers and buffered 15 nets for slew, and inserted
-107 hold buffers on the 115 ends short of its 2 ps target, which left 147
-cells touched against the 3,045 allowed (runs/012-change-order-on-new-base.rst).
+The table gives the rounds on release 1.1's base. One round sufficed. It
+inserted hold buffers on the 17 ends short of its 2 ps target and repaired the
+7 pins over 90 ps, which touched 237 cells (160 added, 77 resized) against the
+3,082 allowed (runs/019-macro-clock-gates.rst). On release 1.0's base one
+round touched 147 cells (runs/012-change-order-on-new-base.rst).
 
 ==============================  ==========  =============
 Figure                          Base        After round 1
 ==============================  ==========  =============
-Setup WNS at SS (ps)            +37.9       +37.9
-Hold WNS at FF, 10 ps (ps)      -3.4        +2.1
-Hold WNS at TT, 10 ps (ps)      +5.8        +6.4
-Worst slew at SS (ps)           108.9       86.5
-Worst slew at TT (ps)           73.0        71.4
-Worst slew at FF (ps)           68.7        68.7
-Pins over 90 ps                 29          0
-Cells added, resized, moved     n/a         122, 25, 0
-Hold buffers, share of area     0.67%       0.72%
+Setup WNS at SS (ps)            +60.7       +60.7
+Hold WNS at FF, 10 ps (ps)      -3.4        +2.0
+Hold WNS at TT, 10 ps (ps)      +2.3        +9.1
+Worst slew at SS (ps)           96.1        84.4
+Worst slew at TT (ps)           84.0        77.7
+Worst slew at FF (ps)           81.6        75.4
+Pins over 90 ps                 7           0
+Cells added, resized, moved     n/a         160, 77, 0
+Hold buffers, share of area     0.62%       0.70%
 ==============================  ==========  =============
 
 Sign-off of the change order
@@ -875,17 +878,19 @@ constraints, which sign-off holds slew to, because the locked limits already
 set a transition limit that another file can't replace. The ``[frozen]``
 table compares the layout with the base's routed DEF and keeps ports, logic,
 clock tree, pins, pin order and outline, and a goal holds the cells added,
-resized and moved to 3,045. The goal counts twice a resized cell that detailed
-placement also shifted, so it reads 151 where 147 cells changed (runs/017).
+resized and moved to 3% of the base's cells. The goal counts twice a resized
+cell that detailed placement also shifted, so in release 1.0 it read 151 where
+147 cells changed (runs/017).
 ``make check-eco`` checks the rest: every macro
 in its base place and orientation, and hold buffers under 10% of the cell
 area.
 
-Both revisions passed a whole sign-off from one ``make signoff``
-(runs/014-clean-signoff.rst). The change order met setup at SS with +36.4 ps
-and hold with +2.1 ps at FF under 10 ps of uncertainty, touched 151 cells, and
-its worst slew is 86.4 ps, at the input of a clock tree leaf buffer that it
-keeps as built.
+In release 1.0 both revisions passed a whole sign-off from one ``make
+signoff`` (runs/014-clean-signoff.rst). The change order met setup at SS with
++36.4 ps and hold with +2.1 ps at FF under 10 ps of uncertainty, touched 151
+cells, and its worst slew was 86.4 ps, at the input of a clock tree leaf buffer
+that it keeps as built. The figures of release 1.1 are in
+runs/020-release-1.1.rst.
 
 
 Verification
