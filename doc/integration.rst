@@ -13,12 +13,12 @@ revisions have the same outline, pins, macros and clock tree. Take the change
 order's views if your chip signs off with the next stepping's rules, and the
 base's otherwise.
 
-This guide describes release 1.0, commit ``1ce3687``. Its release run is
-recorded in runs/017-release-1.0.rst. That run rebuilt the layout of the
-clean sign-off in runs/014-clean-signoff.rst byte for byte and matched every
-recorded figure, so the figures that name run 014 hold for the release. The
-change order's rounds are in runs/012-change-order-on-new-base.rst, and every
-figure here names its run.
+This guide describes release 1.1, which gates the macro clocks and brings the
+power at the workload from 195.0 mW to 158.9 mW. Its runs are recorded in
+runs/020-release-1.1.rst, and the layout trials and the change order's round
+in runs/019-macro-clock-gates.rst. Every figure here names its run. Release
+1.0 (commit ``1ce3687``, runs/017-release-1.0.rst) has the same outline, pins,
+ports and behaviour, and differs in its clock tree, placement and power.
 
 Views
 =====
@@ -148,39 +148,50 @@ in two ways. The models' arcs are the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` of the timing models at an ideal edge on the pin. The
 other two columns were measured in OpenSTA on the base's netlist and SPEF with
 its hand-off constraints, which drive the pin from a BUFx4. They give the
-spread over every register and SRAM clock pin (``report_clock_latency``) and
-the arrival at the register that the port delays count from
-(``report_arrival``). All of them hold the 5% derate of the constraints. The
-change order keeps the tree, and its models give the same arcs to 0.1 ps.
+spread over every register and SRAM clock pin, and the arrival at the
+register that the port delays count from. All of them hold the 5% derate of
+the constraints. ``make clock-latency`` measures them on the views of either
+revision (runs/020-release-1.1.rst). The change order keeps the tree.
 
 ========  ======  ====================  ====================  ====================
-Clock     Corner  Model arcs, ideal     Every sink, from a    Reference register,
-                  edge (ps)             BUFx4 (ps)            from a BUFx4 (ps)
+Clock     Corner  Model arcs, ideal     Every register and    Reference register,
+                  edge (ps)             SRAM pin, from a      from a BUFx4 (ps)
+                                        BUFx4 (ps)
 ========  ======  ====================  ====================  ====================
-clk_core  SS      249.4 to 298.8        245.1 to 324.1        249.9 to 290.4
-clk_core  TT      198.5 to 230.8        193.8 to 248.8        198.0 to 229.0
-clk_core  FF      168.2 to 197.2        163.6 to 211.7        171.4 to 197.6
-hclk      SS      47.4 to 53.1          66.0 to 80.0          67.1 to 78.9
-hclk      TT      38.9 to 43.2          49.2 to 59.5          49.9 to 58.6
-hclk      FF      34.3 to 38.0          40.8 to 49.2          41.3 to 48.2
+clk_core  SS      225.7 to 279.5        222.7 to 303.9        244.8 to 286.1
+clk_core  TT      178.1 to 219.7        174.5 to 237.3        192.1 to 222.1
+clk_core  FF      153.3 to 192.6        149.4 to 206.9        163.6 to 189.1
+hclk      SS      51.5 to 56.6          71.5 to 85.3          72.0 to 84.8
+hclk      TT      42.4 to 46.3          53.5 to 63.7          53.9 to 63.2
+hclk      FF      37.7 to 41.1          44.3 to 52.8          44.8 to 52.4
 ========  ======  ====================  ====================  ====================
 
 Each figure runs from the early arrival to the late one of a rising edge. The
-latest sink of ``clk_core`` at every corner is an SRAM clock pin. The BUFx4
-gives the clock pins a slew of 20 ps on ``clk_core`` and 45 ps on ``hclk`` at
-SS, which is most of the difference between the first two columns on
-``hclk``.
+earliest SRAM clock pin of ``clk_core`` is a filter RAM's, and the latest sink
+is a miss entry's register at SS and a data RAM clock pin at TT and FF. The
+clock gates' own clock pins arrive earlier than any register, as early as
+146 ps at SS, since each gate stands one stage above the registers that it
+feeds. The BUFx4 gives the clock pins a slew of 20 ps on ``clk_core`` and
+45 ps on ``hclk`` at SS (measured on release 1.0), which is most of the
+difference between the first two columns on ``hclk``.
 
 The insertion delay grows with the slew that you deliver at the pin. At SS it
 rises by about 13 ps on either clock between an ideal edge and the models'
 largest slew, and the models give it as a table of input slew. Keep the slew
 at the clock pins under the models' ``max_transition``, which is about 119 ps
-on ``clk_core`` and 107 ps on ``hclk`` at every corner.
+on ``clk_core`` and 104 ps on ``hclk`` at every corner.
 
 Inside the block the flow reads the worst slew at a register, clock gate or
-SRAM clock pin as 52.4 ps at TT, at the clock gate of L1 port 1's capture
-registers. Sign-off reads 32.7 ps at the registers' clock pins, against its
-limit of 60 ps, and 33.4 ps of skew (runs/014).
+SRAM clock pin as 58.4 ps at TT, at the clock gate of bank 2's return
+register, and at an SRAM clock pin as 35.3 ps at TT and 44.0 ps at SS
+(runs/019). Sign-off reads 33.1 ps at the registers' clock pins, against its
+limit of 60 ps (runs/020).
+
+The data RAM clocks and the tag RAMs' write clocks are gated beside their
+macros. Each gate stands beside the nearest register leaf buffer and is fed
+from the same level of the tree, so a gated macro is clocked with the
+registers around it. A gated clock runs only in a cycle that reads or writes
+its macro, and in the shift mode every gate is open.
 
 Port timing
 ===========
@@ -335,12 +346,13 @@ what the block leaves.
 =====  ===========================  ===========================
 Rail   Block's static drop          Left to your grid
 =====  ===========================  ===========================
-VDD    1.56% (10.9 mV)              1.44% (10.1 mV)
-VSS    2.24% (15.6 mV)              0.76% (5.4 mV)
+VDD    1.47% (10.3 mV)              1.53% (10.7 mV)
+VSS    1.95% (13.7 mV)              1.05% (7.3 mV)
 =====  ===========================  ===========================
 
-Sign-off measured these drops on the routed base (runs/014). The worst VSS
-node lies at the south edge of bank 0's channel. The drop rests on the
+Sign-off measured these drops on the routed base (runs/020). The worst VSS
+node lies at the south end of bank 0's channel, beside its tag RAMs. Release
+1.0 dropped 1.56% and 2.24%, and the gated macro clocks lower the load. The drop rests on the
 macros' estimated power. A sparser bump array needs a grid of yours that
 reaches these points.
 
@@ -348,10 +360,15 @@ Power
 =====
 
 At the testbench's sustained workload and the typical corner the block draws
-195.0 mW, 146.0 mW of it in the macros (sign-off's ``power``, runs/014). Each
-macro's power is its Liberty model's at the workload plus the specification's
-figure for it (6 mW a data RAM, 1.5 mW a tag RAM and 0.8 mW a filter RAM), so
-the macro part is an estimate.
+158.9 mW, 110.2 mW of it in the macros and 48.7 mW in the standard cells
+(sign-off's ``power``, runs/020). Each macro's power is its Liberty model's at
+the workload plus the specification's figure for it (6 mW a data RAM, 1.5 mW
+a tag RAM and 0.8 mW a filter RAM), so the macro part is an estimate. The
+macro models charge each clock edge whatever the enables, so the clock pins
+draw 44.1 mW. Release 1.0, with no macro clock gates, drew 195.0 mW. Power
+depends on the traffic. Lookups that a post may make stale, and fills, open
+the tag write gates, and traffic that keeps them open in every cycle draws up
+to about 22 mW more.
 
 Change order
 ============
