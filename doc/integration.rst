@@ -57,22 +57,25 @@ them. The constraints in ``constraints/`` find their reference pins with a
 script of the sign-off tool, so take the hand-off ones, which name them.
 ``make views-check`` reads each hand-off file at SS and FF in an OpenROAD
 session without that script and compares its setup and hold slack with the
-committed constraints' (runs/015-standalone-constraints.rst).
+committed constraints', which must agree within 0.5 ps
+(runs/015-standalone-constraints.rst). In release 1.1 they agree to 0.000 ps
+but for the functional setup at FF, which differs by 0.3 ps (runs/020).
 
 The SPEF of the views is the flow's own extraction, not sign-off's, so a
 timer that reads the views gives slacks a few picoseconds from sign-off's.
-The table compares them in the functional mode (runs/017-release-1.0.rst).
+The table compares them in the functional mode (the committed constraints
+read with the views by ``make views-check``, and runs/020-release-1.1.rst).
 
 =============================  ====================  ====================
 Figure, ps                     Views in OpenROAD     Sign-off
 =============================  ====================  ====================
-Base, setup at SS              +30.0                 +36.4
-Base, hold at FF               +4.1                  +1.9
-Change order, setup at SS      +30.0                 +36.4
-Change order, hold at FF       +1.4                  +2.1
+Base, setup at SS              +55.3                 +60.7
+Base, hold at FF               +5.2                  +4.2
+Change order, setup at SS      +55.3                 +60.7
+Change order, hold at FF       +1.7                  +2.0
 =============================  ====================  ====================
 
-The views read the base's hold at FF 2.2 ps better than sign-off does, so
+The views read the base's hold at FF 1.0 ps better than sign-off does, so
 keep that much margin if you repair hold across the boundary from them.
 
 The routed databases and DEFs of both revisions are these.
@@ -378,34 +381,32 @@ uncertainty of both clocks to 10 ps at both corners and in both modes, and
 limits the transition of every signal net to 90 ps. Setup uncertainty is
 unchanged. ``make eco`` runs it as a script on the base's routed database,
 which keeps the RTL, the pins, the macros' places and the clock tree. It may
-add, resize or move up to 3% of the base's 101,526 cells (3,045 cells), setup
+add, resize or move up to 3% of the base's 102,757 cells (3,082 cells), setup
 must stay met at SS, and hold buffers must stay under 10% of the cell area.
 The script repairs in rounds until no pin is over 90 ps at SS, TT or FF, no
 hold end is negative and setup is met, and each round is measured on an
 extraction like sign-off's.
 
-One round sufficed (runs/012, from
+One round sufficed (runs/019, from
 ``build/flow/reports/asap7/tex_l15/eco/eco_rounds.txt``).
 
 =========================================  ==================  ==================
 Figure                                     Base                After round 1
 =========================================  ==================  ==================
-Setup WNS at SS (ps)                       +37.9               +37.9
-Hold WNS at SS, TT, FF with 10 ps (ps)     +13.6, +5.8, -3.4   +14.0, +6.4, +2.1
-Hold ends below 0                          19                  0
-Worst slew at SS, TT, FF (ps)              108.9, 73.0, 68.7   86.5, 71.4, 68.7
-Pins over 90 ps                            29                  0
-Cells added, resized, moved                none                122, 25, 0
-Hold buffers, share of cell area           1,342, 0.67%        1,449, 0.72%
-Nets routed again                          none                51
+Setup WNS at SS (ps)                       +60.7               +60.7
+Hold WNS at SS, TT, FF with 10 ps (ps)     +1.6, +2.3, -3.4    +13.5, +9.1, +2.0
+Hold ends below 0                          17                  0
+Worst slew at SS, TT, FF (ps)              96.1, 84.0, 81.6    84.4, 77.7, 75.4
+Pins over 90 ps                            7                   0
+Cells added, resized, moved                none                160, 77, 0
+Hold buffers, share of cell area           1,338, 0.62%        1,496, 0.70%
+Nets routed again                          none                155
 =========================================  ==================  ==================
 
-The 147 cells touched are 4.8% of the budget. Sign-off's ``frozen`` check
-counts 151, because four of the resized buffers (BUFx2 to BUFx4) were also
-shifted by detailed placement, by at most one row and 0.5 um, and it counts
-them as moved too. The script counts each of them once, as resized. The worst slew after the round
-is on the input of a clock tree leaf buffer, which the change order keeps as
-built. Sign-off's figures of both revisions are in runs/014.
+The 237 cells touched are 7.7% of the budget. Sign-off's ``frozen`` check
+counts 278, because 41 of the resized cells were also shifted by detailed
+placement, and it counts them as moved too. The script counts each of them
+once, as resized. Sign-off's figures of both revisions are in runs/020.
 
 Known limits
 ============

@@ -130,9 +130,10 @@ slack left                         370
 =================================  =====
 
 The wire term stays small because the tag and filter RAMs are placed beside the
-data RAM address pins, so that cycle 4 stays within the 34 um channel. The
-worst path of the routed block is a port path with +36.4 ps at SS, so cycle 4
-keeps at least that (runs/014-clean-signoff.rst).
+data RAM address pins, so that cycle 4 stays within the 34 um channel. In
+release 1.1 the worst path of the routed block lies in cycle 4 itself, from a
+tag RAM's read data through the compare and the drop test to the same RAM's
+write mask, with +60.7 ps at SS (runs/020-release-1.1.rst).
 
 Cycle 6
 -------
@@ -651,9 +652,11 @@ RAMs, while the mesh covers 59% of M8 and of M9. Widths on M6 and M7 are odd mul
 width, and the mesh keeps the 1.0 um spacing that the kit asks between wires
 over 1 um wide.
 
-The macros dominate the load. At the workload a tag RAM draws 7.3 mW (5.8 mW
-from its Liberty model and the specification's 1.5 mW) in a footprint of 8.36
-by 28 um, and a data RAM 9 mW in 33.25 by 84 um. Fed through one or two M5
+The macros dominate the load. In release 1.0, with every macro clock running,
+a tag RAM drew 7.3 mW at the workload (5.8 mW from its Liberty model and the
+specification's 1.5 mW) in a footprint of 8.36 by 28 um, and a data RAM 9 mW
+in 33.25 by 84 um. With the gated clocks of release 1.1 they draw about 4.6
+and 7.3 mW, and the grid is unchanged. Fed through one or two M5
 straps, as in the first grid, the tag RAMs dropped about 27 mV below the cells
 around them, so each tag and filter RAM has dense M5, M6 and M7 straps of its
 own that reach the mesh within a few microns.
@@ -671,18 +674,19 @@ must bring the supply to these points within what the block leaves of the 3%.
 A sparser bump array needs a parent grid that does so.
 
 =======================================================  ==========
-Load at the workload, typical corner                     mW
+Load at the workload, typical corner, release 1.1        mW
 =======================================================  ==========
-8 data RAMs, Liberty model and 6 mW each                 72.2
-8 tag RAMs, Liberty model and 1.5 mW each                58.7
+8 data RAMs, Liberty model and 6 mW each                 58.5
+8 tag RAMs, Liberty model and 1.5 mW each                36.6
 4 filter RAMs, Liberty model and 0.8 mW each             15.1
-standard cells                                           46.9
-total                                                    192.9
+standard cells                                           48.7
+total                                                    158.9
 =======================================================  ==========
 
-The routed block drops 1.56% (10.9 mV) on VDD and 2.24% (15.6 mV) on VSS from
-these points (runs/014-clean-signoff.rst), which leaves 0.76% of the VSS
-budget to the parent's grid. The worst VSS node lies at the south edge of
+The routed block of release 1.1 drops 1.47% (10.3 mV) on VDD and 1.95%
+(13.7 mV) on VSS from these points (runs/020-release-1.1.rst), which leaves
+1.05% of the VSS budget to the parent's grid. Release 1.0, at 195.0 mW,
+dropped 1.56% and 2.24%. The worst VSS node lies at the south end of
 bank 0's channel, beside its tag RAMs, where the macros' keep-outs cut the
 block's straps.
 
@@ -745,10 +749,10 @@ buffers, so the block keeps the builder's tree.
 The port budgets of the specification count from the clock as it arrives at
 the block's port registers, which is how sign-off measures them. The parent
 must therefore clock the neighbours of a port as late as the block's insertion
-delay of about 250 to 300 ps at SS (278 ps at the mean port register,
-runs/014-clean-signoff.rst), or send the block its clock that much earlier.
+delay of about 220 to 300 ps at SS (266 ps at the mean port register,
+runs/020-release-1.1.rst), or send the block its clock that much earlier.
 The Liberty views of the block give the insertion delay as clock tree arcs,
-249 to 299 ps at SS, and include it in their clock-to-output arcs.
+226 to 280 ps at SS, and include it in their clock-to-output arcs.
 
 ``hclk`` has its own small tree at the west end of the north band. Because the
 change order freezes both trees, each is built so that its slew stays under
@@ -764,8 +768,8 @@ gates are given the SLVT flavour when they are placed. Otherwise SLVT comes
 only from timing repair, where a path needs it. SLVT must stay at most 28% of
 the standard cells, clock cells included. Synthesis at six entries uses no SLVT (92.3%
 RVT, 7.7% LVT), and repair during placement raised SLVT to 4.5%
-(runs/003-placement-six-entries.rst). The routed block has 7.29% SLVT, read
-from the final DEF by ``make check-vt`` (runs/014-clean-signoff.rst).
+(runs/003-placement-six-entries.rst). The routed block of release 1.1 has 6.93%
+SLVT, read from the final DEF by ``make check-vt`` (runs/020-release-1.1.rst).
 
 
 Scan
