@@ -69,6 +69,42 @@ since detailed placement shifted them after the resize (release 1.0 had 4 of
 them). Both revisions have the same power, IR drop, clock-pin slew and port
 skew to the figures shown.
 
+Release run
+-----------
+
+The release run of commit ``e966077`` took 150 minutes: 23 to
+build, 64 for the base's sign-off and 63 for the change order's,
+slower than the record run because CI and the views check ran beside it. Its
+routed DEFs of both revisions are equal byte for byte to the record run's
+(the GDS files differ in their date records), and every project check gave
+the record run's figures. Both sign-off runs report
+``release: true``.
+
+.. code-block:: text
+
+   SIGNOFF PASS tex_l15: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS tex_l15_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed
+
+Views and CI
+------------
+
+The release run's views of both revisions are equal byte for byte to those of
+the working layout, on which ``make views-check`` and ``make clock-latency``
+ran. The views check read each mode's hand-off constraints at SS and FF
+without sign-off's SDC script and passed on both revisions. Every figure
+agreed with the committed constraints to 0.000 ps but the functional setup at
+FF, which differed by 0.335 ps in the base and 0.010 ps in the change order,
+within the check's 0.5 ps. The cause of that gap was not traced. Before
+commit ``1077d77`` the views and their check read the constraints before the
+extracted wires, and the base's functional constraints at FF then missed by
+2.3 ps of setup and 0.7 ps of hold, because they picked another reference
+register than the committed constraints did.
+
+``.ci/run`` in a fresh clone of commit ``e966077`` with an empty HOME passed in
+884 s, with the release run beside it.
+
 Beside release 1.0
 ------------------
 

@@ -189,3 +189,12 @@ named in the first column.
      - none beyond tracks (186 tracks on 184 edges)
      - 0 router
      - 17,043.6
+   * - 020-release-1.1
+     - MISS_ENTRIES 6, commits 4c33325 (record) and e966077 (release)
+     - make -j 8 signoff from a clean checkout, with --record and then the release bars, SIGNOFF PASS of both
+     - +60.7
+     - 0
+     - +4.2, +2.0 (10 ps uncertainty)
+     - none beyond tracks (186 tracks on 184 edges)
+     - 0 router, 0 deck beyond stock classes
+     - 17,044 and 17,057

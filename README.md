@@ -12,7 +12,7 @@ both revisions is in [doc/integration.rst](doc/integration.rst).
 
 ![Placed layout](doc/images/placed.png)
 
-The picture shows the placed block of runs 014 and 017: the four bank columns of data,
+The picture shows the placed base of release 1.1 (runs 019 and 020): the four bank columns of data,
 tag and filter RAMs in the south band, the logic in the north band, the wide
 interfaces on the north edge and AHB-Lite, clocks, resets and scan on the
 west edge. [doc/images/routed.png](doc/images/routed.png) shows its signal
@@ -20,70 +20,85 @@ wiring above M3.
 
 ## Status
 
-The RTL is frozen at commit `e544dbb`, and the outline with it: a core of
-407.808 x 204.120 um and a die of 416.880 x 208.440 um (86,894.5 um2), 2:1,
-at 46% utilization. Both revisions are signed off: the base (`tex_l15`) and
-the change order (`tex_l15_eco`), which raises the hold uncertainty to 10 ps
-and tightens the transition limit to 90 ps. The pending list is empty.
+Release 1.1 is the current release. It gates the clocks of the data RAMs and
+of the tag RAMs' write ports, which brings the power at the workload from
+195.0 mW to 158.9 mW against the specification's goal of at most 170 mW, and
+it keeps every other target. Its RTL is frozen at commit `f04809e`. The
+outline is the one frozen with release 1.0's RTL: a core of 407.808 x 204.120
+um and a die of 416.880 x 208.440 um (86,894.5 um2), 2:1, at 46% utilization.
+Both revisions are signed off: the base (`tex_l15`) and the change order
+(`tex_l15_eco`), which raises the hold uncertainty to 10 ps and tightens the
+transition limit to 90 ps. The pending list is empty.
 
-| Release | Commit | Base | Change order | Run |
-|---|---|---|---|---|
-| 1.0 | `1ce3687` | `SIGNOFF PASS tex_l15: 29 passed` | `SIGNOFF PASS tex_l15_eco: 30 passed` | runs/017 |
+| Release | Commit | Base | Change order | Power at the workload | Run |
+|---|---|---|---|---|---|
+| 1.1 | `e966077` | `SIGNOFF PASS tex_l15: 29 passed` | `SIGNOFF PASS tex_l15_eco: 30 passed` | 158.9 mW | runs/020 |
+| 1.0 | `1ce3687` | `SIGNOFF PASS tex_l15: 29 passed` | `SIGNOFF PASS tex_l15_eco: 30 passed` | 195.0 mW | runs/017 |
 
-Release 1.0 is `make signoff` from a clean checkout of commit `1ce3687`. It
-rebuilt both revisions to GDS and the hand-off views, passed every project
-check on both, and ran sign-off with the release bars on each, both modes at
-every corner among them, with every recorded figure equal to runs/signoff.csv.
-CI passed at that commit in 897 s. Every figure below comes from run 017 at
-commit `1ce3687` unless the table names another run. Later commits change
-only the records and documents.
+Release 1.1 is `make -j 8 signoff` from a clean checkout of commit
+`e966077`. It rebuilt both revisions to GDS and the hand-off views,
+passed every project check on both, and ran sign-off with the release bars on
+each, with every recorded figure equal to runs/signoff.csv, which the record
+run of commit `4c33325` wrote. CI passed at that commit in 884 s. Every
+figure below comes from run 020 unless the table names another run. Later
+commits change only the records and documents. What changed from release 1.0
+is in the specification's sections "Clock gates", "Power at the workload" and
+"Clock tree", and in runs/018 to 020.
+
+To build release 1.0, check out commit `1ce3687` and run `make signoff`
+without `-j`, since its makefile does not yet keep the stock flow to one job.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sectors a cycle, four ports on four banks | at least 3.98 | 3.9927 | bench `+test=workload` |
 | Hit latency | at most 9 cycles | 9 | bench `+test=workload` |
-| Cells | about 50,000 | 70,918 synthesized, 101,526 routed | runs/001, 011 |
+| Cells | about 50,000 | 71,146 synthesized, 102,757 routed | runs/001, 019 |
 | MISS_ENTRIES | 6 to 12, nearest 50,000 cells | 6 | runs/001 |
-| Outline | 2:1, 46% at the start | die 416.880 x 208.440 um (2.000:1), core 407.808 x 204.120 um, 46.28% with taps at the floorplan | `make check-utilization` |
-| Setup at SS, both modes | met at 1.06 GHz | +36.4 ps func, +167.2 ps shift | sign-off `slack` |
-| Hold at FF and SS, both modes | met with 5 ps uncertainty | +1.9 ps at FF, +18.6 ps at SS | sign-off `slack` |
-| Clock skew, port skew | within sign-off's bars | 33.4 ps, 9.3 ps | sign-off `clocks` |
-| Clock-pin slew at TT | at most 60 ps | 32.7 ps | sign-off `clocks` |
-| Max transition | 120 ps | no pin over | sign-off `electrical` |
-| SLVT share | at most 28% of cells | 7.29% | `make check-vt` |
+| Outline | 2:1, 46% at the start | die 416.880 x 208.440 um (2.000:1), core 407.808 x 204.120 um, 46.31% with taps at the floorplan | `make check-utilization` |
+| Setup at SS, both modes | met at 1.06 GHz | +60.7 ps func, +111.7 ps shift | sign-off `slack` |
+| Hold at FF and SS, both modes | met with 5 ps uncertainty | +4.2 ps at FF, +6.6 ps at SS | sign-off `slack` |
+| Port skew | within sign-off's bars (47.2 ps) | 10.3 ps | sign-off `clocks` |
+| Clock-pin slew at TT | at most 60 ps | 33.1 ps | sign-off `clocks` |
+| Max transition | 120 ps | no pin over, worst 95.6 ps at SS | sign-off `electrical` |
+| SLVT share | at most 28% of cells | 6.93% | `make check-vt` |
 | Scan chains | 16, 15 on clk_core and 1 on hclk | 16, every chain shifts | `make scan-shift` |
 | No control output unknown after reset | none | none | `make four-state` |
-| IR drop, static, fed at the parent's bumps | at most 3% a rail | 1.56% VDD, 2.24% VSS | sign-off `ir` |
+| IR drop, static, fed at the parent's bumps | at most 3% a rail | 1.47% VDD, 1.95% VSS | sign-off `ir` |
 | DRC | no marker beyond a stock block's classes | none | sign-off `drc` |
 | LVS, routing, antennas | clean | clean, no router marker, no antenna rules in the kit | sign-off |
 | Equivalence of the routed netlist with the RTL | proved | proved | sign-off `equiv` |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30, 20 of 20 | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | sign-off `coverage` |
-| Power at the workload, typical corner | estimate 103 to 123 mW | 195.0 mW, 146.0 mW of it in the macros | sign-off `power` |
+| Power at the workload, typical corner | at most 170 mW | 158.9 mW, 110.2 mW of it in the macros and 44.1 mW of that in their clock pins | sign-off `power`, runs/019 |
 
-The routed base holds 101,526 cells, 30,608 more than synthesis gave. Taps and
-end caps are 7,304 of them. Of the 31,487 buffers and inverters that the flow
-added and kept, 6,730 sit on SRAM pins, 6,682 on the return buses and
-crossbars, 3,903 on wide selects, 3,598 on port paths, 4,339 in the scan
-network, 1,369 in the clock tree and 4,866 elsewhere, and 1,342 of them are
-hold buffers (runs/011-cell-growth-and-hold.rst, `make growth`). The limits'
-`cells` figure is the planned size for the size check of the synthesized
-netlist, not a bound on routed cells.
+The first estimate of the power, 103 to 123 mW, left out the macros' own
+Liberty power. Each macro clock pin charges 1.345 pJ on every edge, whatever
+the macro's enables, which was 79.8 mW over the 28 pins in release 1.0
+(runs/018). The specification derives the power by class.
 
-The change order is a script on the routed base. One round resized 25 cells
-and added 122, 107 of them hold buffers, and left the rest of the layout as it
-was (runs/012).
+The routed base holds 102,757 cells, 31,611 more than synthesis gave, and
+1,338 of them are hold buffers. Taps and end caps are 7,304 of them. In
+release 1.0, with 101,526 cells, `make growth` placed the 31,487 buffers and
+inverters that the flow added and kept: 6,730 on SRAM pins, 6,682 on the
+return buses and crossbars, 3,903 on wide selects, 3,598 on port paths, 4,339
+in the scan network, 1,369 in the clock tree and 4,866 elsewhere
+(runs/011-cell-growth-and-hold.rst). The limits' `cells` figure is the
+planned size for the size check of the synthesized netlist, not a bound on
+routed cells.
+
+The change order is a script on the routed base. One round added 160 cells and
+resized 77, and left the rest of the layout as it was (runs/019).
 
 | Target of the change order | Specification | Measured | Run |
 |---|---|---|---|
-| Hold at FF and SS with 10 ps uncertainty, both modes | met | +2.1 ps at FF, +14.1 ps at SS | sign-off `slack` |
-| Max transition | 90 ps | 86.4 ps, on the input of a clock tree leaf buffer | sign-off `electrical` |
-| Setup at SS, both modes | stays met | +36.4 ps func, +167.2 ps shift | sign-off `slack` |
-| Instances added, resized or moved | at most 3% (3,045 cells) | 151 as sign-off counts them (122 added, 25 resized, 4 moved), 147 distinct cells, since the 4 moved are resized ones | sign-off `frozen`, `goals` |
+| Hold at FF and SS with 10 ps uncertainty, both modes | met | +2.0 ps at FF, +13.4 ps at SS | sign-off `slack` |
+| Max transition | 90 ps | 84.4 ps at SS | sign-off `electrical` |
+| Setup at SS, both modes | stays met | +60.7 ps func, +111.7 ps shift | sign-off `slack` |
+| Instances added, resized or moved | at most 3% (3,082 cells) | 278 as sign-off counts them (160 added, 77 resized, 41 moved), 237 distinct cells, since the 41 moved are resized ones | sign-off `frozen`, `goals` |
 | RTL, pins, macro placement, clock tree | frozen | unchanged | sign-off `frozen`, `make check-eco` |
-| Hold buffers | under 10% of cell area | 0.72% | `make check-eco` |
+| Hold buffers | under 10% of cell area | 0.70% | `make check-eco` |
 | Equivalence with the frozen RTL | proved | proved | sign-off `equiv`, `rtl`, and the equivalence tool |
-| Every target of the base | as above | met; IR drop, power, skew and clock-pin slew equal the base's, SLVT 7.28%, every scan chain shifts | sign-off, `make checks` |
+| Every target of the base | as above | met; IR drop, power, clock-pin slew and port skew equal the base's, SLVT 6.92%, every scan chain shifts | sign-off, `make checks` |
 
 Open items, none of them a target of the specification:
 
@@ -95,6 +110,14 @@ Open items, none of them a target of the specification:
   slice by slice under the pin groups. Fences by the data flow lost on wire
   length, overflow, slack and power (runs/010), and the specification gives
   the figures.
+- The miss table's assertion that a lookup always finds an entry is guarded
+  only by the core reset, which is itself random for the first three edges of
+  a random start. In 11 of 2,000 random-start seeds of `+test=resets` it fired
+  before the reset took effect. The bench's own seed passes, and the
+  assertion was not changed for release 1.1.
+- The base's hold at SS fell from +18.6 ps in release 1.0 to +6.6 ps, on a
+  scan link from bank 3's sweep state to a miss entry of bank 2. It is above
+  the 5 ps of uncertainty, and the change order keeps +13.4 ps with 10 ps.
 
 ## Using the repository
 
@@ -105,7 +128,7 @@ equivalence tools are described in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that `.ci/run` calls: bench and mutants through sign-off, synthesis, floorplan and placement, the floorplan check and its self-test, the equivalence check of the placed netlist, and the early sign-off of the placed DEF |
+| `make ci` | the test command that `.ci/run` calls: bench and mutants through sign-off, synthesis, floorplan and placement, the floorplan check and its self-test, the equivalence check of the placed netlist, the early sign-off of the placed DEF, and the self-tests of the bridge payload and tag write gate assertions |
 | `make bench` | the testbench runs on the RTL through sign-off |
 | `make synth`, `make floorplan`, `make place` | the flow stage by stage, under `build/` |
 | `make check-floorplan` | holds the placed layout to the floorplan and scan targets |
@@ -119,14 +142,17 @@ equivalence tools are described in [tools/README.rst](tools/README.rst).
 | `make views-eco` | the change order's hand-off views, in `build/flow/views_eco/` |
 | `make check-eco` | holds the change order's macros to the base and its hold buffers under 10% of cell area |
 | `make growth` | cells added and removed by each flow step, the kind of net of each added buffer, and where the hold buffers sit, in `build/flow/growth/` |
+| `make macro-clocks` | the slew and clock arrival at every macro clock pin and its driver, and at each branch buffer, on the routed base at SS, TT and FF |
+| `make clock-latency` | each clock's insertion delay at SS, TT and FF from the hand-off views: the timing models' arcs, the spread over every sink and the reference register (`VIEW_VARIANT=eco` for the change order) |
+| `scripts/power_breakdown.py` | splits sign-off's power at the workload into classes (macro clock pins by class, clock tree, registers, clock gates, logic, hold, scan and repair buffers) from a sign-off output folder |
 | `make worst-paths` | the five worst setup paths of each mode at SS and hold ends at FF, split into cell, wire, macro, port and clock terms (`VIEW_VARIANT=eco` for the change order) |
 | `make signoff` | builds both revisions to GDS and the views, runs the project checks of both and the whole sign-off of each with the release bars (`signoff/tex_l15.toml`, `signoff/tex_l15_eco.toml`), outside CI (`SIGNOFF_BARS=--record` records the figures in runs/signoff.csv instead, `SIGNOFF_ARGS` holds the thread count) |
 
-A clean CI run (`.ci/run` in a fresh clone of commit `1ce3687`) took 15
-minutes on this machine, with a build beside it. The bench with the mutants
-and the early sign-off of the placed DEF take most of it. `make signoff` from
-a clean checkout took 147 minutes for both revisions (runs/017), about 124 of
-them in the two sign-off runs.
+A clean CI run (`.ci/run` in a fresh clone of commit `e966077`) took
+15 minutes on this machine, with a sign-off run beside it. The bench
+with the mutants and the early sign-off of the placed DEF take most of it.
+`make -j 8 signoff` from a clean checkout took 150 minutes for
+both revisions (runs/020), about 110 of them in the two sign-off runs.
 
 `make` with no target builds to GDS and the hand-off views and draws both
 pictures. Everything is rebuilt from committed files into `build/`.
@@ -143,12 +169,14 @@ input and must fail.
 | `make check-floorplan` | utilization, 2:1 core and die, macro keep-outs, pin sides and order, macro orientation and column, 16 chains by clock and length, no chain ending on a synchronizer's first stage, the scan enable tree, routing layers | every item passes (CI) |
 | `make scan-shift` | traces the 16 chains of the placed netlist, or of the routed one in `make signoff`, for length and polarity, then shifts a pseudo-random pattern through all of them at 10 ns with `scan_en` high and compares every `scan_out` bit | pass, 14 chains of 1,576 flops and one of 1,577 on `clk_core`, 85 flops on `hclk` |
 | `make four-state` | runs the RTL in the four-state simulator from unknowns through both resets at their minimum lengths and a short workload, and fails on any unknown ready, valid or AHB response output after reset, or unknown data while its valid is high | pass, no unknown output |
-| `make check-vt` | counts cells by Vt in the routed DEF, or the placed DEF until routing exists, leaving out tap, fill and decap cells and the macros | pass, SLVT 7.29% of 101,526 cells (base), 7.28% (change order) (runs/017) |
-| `make check-utilization` | (cells + taps + macros) over the core area, and the aspect ratio, of the floorplan DEF | pass, 46.28%, core 407.808 x 204.120 um, 1.998:1 |
-| `make bumps` | the committed bump feed points against the M9 stripes of the routed DEF | pass (runs/017) |
-| `make check-eco` | every macro of the change order in its base place and orientation, and hold buffers (`hold*` cells) as a share of the cell area | pass, 20 of 20 macros, 0.72% (runs/017) |
-| `make views` | every hand-off view exists, names tex_l15, matches the routed DEF's outline and pins, each mode's constraints at each corner name both clocks, and the Liberty corners are in order | pass on both revisions (runs/017) |
-| `make views-check` | the hand-off constraints of each mode at SS and FF against the committed ones, read without sign-off's SDC script | pass, equal to 0.000 ps on both revisions (runs/015, 017) |
+| `make check-vt` | counts cells by Vt in the routed DEF, or the placed DEF until routing exists, leaving out tap, fill and decap cells and the macros | pass, SLVT 6.93% of 102,757 cells (base), 6.92% (change order) (runs/020) |
+| `make check-utilization` | (cells + taps + macros) over the core area, and the aspect ratio, of the floorplan DEF | pass, 46.31%, core 407.808 x 204.120 um, 1.998:1 |
+| `make bumps` | the committed bump feed points against the M9 stripes of the routed DEF | pass (runs/020) |
+| `make bridge-payload-selftest` | runs the bench on the RTL and on two mutated bridges, whose request payload or response data move while they are taken, and requires the bridge assertions to pass on the RTL and fail on each copy (CI) | pass, 95 and 18 failing transfers on the copies |
+| `make tag-write-gate-selftest` | runs the bench on the RTL and on a bank whose tag write gate leaves out the positive filter test, and requires the write gate assertion to pass on the RTL and fail on the copy (CI) | pass, 338 failing writes on the copy |
+| `make check-eco` | every macro of the change order in its base place and orientation, and hold buffers (`hold*` cells) as a share of the cell area | pass, 20 of 20 macros, 0.70% (runs/020) |
+| `make views` | every hand-off view exists, names tex_l15, matches the routed DEF's outline and pins, each mode's constraints at each corner name both clocks, and the Liberty corners are in order | pass on both revisions (runs/020) |
+| `make views-check` | the hand-off constraints of each mode at SS and FF against the committed ones, read without sign-off's SDC script | pass on both revisions, equal to 0.000 ps but for the functional setup at FF, 0.3 ps apart, within the check's 0.5 ps (runs/020) |
 
 Every self-test fails as it must: a flipped data RAM fails the floorplan
 check, a scan input tied low halfway along chain 3 fails the trace and 33 of
@@ -157,7 +185,8 @@ unknown outputs, the SLVT count fails against a limit of 1%, and a core made
 10% wider fails with 42.08% and 2.198:1, M9 stripes moved by 2.7 um fail the
 bump points, and an empty model, a missing SPEF, a wrong LEF size or a fast
 model with the slow corner's delays fail the views, and an L1 input delay
-changed from 380 to 1,380 ps fails the hand-off constraint check. The scan shift and its self-test
+changed from 380 to 1,380 ps fails the hand-off constraint check. The two
+assertion self-tests are themselves the failing runs of their assertions. The scan shift and its self-test
 each take about 5 minutes (a Verilator build), so they run outside CI.
 
 ## Layout of the repository
