@@ -198,3 +198,12 @@ named in the first column.
      - none beyond tracks (186 tracks on 184 edges)
      - 0 router, 0 deck beyond stock classes
      - 17,044 and 17,057
+   * - 021-ci-full-disk
+     - MISS_ENTRIES 6, commit b580910
+     - CI through the equivalence of the placed netlist, failed on a full disk, then passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 17,044

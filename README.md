@@ -41,7 +41,7 @@ passed every project check on both, and ran sign-off with the release bars on
 each, with every recorded figure equal to runs/signoff.csv, which the record
 run of commit `4c33325` wrote. CI passed at that commit in 884 s. Every
 figure below comes from run 020 unless the table names another run. Later
-commits change only the records and documents. What changed from release 1.0
+commits change only the records, the documents and `.ci/run`. What changed from release 1.0
 is in the specification's sections "Clock gates", "Power at the workload" and
 "Clock tree", and in runs/018 to 020.
 
@@ -148,9 +148,11 @@ equivalence tools are described in [tools/README.rst](tools/README.rst).
 | `make worst-paths` | the five worst setup paths of each mode at SS and hold ends at FF, split into cell, wire, macro, port and clock terms (`VIEW_VARIANT=eco` for the change order) |
 | `make signoff` | builds both revisions to GDS and the views, runs the project checks of both and the whole sign-off of each with the release bars (`signoff/tex_l15.toml`, `signoff/tex_l15_eco.toml`), outside CI (`SIGNOFF_BARS=--record` records the figures in runs/signoff.csv instead, `SIGNOFF_ARGS` holds the thread count) |
 
-A clean CI run (`.ci/run` in a fresh clone of commit `e966077`) took
-15 minutes on this machine, with a sign-off run beside it. The bench
-with the mutants and the early sign-off of the placed DEF take most of it.
+A clean CI run (`.ci/run` in a fresh clone) took 12 minutes on this
+machine (runs/021). It runs `make ci` with three jobs, so that the bench
+with the mutants runs beside the flow, and the early sign-off of the placed
+DEF takes most of it. It stops at once when less than 10 GB is free for
+`build/`, since the equivalence proof ends undecided on a full disk.
 `make -j 8 signoff` from a clean checkout took 150 minutes for
 both revisions (runs/020), about 110 of them in the two sign-off runs.
 
