@@ -424,6 +424,13 @@ in the core before its OKAY response.
      - R/W
      - 0x7F4A7C15
      - staged seed 1, loaded into the hash by the sweep command
+   * - 0x014
+     - MODE
+     - R/W
+     - 0
+     - ``tex_l15_meco`` only (section "Force filter positive"): bit 0 forces
+       every filter test of a present line positive. In ``tex_l15`` and
+       ``tex_l15_eco`` the word is unmapped
    * - 0x020
      - HITS
      - R, write clears
@@ -485,6 +492,53 @@ write of 0 has no effect, and so does a write of 1 while a command is in
 progress. Writes to SEED0 and SEED1 change only the staged values that they
 read back.
 
+
+Force filter positive
+---------------------
+
+This register exists only in the revision ``tex_l15_meco``. In ``tex_l15`` and
+``tex_l15_eco`` word 0x014 is unmapped, like every word not in the table.
+
+MODE bit 0, force filter positive, makes every test of a present line take its
+filter test as positive, as if all three filter bits of the line's granule were
+set in its block:
+
+* the lookup's test: a line whose fill epoch is less than the epoch of its
+  granule's block is stale, so a lookup that matches it counts as a miss and
+  in ``STALE_DROPS``, drops the line and allocates or joins a miss entry,
+* the fill's test of a present line: such a line's other sector is dropped
+  when the fill writes, and
+* the sweep's test: such a line is dropped by a sweep.
+
+The active range rule (section "The stale rule") applies as before. Posts,
+walks, the sweep command, ``THRESHOLD``, the seeds and every counter keep
+their rules while the bit is set: a walk still sets filter bits and stamps each
+block with its post's epoch, and sweeps still follow the threshold. Clearing
+the bit therefore returns at once to ordinary filtering, with no sweep. Other
+bits of MODE read 0 and ignore writes. MODE is reset to 0 by the core reset,
+and ``hresetn`` alone leaves it unchanged. Writes to CONTROL, including those
+that start the sweep command and read-modify-writes of CONTROL during a
+command, leave MODE unchanged.
+
+A write of MODE takes effect in the core before its OKAY response, as every
+register write does, and a read after that response returns the new value.
+Each bank takes the bit into a register of its own one ``clk_core`` cycle
+after the core's access, so:
+
+* every test made after the write's OKAY response uses the new value: a
+  lookup whose request handshake completes at or after the first ``clk_core``
+  edge after the OKAY response, a fill or a sweep test in a cycle after that
+  edge,
+* a test made between the write's address phase and that edge may use either
+  value, including lookups accepted before the address phase whose compare
+  falls in that window (a granted lookup makes its test 4 cycles after its
+  handshake, later when its grant waits),
+* a test made before the write's address phase uses the old value.
+
+While the bit is set, the tag RAM write clocks of a bank open in every lookup,
+so power at the workload rises (*tex_l15 specification*, section "Power with
+the bit set"). The bit changes no latency and no throughput: a forced drop is
+an ordinary miss.
 
 Resets
 ======

@@ -897,6 +897,221 @@ that it keeps as built. The figures of release 1.1 are in
 runs/020-release-1.1.rst.
 
 
+Release 1.2: spare cells and a metal-only change
+================================================
+
+Release 1.1 has no spare cells, so a change of function found after its base
+layers are released would need a new full-layer revision. Release 1.2 puts
+spare cells into the base and proves them with one change of function made in
+the metal layers alone, on the change order's routed database.
+
+Revisions
+---------
+
+=================  =========================================  ==================
+Revision           What it is                                 Starts from
+=================  =========================================  ==================
+``tex_l15``        the base, release 1.1's function, with     the frozen RTL
+                   spare cells
+``tex_l15_eco``    the change order: 10 ps hold uncertainty   the routed base
+                   and 90 ps transition, as before
+``tex_l15_meco``   the metal-only change: the MODE register   the routed change
+                   and its force filter positive bit          order
+=================  =========================================  ==================
+
+The base and the change order keep release 1.1's function and its RTL. The
+third revision's RTL is the frozen RTL with the patch in ``eco/``, which make
+applies to a copy in the build folder, with the same patch applied to a copy of
+the testbench and its reference model. The released testbench in tb/ is not
+changed.
+
+The change
+----------
+
+A register MODE at word address 0x014 (word 5) holds one bit, force filter
+positive, reset to 0 by the core reset (*tex_l15 interface*, section
+"Registers"). While it is set, every test of a present line takes its filter
+test as positive: the lookup's, the fill's test of the line's other sector and
+the sweep's. The walk still sets filter bits and stamps blocks, so clearing the
+bit returns at once to ordinary filtering.
+
+The patched RTL has these parts:
+
+* In the register block, the MODE flop, written by an access of word 5 and
+  read back in bit 0 of that word. A read of word 5 returned 0 before, so the
+  read adds one term to bit 0 of the bridge's response register.
+* In each bank, a force register ``compare_force`` loaded every cycle from the
+  MODE bit. The bit reaches the banks through this register, so its net from
+  the register block to bank 3 (about 400 um) has a whole cycle.
+* In cycle 4, the filter test of a lookup or fill is ``filter_positive |
+  compare_force``. The force thus enters cycle 4 from a register loaded in
+  cycle 3, and only on the filter test's side: the tag match, sector valid
+  and way select that drive the data RAM address gain no gate, and the filter
+  test already arrives before the epoch compares that it is combined with.
+* In the sweep's test cycle, the filter test is forced the same way, from the
+  same register (a bank takes no lookups while it sweeps).
+* The tag write gate's term for lookups takes the forced filter test, so that
+  a forced drop finds its write clock open. It is not qualified further, so
+  with the bit set the tag write clocks open in every lookup. The cost is
+  measured (section "Power with the bit set" below).
+
+The sweep's test in the release 1.1 netlist is one cone of its filter bits, its
+mask, the two epochs and the way's valid bits; synthesis has merged the epoch
+compare into the filter terms, so no net carries the epoch compare alone. The
+metal change therefore builds a 7-bit compare of the way's fill epoch against
+the block epoch from spare gates in each bank (a ripple of majority stages, two
+NAND2 and one OAI21 a bit, or their duals), and joins it to the existing test
+with one gate. The lookup's filter test exists as one net a bank in the
+synthesized netlist (an AND3 or NAND2 of the three group terms), found by the
+script below, and takes one gate.
+
+Estimate of the spare cells that the change takes: in the register block the
+MODE flop and about 14 gates (word decode, write enable and hold, the reset,
+and the read term); in each bank the force flop and about 26 gates (the lookup
+term, the sweep's compare and its join); and about 6 buffers on the bit's net.
+That is 5 flops and about 125 gates, an eighth of the spares.
+
+Spare cells
+-----------
+
+The spares are about 1% of the base's cells. They are placed as clusters, and
+each cluster holds the same 14 cells:
+
+==============================  =====  ============================================
+Cell                            Count  Use
+==============================  =====  ============================================
+``INVx1``, ``INVx3`` (L)        1, 1   inverters of two drives
+``BUFx2``, ``BUFx4`` (L)        1, 1   buffers of two drives, for long nets
+``NAND2x1``, ``NOR2x1`` (L)     2, 2   two-input gates, and majority stages
+``AOI21x1``, ``OAI21x1`` (L)    1, 1   complex gates
+``XOR2x1`` (L)                  1      compares and parity
+``SDFHx1`` (R)                  1      a scan flop, as every register of the block
+``TIELOx1`` (R)                 1      ties every gate input and the flop's D low
+==============================  =====  ============================================
+
+The gates are LVT, because a change has no repair behind it and its paths run
+through the wires between clusters. The flop is RVT, as every register. About
+75 clusters give about 1,050 cells, about 100 um2 of cell area, which raises the
+utilization at the floorplan from 45.99% to about 46.1% of the frozen outline.
+
+Placement. The clusters follow the logic. After global placement, a script lays
+a grid of 40 um over the core and keeps each point with logic cells within
+20 um of it, then lays a grid of 20 um over the bounding box of the register
+block and the AHB bridge, and over the cells of each bank's compare stage
+(cycles 3 and 4 in the channel). It then measures the distance from every
+logic cell to its nearest cluster and adds a cluster at the worst cell until
+none is over 30 um. Each cluster's cells are placed in a row around its point
+and legalized by the flow's detailed placement. After that they are fixed, so
+that no later legalization moves them, and a check records each spare's master
+and place.
+
+Ties and dont_touch. Each cluster's tie cell drives every gate input and the
+flop's D. Spare gates, the tie cells and their nets are dont_touch, so no
+timing repair sizes, removes or buffers them.
+
+Spare flops. A spare flop is not dont_touch, because the clock tree builder
+stops on a dont_touch sink, and because hold repair must reach the scan hops
+into and out of it. Its clock pin is on ``clk_core`` before the tree is built,
+so it becomes a sink of the ungated tree; its scan enable is on ``scan_en``;
+and it is stitched into the chain of its strip like any flop, since the
+stitching takes every scan flop on ``clk_core``. The strips are cut to equal
+counts after the spares are in, so the 15 ``clk_core`` chains stay within one
+flop of each other. A flop that a change takes keeps its clock and its scan
+path, and only its D and output are reconnected.
+
+Checks. ``flow/spare_check.tcl`` runs after placement, the tree and its repair,
+global and detailed routing, and on the final database. It fails where a spare
+is missing, has a new master or a new place, where a spare gate input is not on
+its tie, where a spare gate output has a net, or where a spare flop is off
+``clk_core``, ``scan_en`` or the chains. The flow's reports give the spares'
+count and area apart from the design's cells, and ``make check-utilization``
+gives the utilization with and without them.
+
+Change order on the new base
+----------------------------
+
+The change order runs by its script on the new base, which neither uses nor
+moves a spare. Its 3% is counted on the new base's cells. Its hold repair pads
+every end short of 6 ps of slack at FF and SS under 10 ps of uncertainty, so
+that the metal change starts from at least 5 ps at FF beyond its 10 ps, which
+is its only margin: it adds, removes, resizes and moves no cell, so it cannot
+repair what its wiring costs.
+
+The metal-only change
+---------------------
+
+``make meco`` is a scripted stage on the routed database of ``tex_l15_eco``:
+
+#. Synthesis of the patched RTL with the base's synthesis script. Its netlist
+   is ``files.synth`` of the third revision, and the netlist that the metal
+   change must equal.
+#. Mapping. The change is written as a small netlist of spare-cell functions,
+   each gate named by the RTL signal that it carries. A script finds in the
+   routed change order the nets that the change joins: register outputs by
+   name, and the lookup's filter test and the sweep's test of each bank by
+   their support (the nets whose fan-in is exactly the filter bits and the
+   mask register) and then by a proof of their function. It gives each gate of
+   the change the nearest free spare of its type, along the path between the
+   nets that it joins, and writes the table of RTL signal to spare instance.
+#. Reconnection. The spare's tie connections are taken off, its inputs and
+   output joined to the change's nets, and its dont_touch lifted. A spare flop
+   keeps its clock, scan input, scan output and scan enable.
+#. Routing. In a scratch session read from the change order's DEF, every
+   other net is made special with its wires as special wiring, so the router
+   sees them as fixed shapes; only the changed nets are routed, on as few
+   layers as the router allows, and their wiring is spliced back into the
+   change order's DEF. No neighbour and no clock wire moves.
+#. Finishing as for the other revisions: fill check, extraction and the GDS,
+   then ``make views-meco`` for the hand-off views.
+
+``signoff/tex_l15_meco.toml`` has the change order's limits and a ``[frozen]``
+table against the change order's DEF that keeps base_layers, ports, pins, pin
+order, outline and clock tree, and layers M8 and M9 with their vias. The bench,
+the mutants and the coverage run the patched RTL and testbench. The run record
+gives the spares used, the nets rerouted and the layers changed, with setup,
+hold and slew before and after.
+
+Timing. The longest new path is the sweep's compare in each bank: from the
+test epoch register and the filter RAM's epoch output through about 15 spare
+gates spread over a few clusters of the channel to the tag RAM's write mask.
+At SS the RAM output comes about 240 ps into the 943 ps cycle, and the mask
+needs about 55 ps of setup, so the compare has about 600 ps for 15 gates of
+about 20 ps and 150 to 250 um of wire. The MODE bit's nets to the banks have a
+whole cycle each. Hold on the new paths is safe, since every one starts at a
+flop or RAM and runs through several spares and long wires.
+
+If the change cannot close after three different, well-founded attempts, its
+misses stay pending with their best figures, no change of base layers stands
+in for it, and the base and the change order are released signed off.
+
+Power with the bit set
+----------------------
+
+The power goal is taken at the workload with the bit clear. With it set, every
+lookup opens its bank's tag write clocks, which the review of this plan put at
+about 18 mW more (about 177 mW). The power and the IR drop of each rail are
+measured at the workload with the bit set, on the third revision, and given
+beside the goal's figure. The spares add about 1 mW of clock pin power for the
+75 spare flops, and leakage.
+
+Verification of the change
+--------------------------
+
+The patched bench keeps every run of the released bench, the workload with the
+bit clear included, and adds ``+test=mode``, written from *tex_l15 interface*:
+
+* a post that stamps a line's block but not its bits, then with the bit set a
+  lookup that must miss and drop the line, a fill of the other sector that
+  must not keep the first, and a sweep that must drop the line,
+* clearing the bit returns to ordinary filtering, with no sweep,
+* the bit written in mid-traffic, with lookups inside and after its window,
+* a core reset alone clears the bit,
+* writes and read-modify-writes of CONTROL, with and without a sweep command,
+  leave MODE unchanged.
+
+The reference model takes the bit from the write's access and allows either
+value for the tests inside the window that *tex_l15 interface* gives.
+
 Verification
 ============
 
