@@ -438,3 +438,76 @@ reviewer who read only the statement of work and the changed specification.
      - The savings are those that the record computes from each pin's
        measured duty cycle.
      - runs/018-power-release-1.0.rst
+
+Release 1.2
+===========
+
+The spare cells and the metal-only change were reviewed before any script was
+written. Findings R5 to R9 of this table come from the review of the work
+order for release 1.2 and continue the numbering of release 1.1's table.
+Finding F12 comes from the review of release 1.1. Findings W1 onwards come from
+a reviewer who read only the statement of work and the changed specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 31 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R5
+     - Line L has sector 0 at fill epoch 3, and a post of epoch 4 stamps L's
+       block but sets none of L's bits. With the bit set, a sweep that tests
+       unforced keeps L at epoch 0 and clears the block, and a fill of sector
+       1 at epoch 4 keeps sector 0 by the unforced test, so stale data hits.
+       A model written from the same text agrees, so the bench passes.
+     - serious
+     - The force applies to every test of a present line (the lookup's, the
+       fill's other-sector test and the sweep's), never to the walk's bit
+       setting, and each case has a test.
+     - ``+test=mode`` of the patched bench
+   * - R6
+     - A forced test is positive in every lookup, so the tag write gate opens
+       in every lookup: about 18.5 mW more at the workload with the bit set
+       (about 177 mW against the goal of 170), and VSS drop back toward 2.2%.
+     - serious
+     - Power and IR drop at the workload with the bit set are measured and
+       given beside the goal's figure, which is taken with the bit clear.
+     - run record of the third revision's power with the bit set
+   * - R7
+     - The tree builder stops on a dont_touch flop, dont_touch keeps hold
+       repair off the scan hops into and out of spare flops, and it blocks
+       the change from reconnecting D.
+     - serious
+     - Spare flops stay free of dont_touch through the tree and repair, and
+       only spare gates and ties are dont_touch. A check after each stage
+       shows every spare kept its master and place.
+     - ``flow/spare_check.tcl`` in each stage, run records of the base
+   * - R8
+     - The change order ends at +2.0 ps of hold at FF with 10 ps, the metal
+       change adds no cell, and the incremental router also moves neighbouring
+       nets and clock wires, which the frozen clock tree check does not see.
+       A 3 ps shift at a macro input fails hold with nothing to repair it.
+     - serious
+     - The changed nets are routed with every other net held as special
+       wiring from the DEF, and spliced back. The change order repairs hold
+       to at least 5 ps of slack at FF beyond its 10 ps, and fails otherwise.
+     - run records of the change order and the metal change
+   * - R9
+     - Writing 1 to CONTROL to start a sweep would clear a bit 1 in the same
+       word, and a read-modify-write during a command writes bit 0 back as 1
+       and can start a second command.
+     - minor
+     - The bit has its own word, MODE at 0x014, bit 0.
+     - ``+test=mode`` (CONTROL writes leave MODE unchanged)
+   * - F12
+     - The miss table's assertion that a lookup finds an entry fired from a
+       random start state before the core reset took effect, in 11 of 2,000
+       seeds of ``+test=resets``.
+     - minor
+     - The assertion is guarded by the reset having taken effect, and checks
+       as before after it.
+     - the 2,000-seed probe, a mutated miss table, and the base's netlist
+       compared before and after

@@ -168,9 +168,13 @@ proc record {round when figures} {
 }
 
 # Decide whether the limits are met
+# Hold at FF must keep 5 ps beyond the 10 ps uncertainty, since the metal-only
+# change that follows adds no cell and cannot repair what its wires cost.
+set hold_margin_ff 5
 proc limits_met {figures} {
   expr {[dict get $figures slew_pins_over] == 0
     && [dict get $figures hold_ends_failing] == 0
+    && [dict get $figures hold_ff] >= $::hold_margin_ff
     && [dict get $figures setup_ss] >= 0}
 }
 
@@ -180,14 +184,14 @@ record 0 base [dict merge $before [count_changes]]
 # Repair in rounds
 # Each round repairs on the last extraction, places the new cells between
 # the unchanged ones, routes the changed nets and extracts again. The slew
-# target is 5% under the limit and the hold target 2 ps over it, since the
-# repairs see only estimated wires on the nets that they make.
+# target is 5% under the limit and the hold target 1 ps over the 5 ps margin,
+# since the repairs see only estimated wires on the nets that they make.
 set max_rounds 3
 set slew_limit 90
 set slew_margin_pct 5
 set slew_target [expr {$slew_limit * (100 - $slew_margin_pct) / 100.0}]
 set split_buffer BUFx12f_ASAP7_75t_R
-set hold_target 2
+set hold_target [expr {$hold_margin_ff + 1}]
 for {set round 1} {$round <= $max_rounds && ![limits_met $before]} {incr round} {
 
   # Take the fillers out of the rows

@@ -1,6 +1,4 @@
-# tex_l15 sign-off settings of both revisions
-
-design = "design.json"
+# tex_l15 sign-off settings of every revision
 
 # power at the workload, fed at the parent's bumps
 # The bump feed points stand in signoff/tex_l15.bumps.toml, which

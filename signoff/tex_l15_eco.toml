@@ -2,6 +2,8 @@
 
 include = ["signoff/tex_l15_eco.limits.toml", "signoff/tex_l15.limits.toml", "signoff/tex_l15.bumps.toml", "signoff/tex_l15.common.toml"]
 
+design = "design.json"
+
 [files]
 synth = "build/synth/tex_l15.v"
 def = "build/flow/tex_l15_eco.def"
