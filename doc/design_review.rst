@@ -511,3 +511,76 @@ a reviewer who read only the statement of work and the changed specification.
        as before after it.
      - the 2,000-seed probe, a mutated miss table, and the base's netlist
        compared before and after
+   * - W1
+     - Every spare gate was a x1 cell. At SS a x1 NAND2 or NOR2 reaches 90 ps
+       of rise time at about 7 fF and the spare flop at about 5 fF, while the
+       gate that replaces the lookup's filter test drives six to nine inputs
+       and about 30 um of wire (about 11 fF, 135 ps), and nothing can be
+       resized afterwards.
+     - serious
+     - Each cluster also holds ``NAND2x2`` and ``NOR2x2``. The mapping takes a
+       spare only within a load limit (6 fF for x1, 12 fF for x2, 4.5 fF for
+       the flop, 25 fF for ``BUFx4``) and adds a ``BUFx4`` of the same cluster
+       beyond it. Every new net and every net that gains a load is timed for
+       slew before routing.
+     - run record of the metal change (slew before and after)
+   * - W2
+     - The plan found the sweep's filter test by its fan-in, but synthesis had
+       merged it with the epoch compare, so no net carried it. Forcing it
+       would take a 7-bit compare of about 20 spare gates a bank in a chain
+       across clusters, or a gate on each valid-bit write mask net, which ends
+       the block's worst path (+60.7 ps at SS).
+     - serious
+     - The base names the lookup's and the sweep's filter tests in each bank
+       (``filter_positive``, ``test_positive``) and keeps them as nets
+       through synthesis, with no change of function. The flow checks that
+       both exist, and the change cuts each at its driver.
+     - the base's synthesis and layout records, and the metal change's
+       mapping table
+   * - W3
+     - The window of the bit was given by the cycle of a bank's test, which
+       the ports do not show. A lookup accepted before the write but queued
+       behind a 325-cycle sweep tests long after the OKAY response, so a bench
+       either fails it falsely or accepts either value for every lookup
+       accepted before the OKAY, and then passes a bank that applies the bit
+       hundreds of cycles late.
+     - serious
+     - The window is given in port terms from X, the first ``clk_core`` edge
+       after the OKAY response, for lookups, fills and sweep ways. The model
+       switches at X, and a test queues a lookup behind a sweep.
+     - ``+test=mode`` of the patched bench
+   * - W4
+     - The interface said that the bit changes no throughput. With it set, one
+       post of 256 granules stamps about 63 of 64 blocks, so about 98% of
+       present lines miss on their next lookup and refill through the one L2
+       port, and those fills add writes that the 18 mW estimate leaves out.
+     - minor
+     - The interface says that the slot rate and the hit latency of a hit are
+       unchanged and that hits on older lines become misses. The power goal
+       stands with the bit clear, the 3% IR limit in both states, and power
+       and IR drop are measured with the bit set.
+     - run record of the third revision's power with the bit set
+   * - W5
+     - Every spare flop was on ``clk_core``, so a metal fix that needs a state
+       bit in the AHB slave would have made a new clock crossing.
+     - minor
+     - The clusters over the AHB slave and the ``hclk`` half of the bridge,
+       at least two, take their flop on ``hclk``, on chain 15.
+     - ``flow/spare_check.tcl``, and the base's spare counts
+   * - W6
+     - Spares taken by the change still carry their spare names, so the
+       spare check would fail on every used spare of the third revision.
+     - minor
+     - Names stay as they are, since the frozen base layers compare cells by
+       name. The check exempts the spares in the mapping table and checks
+       them against it. Equivalence matches registers by function.
+     - ``flow/spare_check.tcl`` on the third revision, sign-off ``equiv``
+   * - W7
+     - The change order's worst slew is 84.4 ps against 90. A new wire on the
+       next track for 50 um adds about 2.5 fF to a x1-driven neighbour and can
+       take it past the limit, which no repair can take back and the frozen
+       table does not see.
+     - minor
+     - The changed nets are routed with a double-spacing rule, and every net
+       within two tracks of a new wire is timed for slew and setup.
+     - sign-off ``slack`` and ``electrical`` of the third revision

@@ -522,23 +522,25 @@ command, leave MODE unchanged.
 
 A write of MODE takes effect in the core before its OKAY response, as every
 register write does, and a read after that response returns the new value.
-Each bank takes the bit into a register of its own one ``clk_core`` cycle
-after the core's access, so:
+Let X be the first ``clk_core`` edge after the write's OKAY response. Each bank
+takes the bit into a register of its own before X, and tests use it as
+follows:
 
-* every test made after the write's OKAY response uses the new value: a
-  lookup whose request handshake completes at or after the first ``clk_core``
-  edge after the OKAY response, a fill or a sweep test in a cycle after that
-  edge,
-* a test made between the write's address phase and that edge may use either
-  value, including lookups accepted before the address phase whose compare
-  falls in that window (a granted lookup makes its test 4 cycles after its
-  handshake, later when its grant waits),
-* a test made before the write's address phase uses the old value.
+* a lookup whose request handshake completes at or after X, a fill whose L2
+  response handshake completes at or after X, and every way of a sweep that
+  starts after X use the new value,
+* a lookup whose response handshake completed before the write's address
+  phase, and a sweep that ended before it, used the old value,
+* every other lookup, fill or sweep way may use either value. This includes a
+  lookup accepted before the address phase that waits in its port for a bank
+  that is sweeping, and the ways of a sweep that runs across the write.
 
-While the bit is set, the tag RAM write clocks of a bank open in every lookup,
-so power at the workload rises (*tex_l15 specification*, section "Power with
-the bit set"). The bit changes no latency and no throughput: a forced drop is
-an ordinary miss.
+While the bit is set, a line older than its block tests stale on every lookup,
+so hits on such lines become misses and their fills go to the L2, and the
+block's return rate falls toward the L2 port's one sector a cycle for them. The
+pipeline's slot rate and the hit latency of a hit are unchanged. The tag RAM
+write clocks of a bank also open in every lookup, so power rises (*tex_l15
+specification*, section "Power with the bit set").
 
 Resets
 ======

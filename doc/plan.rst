@@ -919,7 +919,9 @@ Revision           What it is                                 Starts from
                    and its force filter positive bit          order
 =================  =========================================  ==================
 
-The base and the change order keep release 1.1's function and its RTL. The
+The base and the change order keep release 1.1's function. Their RTL differs
+from release 1.1's only by the two kept test nets of each bank (below) and the
+guard of one assertion (finding F12 of *tex_l15 design review*). The
 third revision's RTL is the frozen RTL with the patch in ``eco/``, which make
 applies to a copy in the build folder, with the same patch applied to a copy of
 the testbench and its reference model. The released testbench in tb/ is not
@@ -955,34 +957,41 @@ The patched RTL has these parts:
   with the bit set the tag write clocks open in every lookup. The cost is
   measured (section "Power with the bit set" below).
 
-The sweep's test in the release 1.1 netlist is one cone of its filter bits, its
-mask, the two epochs and the way's valid bits; synthesis has merged the epoch
-compare into the filter terms, so no net carries the epoch compare alone. The
-metal change therefore builds a 7-bit compare of the way's fill epoch against
-the block epoch from spare gates in each bank (a ripple of majority stages, two
-NAND2 and one OAI21 a bit, or their duals), and joins it to the existing test
-with one gate. The lookup's filter test exists as one net a bank in the
-synthesized netlist (an AND3 or NAND2 of the three group terms), found by the
-script below, and takes one gate.
+Synthesis merges each filter test into the logic around it. In release 1.1
+the lookup's test is one net a bank only by chance, and the sweep's is folded
+with the epoch compare, so that forcing it would take a 7-bit compare built
+from spares (about 20 gates a bank, in a chain across clusters). The base of
+release 1.2 therefore names both tests in the bank (``filter_positive`` and
+``test_positive``) and keeps them as nets through synthesis. This changes no
+function, and each becomes one net with one driver, which the metal change
+cuts at the driver's output to insert its gate. The base's flow checks that
+both nets exist in every bank.
 
 Estimate of the spare cells that the change takes: in the register block the
-MODE flop and about 14 gates (word decode, write enable and hold, the reset,
-and the read term); in each bank the force flop and about 26 gates (the lookup
-term, the sweep's compare and its join); and about 6 buffers on the bit's net.
-That is 5 flops and about 125 gates, an eighth of the spares.
+MODE flop and about 19 gates (word decode, write enable and hold, the reset,
+and the read term); in each bank the force flop, two or three gates for each
+of the two tests and a buffer after the flop; and about 6 buffers on the bit's
+net. That is 5 flops and about 50 gates.
+
+Drive. The spares cannot be resized, so the mapping takes a spare only within
+a load of 6 fF for a x1 gate, 12 fF for a x2 gate, 4.5 fF for the flop and
+25 fF for ``BUFx4``, and puts a ``BUFx4`` of the same cluster after any that
+would exceed it. The MODE and force flops drive only such a buffer. Every new
+net and every existing net that gains a load is timed for slew before routing.
 
 Spare cells
 -----------
 
 The spares are about 1% of the base's cells. They are placed as clusters, and
-each cluster holds the same 14 cells:
+each cluster holds the same 13 cells:
 
 ==============================  =====  ============================================
 Cell                            Count  Use
 ==============================  =====  ============================================
 ``INVx1``, ``INVx3`` (L)        1, 1   inverters of two drives
 ``BUFx2``, ``BUFx4`` (L)        1, 1   buffers of two drives, for long nets
-``NAND2x1``, ``NOR2x1`` (L)     2, 2   two-input gates, and majority stages
+``NAND2x1``, ``NAND2x2`` (L)    1, 1   two-input gates of two drives
+``NOR2x1``, ``NOR2x2`` (L)      1, 1   two-input gates of two drives
 ``AOI21x1``, ``OAI21x1`` (L)    1, 1   complex gates
 ``XOR2x1`` (L)                  1      compares and parity
 ``SDFHx1`` (R)                  1      a scan flop, as every register of the block
@@ -991,7 +1000,7 @@ Cell                            Count  Use
 
 The gates are LVT, because a change has no repair behind it and its paths run
 through the wires between clusters. The flop is RVT, as every register. About
-75 clusters give about 1,050 cells, about 100 um2 of cell area, which raises the
+80 clusters give about 1,040 cells, about 120 um2 of cell area, which raises the
 utilization at the floorplan from 45.99% to about 46.1% of the frozen outline.
 
 Placement. The clusters follow the logic. After global placement, a script lays
@@ -1017,13 +1026,18 @@ and it is stitched into the chain of its strip like any flop, since the
 stitching takes every scan flop on ``clk_core``. The strips are cut to equal
 counts after the spares are in, so the 15 ``clk_core`` chains stay within one
 flop of each other. A flop that a change takes keeps its clock and its scan
-path, and only its D and output are reconnected.
+path, and only its D and output are reconnected. The clusters over the AHB
+slave and the ``hclk`` half of the bridge take their flop on ``hclk`` instead,
+at least two of them, on chain 15, so that a change there needs no new
+crossing.
 
 Checks. ``flow/spare_check.tcl`` runs after placement, the tree and its repair,
 global and detailed routing, and on the final database. It fails where a spare
 is missing, has a new master or a new place, where a spare gate input is not on
 its tie, where a spare gate output has a net, or where a spare flop is off
-``clk_core``, ``scan_en`` or the chains. The flow's reports give the spares'
+``clk_core``, ``scan_en`` or the chains. On the metal change it exempts the
+spares that its mapping table names, and checks those against the table. The
+flow's reports give the spares'
 count and area apart from the design's cells, and ``make check-utilization``
 gives the utilization with and without them.
 
@@ -1071,14 +1085,22 @@ the mutants and the coverage run the patched RTL and testbench. The run record
 gives the spares used, the nets rerouted and the layers changed, with setup,
 hold and slew before and after.
 
-Timing. The longest new path is the sweep's compare in each bank: from the
-test epoch register and the filter RAM's epoch output through about 15 spare
-gates spread over a few clusters of the channel to the tag RAM's write mask.
-At SS the RAM output comes about 240 ps into the 943 ps cycle, and the mask
-needs about 55 ps of setup, so the compare has about 600 ps for 15 gates of
-about 20 ps and 150 to 250 um of wire. The MODE bit's nets to the banks have a
-whole cycle each. Hold on the new paths is safe, since every one starts at a
-flop or RAM and runs through several spares and long wires.
+Timing. Each test's new gate sits after the test's driver and before its
+loads, in cycle 4 for the lookup and in the sweep's test cycle. The filter test
+feeds only the stale terms and the tag write gate, off the tag-to-data path,
+and reaches them before the epoch compares that it is combined with, so a
+spare gate and about 30 um of detour (about 40 ps at SS) are expected to fit.
+The slack of every path through the two nets is read on the change order's
+layout before mapping, and a test net with less than 60 ps of setup slack at
+SS stops the stage. The MODE bit's nets to the banks have a whole cycle each
+and are buffered every 60 to 80 um on M4 or M5. Hold on the new paths is safe,
+since every one starts at a flop or RAM and runs through spares and long wires.
+
+Neighbours. A new wire beside an existing one adds coupling that no repair can
+take back, and the change order's worst slew is within a few ps of its 90 ps
+limit. The changed nets are therefore routed with a double-spacing rule, and
+every net within two tracks of a new wire is timed for slew and setup with the
+others.
 
 If the change cannot close after three different, well-founded attempts, its
 misses stay pending with their best figures, no change of base layers stands
@@ -1087,12 +1109,17 @@ in for it, and the base and the change order are released signed off.
 Power with the bit set
 ----------------------
 
-The power goal is taken at the workload with the bit clear. With it set, every
-lookup opens its bank's tag write clocks, which the review of this plan put at
-about 18 mW more (about 177 mW). The power and the IR drop of each rail are
-measured at the workload with the bit set, on the third revision, and given
-beside the goal's figure. The spares add about 1 mW of clock pin power for the
-75 spare flops, and leakage.
+The power goal is taken at the workload with the bit clear, and the IR drop
+limit of 3% a rail holds in both states. With the bit set, every lookup opens
+its bank's tag write clocks, which the review of this plan put at about 18 mW
+more (about 177 mW). A forced test also turns hits on lines older than their
+block into misses, whose fills add data and tag writes, and the return rate
+then falls toward the L2 port's one sector a cycle. The workload has no post,
+so every block epoch stays 0 and no line tests stale there, and only the write
+clocks add power. The power and the IR drop of each rail are measured at the
+workload with the bit set, on the third revision, and given beside the goal's
+figure. The spares add under 0.1 mW of clock pin power for their flops, and
+leakage.
 
 Verification of the change
 --------------------------
