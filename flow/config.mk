@@ -77,6 +77,20 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/detail_place_post.tcl
 
+# spare cells
+# Clusters stand on a 40 um grid over the core off the macros, and on a
+# 20 um grid where at least 8 cells of the register block or of a bank's
+# compare stage lie within 10 um of a point. More are added at the farthest
+# logic cell until none is over 28.5 um from a cluster. The coarse grid's
+# half diagonal is 28.3 um, and the rest of the 30 um goal is left for
+# legalization and repair. The record is the base's, which every revision
+# is checked against.
+export SPARE_GRID_UM = 40
+export SPARE_DENSE_GRID_UM = 20
+export SPARE_DENSE_CELLS = 8
+export SPARE_REACH_UM = 28.5
+export SPARE_RECORD = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/spares.txt
+
 # scan chains on clk_core, beside the one hclk chain
 export SCAN_CHAINS_CORE = 15
 

@@ -251,3 +251,6 @@ report_clock_skew -digits 1 > $report_dir/4_clock_skew.rpt
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+
+# Check the spare cells after the tree and its repair
+source $::env(FLOW_ROOT)/spare_check.tcl

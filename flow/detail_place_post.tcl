@@ -4,11 +4,37 @@
 # This step does not set them itself.
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Hold the spare cells where detailed placement put them
+# A metal-only change finds each spare by its place, so no later
+# legalization may move one. The spare check compares every later stage
+# with this record, which gives each spare flop's clock port too.
+set block [ord::get_db_block]
+set spares [lsort -dictionary [lmap inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  $inst getName
+}]]
+set record [open $::env(SPARE_RECORD) w]
+foreach name $spares {
+  set inst [$block findInst $name]
+  $inst setPlacementStatus FIRM
+  set entry [list $name [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin ne "NULL"} {
+    set ports [[$clock_pin getNet] getBTerms]
+    if {[llength $ports] != 1} {
+      error "spare flop $name is not on a clock port"
+    }
+    lappend entry [[lindex $ports 0] getName]
+  }
+  puts $record $entry
+}
+close $record
+puts "Placement: [llength $spares] spare cells held FIRM and recorded in $::env(SPARE_RECORD)"
+
 # Buffer inputs that reach logic directly
 # The flow buffers every input, but ahb_hwdata[0] came out of it still
 # driving an AO32 gate. Sign-off wants a buffer or inverter between every
 # port and the logic, so such loads move behind a buffer of their own.
-set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -69,3 +95,6 @@ foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $::env(REPORTS_DIR)/3_power_grid_$net.rpt
 }
 puts "Placement checks: cells legal, supplies joined"
+
+# Check the spare cells
+source $::env(FLOW_ROOT)/spare_check.tcl

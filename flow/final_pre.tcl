@@ -4,3 +4,6 @@
 # The platform leaves both at zero, which stops the grid analysis.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Check the spare cells
+source $::env(FLOW_ROOT)/spare_check.tcl

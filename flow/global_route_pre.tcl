@@ -1,5 +1,8 @@
 # Before global routing
 
+# Check the spare cells
+source $::env(FLOW_ROOT)/spare_check.tcl
+
 # Pass the hold settings to the step's own repair
 # The stock step calls its repair procedure without arguments, so the procedure is
 # wrapped once to add HOLD_REPAIR_ARGS, as after the tree.

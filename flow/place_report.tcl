@@ -19,16 +19,26 @@ report_worst_slack -max -digits 1 > $report_dir/place_slack.txt
 report_tns -max -digits 1 >> $report_dir/place_slack.txt
 
 # Count cells by kind
+# Spare cells are counted apart from the design's cells.
 set block [ord::get_db_block]
-set counts [dict create cells 0 flops 0 gates 0 slvt 0 lvt 0 taps 0]
+set counts [dict create cells 0 flops 0 gates 0 slvt 0 lvt 0 taps 0 spare_cells 0 spare_flops 0]
 set cell_area 0.0
 set macro_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
   set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   if {[$master getType] eq "BLOCK"} {
     set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    dict incr counts spare_cells
+    set spare_area [expr {$spare_area + $area}]
+    if {[string match SDFH* $name]} {
+      dict incr counts spare_flops
+    }
     continue
   }
   if {[string match TAPCELL* $name]} {
@@ -56,8 +66,10 @@ set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$c
 # Write the summary
 set summary [open $report_dir/place_summary.txt w]
 puts $summary [format "core_um %.3f x %.3f" [ord::dbu_to_microns [$core dx]] [ord::dbu_to_microns [$core dy]]]
-puts $summary [format "utilization_pct %.2f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+puts $summary [format "utilization_pct %.2f" [expr {100.0 * ($cell_area + $spare_area + $macro_area) / $core_area}]]
+puts $summary [format "utilization_without_spares_pct %.2f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 puts $summary [format "cell_area_um2 %.1f" $cell_area]
+puts $summary [format "spare_area_um2 %.1f" $spare_area]
 puts $summary [format "macro_area_um2 %.1f" $macro_area]
 dict for {kind count} $counts {
   puts $summary "${kind} $count"

@@ -79,12 +79,22 @@ if {$mode eq "func"} {
   summary clock_pin_slew_tt_ps "$worst $worst_pin"
 
   # Count cells by kind
-  set counts [dict create cells 0 flops 0 slvt 0 lvt 0 buffers 0 clock_cells 0 fill 0 taps 0]
+  # Spare cells are counted apart from the design's cells.
+  set counts [dict create cells 0 flops 0 slvt 0 lvt 0 buffers 0 clock_cells 0 fill 0 taps 0 spare_cells 0 spare_flops 0]
   set cell_area 0.0
+  set spare_area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
     if {[$master getType] eq "BLOCK"} {
+      continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+      dict incr counts spare_cells
+      set spare_area [expr {$spare_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+      if {[string match SDFH* $name]} {
+        dict incr counts spare_flops
+      }
       continue
     }
     if {[string match TAPCELL* $name]} {
@@ -118,6 +128,7 @@ if {$mode eq "func"} {
     summary $kind $count
   }
   summary cell_area_um2 [format %.1f $cell_area]
+  summary spare_area_um2 [format %.1f $spare_area]
   summary slvt_pct [format %.2f [expr {100.0 * [dict get $counts slvt] / max(1, [dict get $counts cells])}]]
 }
 

@@ -45,6 +45,7 @@ set core_height [ord::dbu_to_microns [$core dy]]
 # The target holds at the floorplan, before repair buffers and the scan enable
 # tree are added, so the placed figure may lie up to 6 points above it.
 set cell_area 0.0
+set spare_area 0.0
 set macro_area 0.0
 set macros {}
 set cells {}
@@ -57,11 +58,16 @@ foreach inst [$block getInsts] {
   } elseif {![string match TAPCELL* [$master getName]]} {
     set cell_area [expr {$cell_area + $area}]
     lappend cells $inst
+    if {[string match spare_* [$inst getName]]} {
+      set spare_area [expr {$spare_area + $area}]
+    }
   }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+set design_utilization [expr {100.0 * ($cell_area - $spare_area + $macro_area) / ($core_width * $core_height)}]
 report utilization [expr {$utilization >= $target_utilization - 1.0 && $utilization <= $target_utilization + 6.0}] \
-  [format "%.2f %% against %s %% (-1, +6)" $utilization $target_utilization]
+  [format "%.2f %% against %s %% (-1, +6), %.2f %% without the spares' %.1f um2" \
+    $utilization $target_utilization $design_utilization $spare_area]
 set aspect [expr {$core_width / $core_height}]
 report aspect [expr {abs($aspect - 2.0) < 0.01}] [format "core %.2f x %.2f um, %.3f:1" $core_width $core_height $aspect]
 set die_width [ord::dbu_to_microns [$die dx]]
@@ -222,6 +228,7 @@ foreach inst $cells {
   }
 }
 set lengths {}
+set spare_counts {}
 set clocks {}
 set chained 0
 set broken 0
@@ -229,6 +236,7 @@ set bad_ends 0
 for {set chain 0} {$chain < 16} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set length 0
+  set spares 0
   set chain_clocks {}
   set last ""
   while 1 {
@@ -250,6 +258,9 @@ for {set chain 0} {$chain < 16} {incr chain} {
     }
     set last [lindex $flops 0]
     incr length
+    if {[string match spare_* [$last getName]]} {
+      incr spares
+    }
     dict set chain_clocks [clock_root [[$last findITerm CLK] getNet]] 1
     set net [[$last findITerm QN] getNet]
   }
@@ -258,10 +269,12 @@ for {set chain 0} {$chain < 16} {incr chain} {
     puts "  chain $chain ends on synchronizer stage [$last getName]"
   }
   lappend lengths $length
+  lappend spare_counts $spares
   lappend clocks [join [dict keys $chain_clocks] +]
   incr chained $length
 }
 puts "  chain lengths: $lengths"
+puts "  spare flops per chain: $spare_counts"
 puts "  chain clocks: $clocks"
 set core_chains [lsearch -all $clocks clk_core]
 set hclk_chains [lsearch -all $clocks hclk]
@@ -272,6 +285,18 @@ report chain_clocks [expr {[llength $core_chains] == 15 && [llength $hclk_chains
   "[llength $core_chains] clk_core chains and [llength $hclk_chains] hclk chain"
 report chain_lengths [expr {$spread <= 1}] "clk_core chains differ by $spread flops"
 report chain_ends [expr {$bad_ends == 0}] "$bad_ends chains end on a synchronizer first stage"
+
+# Check that every spare flop is on a chain, and at least two on hclk's
+set spare_flops 0
+foreach inst $cells {
+  if {[string match spare_* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+    incr spare_flops
+  }
+}
+set chained_spares [tcl::mathop::+ {*}$spare_counts]
+set hclk_spares [tcl::mathop::+ {*}[lmap index $hclk_chains {lindex $spare_counts $index}]]
+report spare_flops [expr {$spare_flops > 0 && $chained_spares == $spare_flops && $hclk_spares >= 2}] \
+  "$chained_spares of $spare_flops spare flops on chains, $hclk_spares on the hclk chain"
 
 # Check the scan enable tree
 # Only the tree's own buffers are followed. Inverted copies of scan_en that

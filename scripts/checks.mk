@@ -89,8 +89,11 @@ UTILIZATION_LEFS := $(foreach flavour,R L SL,$(CHECKS_PLATFORM)/lef/asap7sc7p5t_
 UTILIZATION_CHECK = python3 scripts/check_utilization.py --lefs $(UTILIZATION_LEFS) --target $(UTILIZATION_TARGET) \
 	--tolerance 1 --aspect 2 --aspect-tolerance 1
 
-check-utilization: $(UTILIZATION_DEF)
-	$(UTILIZATION_CHECK) $(UTILIZATION_DEF)
+# The floorplan has no spare cells yet, so they are taken from the placed layout.
+UTILIZATION_SPARES ?= $(FLOW_WORK)/tex_l15_placed.def
+
+check-utilization: $(UTILIZATION_DEF) $(UTILIZATION_SPARES)
+	$(UTILIZATION_CHECK) --spares-from $(UTILIZATION_SPARES) $(UTILIZATION_DEF)
 
 # Show that a core 10 % wider fails both targets
 check-utilization-selftest: $(UTILIZATION_DEF)
@@ -101,6 +104,22 @@ check-utilization-selftest: $(UTILIZATION_DEF)
 	@grep -q "FAIL, utilization" $(CHECKS_DIR)/utilization_selftest.log
 	@grep -q "FAIL, aspect" $(CHECKS_DIR)/utilization_selftest.log
 	@echo "check utilization: failed on the scaled core, as it must"
+
+# Distance from every logic cell to its nearest spare cluster
+SPARE_COVERAGE = python3 scripts/spare_coverage.py --lefs $(UTILIZATION_LEFS)
+
+.PHONY: spare-coverage spare-coverage-selftest
+
+spare-coverage: $(FLOW_WORK)/tex_l15_placed.def
+	$(SPARE_COVERAGE) $<
+
+# Show that the check fails with clusters 10 to 19 taken out
+spare-coverage-selftest: $(FLOW_WORK)/tex_l15_placed.def
+	@mkdir -p $(CHECKS_DIR)
+	@grep -vE '^ *- spare_1[0-9]_' $< > $(CHECKS_DIR)/fewer_spares.def
+	@! $(SPARE_COVERAGE) $(CHECKS_DIR)/fewer_spares.def > $(CHECKS_DIR)/spare_coverage_selftest.log 2>&1
+	@tail -n 3 $(CHECKS_DIR)/spare_coverage_selftest.log
+	@echo "spare coverage: failed with ten clusters taken out, as it must"
 
 # Hand-off views
 VIEW_CHECK = tclsh scripts/check_views.tcl

@@ -181,7 +181,8 @@ for chain in range(arguments.chains):
     on_chain.update(flops)
     table_rows.append(f"{chain} {len(flops)} {polarity}\n")
     flop_rows.extend(f"{chain} {position} {flop}\n" for position, flop in enumerate(flops))
-    print(f"scan chains: chain {chain} has {len(flops)} flops, {inverters} inverters, {buffers} buffers, "
+    spares = sum(1 for flop in flops if flop.startswith("spare_"))
+    print(f"scan chains: chain {chain} has {len(flops)} flops ({spares} spare), {inverters} inverters, {buffers} buffers, "
           f"polarity {polarity}, clock {clock_text}")
 
 # Count scan flops left off the chains
@@ -189,8 +190,10 @@ scan_flops = [name for name, (master, _) in instances.items() if base_name(maste
 other_sequential = [name for name, (master, _) in instances.items()
                     if base_name(master).startswith(("DFF", "DHL", "DLL", "SDFL"))]
 left_off = len(scan_flops) - len(on_chain.intersection(scan_flops))
+spare_flops = [name for name in scan_flops if name.startswith("spare_")]
 print(f"scan chains: {len(on_chain)} of {len(scan_flops)} scan flops on chains, "
       f"{len(other_sequential)} non-scan flops or latches")
+print(f"scan chains: {len(on_chain.intersection(spare_flops))} of {len(spare_flops)} spare flops on chains")
 if left_off:
     failures.append(f"{left_off} scan flops are on no chain")
 if other_sequential:
