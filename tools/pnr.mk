@@ -34,7 +34,8 @@ ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	-o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 FLOORPLAN_SCRIPTS := $(addprefix $(CURDIR)/flow/,config.mk floorplan.tcl pins.tcl pin_order.cfg scan_swap.tcl macro_place.tcl pdn.tcl)
-PLACE_SCRIPTS := $(addprefix $(CURDIR)/flow/,global_place_post.tcl scan_stitch.tcl place_checks.tcl detail_place_post.tcl place_report.tcl)
+PLACE_SCRIPTS := $(addprefix $(CURDIR)/flow/,global_place_post.tcl spares.tcl scan_stitch.tcl place_checks.tcl detail_place_post.tcl \
+	spare_check.tcl place_report.tcl)
 
 .PHONY: floorplan place cts route final gds eco-check eco growth flow-clean
 
@@ -60,9 +61,9 @@ $(FLOW_WORK)/tex_l15_placed.def: $(FLOW_WORK)/tex_l15_floorplan.def $(PLACE_SCRI
 
 place: $(FLOW_WORK)/tex_l15_placed.def
 
-CTS_SCRIPTS := $(addprefix $(CURDIR)/flow/,route.mk cts_pre.tcl cts_post.tcl)
-ROUTE_SCRIPTS := $(CURDIR)/tools/route_post.tcl $(CURDIR)/flow/global_route_pre.tcl
-FINAL_SCRIPTS := $(addprefix $(CURDIR)/flow/,final_pre.tcl route_report.tcl)
+CTS_SCRIPTS := $(addprefix $(CURDIR)/flow/,route.mk cts_pre.tcl cts_post.tcl spare_check.tcl)
+ROUTE_SCRIPTS := $(CURDIR)/tools/route_post.tcl $(addprefix $(CURDIR)/flow/,global_route_pre.tcl spare_check.tcl)
+FINAL_SCRIPTS := $(addprefix $(CURDIR)/flow/,final_pre.tcl route_report.tcl spare_check.tcl)
 ROUTE_REPORT = for mode in func shift; do \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_report.tcl FLOW_REPORT_DIR=$(FLOW_REPORTS) \
 		REPORT_MODE=$$mode RUN_LOG_NAME_STEM=$(1)_report_$$mode REPORT_STAGE=$(1) $(2) || exit 1; \

@@ -17,3 +17,6 @@ repair_routed_timing -setup_margin 0 -hold_margin 5 \
 # Extraction drops the router's patches, so the router runs once more
 # before the database is written.
 detailed_route -droute_end_iter 64 -verbose 1
+
+# Check the spare cells
+source $::env(FLOW_ROOT)/spare_check.tcl
