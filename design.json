@@ -68,6 +68,7 @@
       "+test=cases",
       "+test=murphi",
       "+test=resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=resets +seed=195 +verilator+rand+reset+2 +verilator+seed+195",
       "+test=reset_cycles",
       "+test=ahb"
     ]

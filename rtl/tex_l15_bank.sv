@@ -197,7 +197,8 @@ module tex_l15_bank
   logic [WAYS*WORD_W-1:0]    compare_write_data;
   logic [FILTER_BITS-1:0]    filter_bits;
   logic [EPOCH_W-1:0]        filter_epoch;
-  logic                      filter_positive;
+  // Filter tests kept as nets, so a metal-only change can cut them at their drivers
+  (* keep *) logic           filter_positive;
 
   // result, cycle 5
   logic                      result_valid;
@@ -234,6 +235,7 @@ module tex_l15_bank
   logic [EPOCH_W-1:0]        test_epoch;
   logic                      test_live;
   logic [FILTER_BITS-1:0]    test_mask;
+  (* keep *) logic           test_positive;
   logic                      test_stale;
   logic [WAYS*WORD_W-1:0]    test_write_mask;
 
@@ -786,7 +788,8 @@ module tex_l15_bank
   end
 
   // Drop a stale way, and set the epoch of every way to 0
-  assign test_stale = test_live & ((filter_bits & test_mask) == test_mask) & (test_epoch < filter_epoch);
+  assign test_positive = ((filter_bits & test_mask) == test_mask);
+  assign test_stale = test_live & test_positive & (test_epoch < filter_epoch);
 
   // Decode the way with constant part selects
   // A part select at a variable offset reads back as a shift with signed offsets, which the

@@ -201,9 +201,26 @@ module tex_l15_miss_table
     end
   end
 
+  // Note the first reset cycle for the check below
+  // The flag and its start value serve the check alone, so synthesis drops them.
+  // A plain always block writes it, since the initial block writes it too.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The lookup reservation keeps an entry free for every miss.
+  // The check waits for the first reset cycle, because a random start state can
+  // hold a miss into a full table before the reset reaches the bank.
   always_ff @(posedge clk) begin
-    if (!rst && miss_valid) begin
+    if (!rst && reset_seen && miss_valid) begin
       assert ((|merge_match) || !(&busy));
     end
   end
