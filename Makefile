@@ -8,6 +8,7 @@ export PDK_ROOT ?= /opt/pdk
 
 include $(wildcard tools/*.mk)
 include scripts/checks.mk
+include scripts/meco.mk
 -include model/model.mk
 
 SIGNOFF_CONFIG := signoff/tex_l15.toml
