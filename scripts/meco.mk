@@ -45,4 +45,4 @@ meco-synth: meco-src
 # Prove the patched netlist equal to the patched RTL
 meco-equivalence: meco-src
 	@$(MECO_SYNTH) equivalence EQUIVALENCE_NETLIST=$(MECO_SYNTH_DIR)/tex_l15.v \
-	  EQUIVALENCE_DIR=$(MECO_DIR)/equivalence EQCHECK_HINTS=$(MECO_SYNTH_DIR)/stages
+	  EQUIVALENCE_DIR=$(MECO_DIR)/equivalence EQUIVALENCE_HINTS=$(MECO_SYNTH_DIR)/stages
