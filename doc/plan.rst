@@ -641,7 +641,8 @@ M5     vertical    0.12        5.4         ties the rails up, at 2.7 over data R
                                            and 1.08 over tag and filter RAMs, where
                                            it meets their M4 supply bars
 M6     horizontal  0.288       10.8        2.7 over tag and filter RAMs
-M7     vertical    0.544       21.6        5.4 over tag and filter RAMs
+M7     vertical    0.544       21.6        5.4 over tag and filter RAMs, and one
+                                           more pair in each bank column
 M8     horizontal  1.6         5.4         mesh
 M9     vertical    1.6         5.4         mesh and the block's supply pins
 =====  ==========  ==========  ==========  ========================================
@@ -660,6 +661,15 @@ and 7.3 mW, and the grid is unchanged. Fed through one or two M5
 straps, as in the first grid, the tag RAMs dropped about 27 mV below the cells
 around them, so each tag and filter RAM has dense M5, M6 and M7 straps of its
 own that reach the mesh within a few microns.
+
+Between tag RAM 0 and the filter RAM of each bank lies a pocket of about 15
+by 6.5 um, open to the east, whose M6 strap ends short of both macros. The
+21.6 um pitch of M7 crosses the pockets of banks 1 and 2 but misses those of
+banks 0 and 3, where the M6 strap reached the mesh only through the rails from
+the pocket's open end. In release 1.2 a clock branch buffer (BUFx12f) was
+legalized into bank 3's pocket, and VSS dropped 4.09% (28.7 mV) there. A
+second M7 pair in each bank column, 41.58 um from the column's west edge,
+crosses every pocket.
 
 The parent's bumps are assumed to form a square array with 43.2 um between
 bumps of one rail, starting 10.8 um from the die's lower left corner, with the
@@ -1004,15 +1014,19 @@ through the wires between clusters. The flop is RVT, as every register. About
 utilization at the floorplan from 45.99% to about 46.1% of the frozen outline.
 
 Placement. The clusters follow the logic. After global placement, a script lays
-a grid of 40 um over the core and keeps each point with logic cells within
-20 um of it, then lays a grid of 20 um over the bounding box of the register
-block and the AHB bridge, and over the cells of each bank's compare stage
-(cycles 3 and 4 in the channel). It then measures the distance from every
-logic cell to its nearest cluster and adds a cluster at the worst cell until
-none is over 30 um. Each cluster's cells are placed in a row around its point
-and legalized by the flow's detailed placement. After that they are fixed, so
-that no later legalization moves them, and a check records each spare's master
-and place.
+a grid of 11 by 6 points, about 40 um apart, over the core and keeps every point
+off the macros; a point on a macro moves to the nearest logic cell within
+20 um, else it is dropped. Points off the logic are kept, because repair later
+puts buffers in empty stretches of the north band. It then lays a grid of
+20 um over the register block and the AHB bridge and over each bank's compare
+stage, and keeps a point where at least 8 cells of that group lie within 10 um
+and no cluster stands near. Last, it measures the straight-line distance from
+every logic cell to its nearest cluster and adds a cluster at the farthest cell
+until none is over 28.5 um, which leaves 1.5 um of the 30 um for legalization.
+Each cluster's cells are placed in a row around its point and legalized by the
+flow's detailed placement. After that they are FIRM, so that no later
+legalization moves them, and a record in the base's results folder gives each
+spare's master, place, orientation and, for a flop, its clock.
 
 Ties and dont_touch. Each cluster's tie cell drives every gate input and the
 flop's D. Spare gates, the tie cells and their nets are dont_touch, so no

@@ -24,6 +24,12 @@ add_pdn_stripe -grid block -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offs
 add_pdn_stripe -grid block -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid block -layer M7 -width 0.544 -spacing 0.352 -pitch 21.6 -offset 10.8
 
+# Feed the pockets between each bank's tag RAM 0 and filter RAM
+# The M7 straps miss the pockets of banks 0 and 3, whose M6 straps then reach
+# the mesh only through the rails, and a clock buffer there dropped VSS by 4%.
+# One more pair in each bank column crosses every pocket.
+add_pdn_stripe -grid block -layer M7 -width 0.544 -spacing 0.352 -pitch 101.952 -offset 41.58
+
 # Add the mesh
 # M8 and M9 carry no signals, so the mesh covers 59% of each layer. The
 # 1.0 um spacing is what the kit asks between wires over 1 um wide.
