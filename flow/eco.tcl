@@ -39,32 +39,32 @@ define_process_corner -ext_model_index 0 X
 # Clock nets, the cells that drive them and every register keep their
 # masters and places, so the tree and its sinks stay as built.
 set block [ord::get_db_block]
-set clock_nets 0
-set frozen_cells 0
+set frozen_nets {}
+set frozen_cells {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
+  if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} {
     continue
   }
   set_dont_touch [get_nets [$net getName]]
-  incr clock_nets
+  lappend frozen_nets [$net getName]
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
+    if {[$iterm isOutputSignal] && ![[$iterm getInst] isDoNotTouch]} {
       set_dont_touch [get_cells [[$iterm getInst] getName]]
-      incr frozen_cells
+      lappend frozen_cells [[$iterm getInst] getName]
     }
   }
 }
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isSequential] || [$master getType] eq "BLOCK"} {
+  if {([$master isSequential] || [$master getType] eq "BLOCK") && ![$inst isDoNotTouch]} {
     set_dont_touch [get_cells [$inst getName]]
-    incr frozen_cells
+    lappend frozen_cells [$inst getName]
   }
 }
-if {$clock_nets == 0} {
+if {[llength $frozen_nets] == 0} {
   error "no clock net found in the base"
 }
-puts "ECO: $clock_nets clock nets and $frozen_cells cells kept as they are"
+puts "ECO: [llength $frozen_nets] clock nets and [llength $frozen_cells] cells kept as they are"
 
 # Keep the start state of every cell
 # The count of changed cells is taken against it after each round.
@@ -170,7 +170,9 @@ proc record {round when figures} {
 # Decide whether the limits are met
 # Hold at FF must keep 5 ps beyond the 10 ps uncertainty, since the metal-only
 # change that follows adds no cell and cannot repair what its wires cost.
-set hold_margin_ff 5
+# Sign-off, timing one corner a session, read 1.6 ps less than these rounds on
+# the first base with spares, so the rounds hold themselves to 2 ps more.
+set hold_margin_ff 7
 proc limits_met {figures} {
   expr {[dict get $figures slew_pins_over] == 0
     && [dict get $figures hold_ends_failing] == 0
@@ -184,8 +186,8 @@ record 0 base [dict merge $before [count_changes]]
 # Repair in rounds
 # Each round repairs on the last extraction, places the new cells between
 # the unchanged ones, routes the changed nets and extracts again. The slew
-# target is 5% under the limit and the hold target 1 ps over the 5 ps margin,
-# since the repairs see only estimated wires on the nets that they make.
+# target is 5% under the limit and the hold target 1 ps over the margin, since
+# the repairs see only estimated wires on the nets that they make.
 set max_rounds 3
 set slew_limit 90
 set slew_margin_pct 5
@@ -328,6 +330,16 @@ close $record_file
 # Stop where the limits are still broken
 if {![limits_met $before]} {
   error "the change order's limits are not met after $max_rounds rounds"
+}
+
+# Release what the rounds held
+# Spare flops must stay free of dont_touch, so that a later metal-only change
+# can reconnect them, and the base had none on its clock nets or registers.
+foreach name $frozen_cells {
+  unset_dont_touch [get_cells $name]
+}
+foreach name $frozen_nets {
+  unset_dont_touch [get_nets $name]
 }
 
 # Write the revision
