@@ -13,6 +13,7 @@ include scripts/meco.mk
 
 SIGNOFF_CONFIG := signoff/tex_l15.toml
 ECO_SIGNOFF_CONFIG := signoff/tex_l15_eco.toml
+MECO_SIGNOFF_CONFIG := signoff/tex_l15_meco.toml
 SIGNOFF_ARGS ?= -j 8
 SIGNOFF_BARS ?= --release
 PLACED_DEF := $(FLOW_WORK)/tex_l15_placed.def
@@ -22,7 +23,7 @@ FLOORPLAN_CHECK = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/
 
 .PHONY: all views-eco placed-image routed-image bench function signoff early check-floorplan check-floorplan-selftest ci
 
-all: views views-eco placed-image routed-image
+all: views views-eco views-meco placed-image routed-image
 
 # Write the change order's hand-off views
 views-eco: $(FLOW_WORK)/tex_l15_eco.def
@@ -49,20 +50,25 @@ bench:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
 
-# Build both revisions to GDS and the views, then run the project checks
-# and the whole sign-off of each with the release bars. The change order's
-# sign-off runs even where the base's fails, and either failure fails the
+# Build the three revisions to GDS and the views, then run the project checks
+# and the whole sign-off of each with the release bars. Each revision's
+# sign-off runs even where an earlier one fails, and any failure fails the
 # target. After a change that moves the recorded figures, run it once with
 # SIGNOFF_BARS=--record and commit runs/signoff.csv.
-signoff: views views-eco four-state bumps
+signoff: views views-eco views-meco four-state bumps meco-synth
 	$(MAKE) check-eco
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(FLOW_WORK)/views_eco/tex_l15.v EQUIVALENCE_DIR=build/equivalence/eco
+	$(MAKE) meco-equivalence MECO_EQUIVALENCE_NETLIST=$(FLOW_WORK)/views_meco/tex_l15.v \
+		MECO_EQUIVALENCE_DIR=build/equivalence/meco
 	$(MAKE) checks SCAN_NETLIST=$(VIEW_DIR)/tex_l15.v
 	$(MAKE) checks CHECKS_DIR=build/checks/eco SCAN_NETLIST=$(FLOW_WORK)/views_eco/tex_l15.v \
 		VT_LAYOUT=$(FLOW_WORK)/tex_l15_eco.def
+	$(MAKE) checks CHECKS_DIR=build/checks/meco SCAN_NETLIST=$(FLOW_WORK)/views_meco/tex_l15.v \
+		VT_LAYOUT=$(FLOW_WORK)/tex_l15_meco.def
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_BARS) $(SIGNOFF_ARGS) --out build/signoff/full; base=$$?; \
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_BARS) $(SIGNOFF_ARGS) --out build/signoff/eco; eco=$$?; \
-	test $$base -eq 0 && test $$eco -eq 0
+	signoff run $(MECO_SIGNOFF_CONFIG) $(SIGNOFF_BARS) $(SIGNOFF_ARGS) --out build/signoff/meco; meco=$$?; \
+	test $$base -eq 0 && test $$eco -eq 0 && test $$meco -eq 0
 
 # Check constraints and taps on the placed layout
 early: $(PLACED_DEF)

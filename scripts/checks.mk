@@ -106,18 +106,18 @@ check-utilization-selftest: $(UTILIZATION_DEF)
 	@echo "check utilization: failed on the scaled core, as it must"
 
 # Distance from every logic cell to its nearest spare cluster
-SPARE_COVERAGE = python3 scripts/spare_coverage.py --lefs $(UTILIZATION_LEFS)
+SPARE_COVERAGE = python3 scripts/spare_coverage.py
 
 .PHONY: spare-coverage spare-coverage-selftest
 
 spare-coverage: $(FLOW_WORK)/tex_l15_placed.def
-	$(SPARE_COVERAGE) $<
+	$(SPARE_COVERAGE) $< --lefs $(UTILIZATION_LEFS)
 
 # Show that the check fails with clusters 10 to 19 taken out
 spare-coverage-selftest: $(FLOW_WORK)/tex_l15_placed.def
 	@mkdir -p $(CHECKS_DIR)
 	@grep -vE '^ *- spare_1[0-9]_' $< > $(CHECKS_DIR)/fewer_spares.def
-	@! $(SPARE_COVERAGE) $(CHECKS_DIR)/fewer_spares.def > $(CHECKS_DIR)/spare_coverage_selftest.log 2>&1
+	@! $(SPARE_COVERAGE) $(CHECKS_DIR)/fewer_spares.def --lefs $(UTILIZATION_LEFS) > $(CHECKS_DIR)/spare_coverage_selftest.log 2>&1
 	@tail -n 3 $(CHECKS_DIR)/spare_coverage_selftest.log
 	@echo "spare coverage: failed with ten clusters taken out, as it must"
 

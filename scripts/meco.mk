@@ -5,8 +5,10 @@ MECO_SRC := $(MECO_DIR)/src
 MECO_DESIGN := eco/design.json
 MECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
 MECO_PATCH_LIST := $(MECO_DIR)/patches.txt
-MECO_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(MECO_DESIGN)"))["files"]))')
-MECO_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(MECO_DESIGN)"))["bench"]["files"]))')
+# The design file names the copy under build/meco, so another MECO_DIR
+# takes the same names under itself.
+MECO_RTL_FILES := $(patsubst build/meco/%,$(MECO_DIR)/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(MECO_DESIGN)"))["files"]))'))
+MECO_BENCH_FILES := $(patsubst build/meco/%,$(MECO_DIR)/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(MECO_DESIGN)"))["bench"]["files"]))'))
 MECO_SYNTH_DIR := $(MECO_DIR)/synth
 
 # Run the synthesis rules on the patched copy
@@ -43,6 +45,11 @@ meco-synth: meco-src
 	@$(MECO_SYNTH) synth
 
 # Prove the patched netlist equal to the patched RTL
+# MECO_EQUIVALENCE_NETLIST can name the metal-only change's own netlist.
+MECO_EQUIVALENCE_NETLIST ?= $(MECO_SYNTH_DIR)/tex_l15.v
+MECO_EQUIVALENCE_DIR ?= $(MECO_DIR)/equivalence
+
 meco-equivalence: meco-src
-	@$(MECO_SYNTH) equivalence EQUIVALENCE_NETLIST=$(MECO_SYNTH_DIR)/tex_l15.v \
-	  EQUIVALENCE_DIR=$(MECO_DIR)/equivalence EQUIVALENCE_HINTS=$(MECO_SYNTH_DIR)/stages
+	@$(MECO_SYNTH) equivalence EQUIVALENCE_NETLIST=$(MECO_EQUIVALENCE_NETLIST) \
+	  EQUIVALENCE_DIR=$(MECO_EQUIVALENCE_DIR) \
+	  EQUIVALENCE_HINTS=$(MECO_SYNTH_DIR)/stages
