@@ -1059,11 +1059,24 @@ Change order on the new base
 ----------------------------
 
 The change order runs by its script on the new base, which neither uses nor
-moves a spare. Its 3% is counted on the new base's cells. Its hold repair pads
-every end short of 6 ps of slack at FF and SS under 10 ps of uncertainty, so
-that the metal change starts from at least 5 ps at FF beyond its 10 ps, which
-is its only margin: it adds, removes, resizes and moves no cell, so it cannot
-repair what its wiring costs.
+moves a spare. Its 3% is counted on the new base's 102,210 cells, its 988
+spare cells aside (3,066). The metal change that follows adds, removes,
+resizes and moves no cell, so it cannot repair what its wiring costs, and the
+change order leaves it a margin: two goals of its sign-off hold FF hold at
+5 ps or more beyond the 10 ps uncertainty, in both modes.
+
+The rounds repair every end short of 6 ps and hold themselves to 5 ps at FF.
+They also release the dont_touch that they put on registers and clock nets
+before they write the layout, because a spare flop must stay free of it.
+
+The margin is not yet met (runs/022). The rounds time the layout with every
+corner in one session, and there the L2 fill inputs read 5.9 ps of hold at FF
+where sign-off, one corner a session, reads 4.3 ps (``l2_fill_data[9]`` to
+``u_l2_if.fill_data[9]``). The input delays of the ports follow the mean clock
+arrival at the registers, which the shared session takes from another corner.
+Raising the rounds' target to 8 ps padded 1,440 more ends, brought the touched
+cells to 3,055 of 3,066 and left that end at 4.3 ps. The fix is to time and
+repair the FF corner in a session of its own.
 
 The metal-only change
 ---------------------

@@ -207,3 +207,12 @@ named in the first column.
      - n/a
      - n/a
      - 17,044
+   * - 022-spare-base
+     - MISS_ENTRIES 6, 71,280 cells with the kept filter test nets, 988 spare cells
+     - routed base and change order, sign-off's layout and timing groups in working runs
+     - +49.7 (base), +48.8 (change order)
+     - 0
+     - +3.8 (base), +4.3 and then the change order's rerun at 8 ps (10 ps uncertainty)
+     - none beyond tracks
+     - 0 router, DRC not run
+     - 17,103 and 17,219

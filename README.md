@@ -40,10 +40,22 @@ Release 1.1 is `make -j 8 signoff` from a clean checkout of commit
 passed every project check on both, and ran sign-off with the release bars on
 each, with every recorded figure equal to runs/signoff.csv, which the record
 run of commit `4c33325` wrote. CI passed at that commit in 884 s. Every
-figure below comes from run 020 unless the table names another run. Later
-commits change only the records, the documents and `.ci/run`. What changed from release 1.0
-is in the specification's sections "Clock gates", "Power at the workload" and
-"Clock tree", and in runs/018 to 020.
+figure below comes from run 020 unless the table names another run. What
+changed from release 1.0 is in the specification's sections "Clock gates",
+"Power at the workload" and "Clock tree", and in runs/018 to 020.
+
+Release 1.2 is in progress on main and is not yet signed off. It puts 988
+spare cells into the base, keeps each bank's two filter test nets through
+synthesis, runs the change order on the new base with 5 ps of hold margin at
+FF, and adds a third revision, `tex_l15_meco`: the MODE register's force
+filter positive bit (*tex_l15 interface*, section "Force filter positive"),
+made in the metal layers alone from spares on the change order's routed
+database. The plan is in the specification's section "Release 1.2: spare
+cells and a metal-only change", and working runs are in runs/022. Until its
+record and release runs, `make signoff` on main builds and judges all three
+revisions, and runs/signoff.csv still holds release 1.1's figures, so the
+record check fails on main until the record run writes the new ones. The
+figures below are release 1.1's.
 
 To build release 1.0, check out commit `1ce3687` and run `make signoff`
 without `-j`, since its makefile does not yet keep the stock flow to one job.
@@ -128,7 +140,7 @@ equivalence tools are described in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that `.ci/run` calls: bench and mutants through sign-off, synthesis, floorplan and placement, the floorplan check and its self-test, the equivalence check of the placed netlist, the early sign-off of the placed DEF, and the self-tests of the bridge payload and tag write gate assertions |
+| `make ci` | the test command that `.ci/run` calls: bench and mutants through sign-off, synthesis, floorplan and placement, the floorplan check and its self-test, the spare coverage check and its self-test, the equivalence check of the placed netlist, the early sign-off of the placed DEF, and the self-tests of the bridge payload and tag write gate assertions |
 | `make bench` | the testbench runs on the RTL through sign-off |
 | `make synth`, `make floorplan`, `make place` | the flow stage by stage, under `build/` |
 | `make check-floorplan` | holds the placed layout to the floorplan and scan targets |
@@ -146,7 +158,13 @@ equivalence tools are described in [tools/README.rst](tools/README.rst).
 | `make clock-latency` | each clock's insertion delay at SS, TT and FF from the hand-off views: the timing models' arcs, the spread over every sink and the reference register (`VIEW_VARIANT=eco` for the change order) |
 | `scripts/power_breakdown.py` | splits sign-off's power at the workload into classes (macro clock pins by class, clock tree, registers, clock gates, logic, hold, scan and repair buffers) from a sign-off output folder |
 | `make worst-paths` | the five worst setup paths of each mode at SS and hold ends at FF, split into cell, wire, macro, port and clock terms (`VIEW_VARIANT=eco` for the change order) |
-| `make signoff` | builds both revisions to GDS and the views, runs the project checks of both and the whole sign-off of each with the release bars (`signoff/tex_l15.toml`, `signoff/tex_l15_eco.toml`), outside CI (`SIGNOFF_BARS=--record` records the figures in runs/signoff.csv instead, `SIGNOFF_ARGS` holds the thread count) |
+| `make meco-src`, `make meco-synth` | the frozen RTL and testbench copied to `build/meco/src` with the patches of `eco/` applied, and the patched RTL's synthesis |
+| `make meco-equivalence` | proves the patched synthesis equal to the patched RTL (`MECO_EQUIVALENCE_NETLIST=...` for the metal-only change's netlist) |
+| `make meco` | the metal-only change on the change order's routed database: spares mapped by `eco/meco_change.v`, changed nets routed with every other net held, spliced, checked and finished, `build/flow/tex_l15_meco.*` |
+| `make views-meco` | the metal-only change's hand-off views, in `build/flow/views_meco/` |
+| `make spare-coverage` | the distance from every logic cell of the placed layout to its nearest spare cluster, at most 30 um (`spare-coverage-selftest` takes ten clusters out and must fail) |
+| `scripts/reset_seeds.sh` | the reset run from 2,000 random start states, eight at a time, outside CI |
+| `make signoff` | builds the three revisions to GDS and the views, runs the project checks of each and the whole sign-off of each with the release bars (`signoff/tex_l15.toml`, `signoff/tex_l15_eco.toml`, `signoff/tex_l15_meco.toml`), outside CI (`SIGNOFF_BARS=--record` records the figures in runs/signoff.csv instead, `SIGNOFF_ARGS` holds the thread count) |
 
 A clean CI run (`.ci/run` in a fresh clone) took 12 minutes on this
 machine (runs/021). It runs `make ci` with three jobs, so that the bench
