@@ -21,7 +21,7 @@ FLOORPLAN_CHECK = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/
 	FLOW_CONFIG=flow/config.mk PIN_ORDER_FILE=flow/pin_order.cfg \
 	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-.PHONY: all views-eco placed-image routed-image bench function signoff early check-floorplan check-floorplan-selftest ci
+.PHONY: all views-eco placed-image routed-image bench meco-bench function signoff early check-floorplan check-floorplan-selftest ci
 
 all: views views-eco views-meco placed-image routed-image
 
@@ -45,6 +45,10 @@ $(FLOW_WORK)/routed.png: $(FLOW_WORK)/tex_l15.def scripts/routed_image.py
 # Run the bench checks
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+# Run the patched bench on the patched RTL of the metal-only change
+meco-bench: meco-src
+	signoff run $(MECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/meco-bench
 
 # Run the bench and the mutants
 function:
@@ -85,6 +89,6 @@ check-floorplan-selftest: $(PLACED_DEF)
 	@echo "Floorplan check failed on the flipped data RAM, as it must"
 
 # Everything that CI runs
-ci: function place check-floorplan check-floorplan-selftest spare-coverage spare-coverage-selftest early bridge-payload-selftest tag-write-gate-selftest
+ci: function meco-bench place check-floorplan check-floorplan-selftest spare-coverage spare-coverage-selftest early bridge-payload-selftest tag-write-gate-selftest
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=build/flow/tex_l15_placed.v
 	signoff validate $(ECO_SIGNOFF_CONFIG)

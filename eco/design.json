@@ -66,12 +66,11 @@
       "+test=random +seed=4",
       "+test=review",
       "+test=cases",
-      "+test=murphi",
+      "+test=murphi,mode",
       "+test=resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=resets +seed=195 +verilator+rand+reset+2 +verilator+seed+195",
       "+test=reset_cycles",
-      "+test=ahb",
-      "+test=mode"
+      "+test=ahb"
     ]
   },
   "spec": "doc/plan.rst",
