@@ -1,4 +1,4 @@
-# Routing of the changed nets with every other net held
+# Metal-only change steps in OpenROAD
 
 set_thread_count $::env(NUM_CORES)
 set start_ms [clock milliseconds]
@@ -17,20 +17,164 @@ proc read_lines {path} {
   return $lines
 }
 
+# Read the libraries of the slow corner for timing
+set step $::env(MECO_STEP)
+if {$step eq "slack"} {
+  define_corners slow
+  foreach lib_file [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+    read_liberty -corner slow $lib_file
+  }
+}
+
 # Read the layout
 # In the routing step every net but the changed ones is special, so the
 # routers take their wires as fixed shapes and route only the changed nets.
-# The check step reads a spliced layout, in which every net is routed.
-# Either DEF is read, never the change order's database.
-set step $::env(MECO_STEP)
-set design [expr {$step eq "check" ? $::env(MECO_CHECK_DEF) : $::env(MECO_HOLD_DEF)}]
-foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
-  read_lef $lef
+# The check step reads a spliced layout, in which every net is routed, and
+# the slack step the change order's layout. Each reads a DEF, never the
+# change order's database. The spare step reads the change's own database.
+if {$step eq "spares"} {
+  set design $::env(MECO_DATABASE)
+  read_db $design
+} else {
+  set design $::env([dict get {slack MECO_SLACK_DEF check MECO_CHECK_DEF route MECO_HOLD_DEF database MECO_DATABASE_DEF} $step])
+  foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+    read_lef $lef
+  }
+  read_def $design
 }
-read_def $design
 set block [ord::get_db_block]
-set listed [lsort [lmap line [read_lines $::env(MECO_NETS)] {lindex $line 0}]]
-puts "MECO: read $design, [llength $listed] changed nets ([elapsed])"
+puts "MECO: read $design ([elapsed])"
+
+# Check the spares against the record and the mapping table
+if {$step eq "spares"} {
+  source $::env(FLOW_ROOT)/spare_check.tcl
+  exit 0
+}
+
+# Time every path through the nets that the change joins
+# A net whose driver or loads the change moves is cut, and its worst setup
+# slack at SS must keep the stage's margin, since nothing can be repaired
+# after a metal-only change. Nets that only gain a load are listed too.
+if {$step eq "slack"} {
+  set ::clock_tree_built 1
+  foreach sdc_file $::env(MECO_SDC_FILES) {
+    read_sdc $sdc_file
+  }
+  read_spef -corner slow $::env(MECO_SPEF)
+  puts "MECO: read $::env(MECO_SPEF) ([elapsed])"
+
+  # Read the change netlist's ports
+  set netlist_file [open $::env(MECO_CHANGE)]
+  set text [regsub -all -line {//.*$} [read $netlist_file] ""]
+  close $netlist_file
+  # Cut nets go first, so that a net both joined and cut is listed once
+  set outputs {}
+  set inputs {}
+  foreach {match direction name} [regexp -all -inline {(input|output)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)} $text] {
+    lappend ${direction}s $direction [string trimleft $name "\\"]
+  }
+  set ports [concat $outputs $inputs]
+
+  # Find a net by its Verilog name, with the DEF's escapes or without
+  proc find_net {name} {
+    set escaped [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
+    set bus [regsub {\\\[(\d+)\\\]$} $escaped {[\1]}]
+    foreach candidate [list $name $escaped $bus] {
+      set nets [get_nets -quiet $candidate]
+      if {[llength $nets] == 1} {
+        return $nets
+      }
+    }
+    error "no net $name in the layout"
+  }
+
+  set rows {}
+  set listed {}
+  set short 0
+  foreach {direction name} $ports {
+    if {$direction eq "input"} {
+      if {[llength [get_ports -quiet $name]] == 1} {
+        continue
+      }
+      set role joined
+      set net [find_net $name]
+      if {[get_full_name $net] in $listed} {
+        continue
+      }
+    } elseif {[string range $name end-1 end] eq "/*"} {
+      set role cut
+      set net [find_net [string range $name 0 end-2]]
+    } else {
+      set role cut
+      set escaped [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
+      set pin [get_pins -quiet [list $name $escaped]]
+      if {[llength $pin] != 1} {
+        error "no pin $name in the layout"
+      }
+      set net [get_nets -of_objects $pin]
+    }
+    set paths [find_timing_paths -through $net -path_delay max -group_path_count 1 -sort_by_slack]
+    if {[llength $paths] == 0} {
+      error "no timed path runs through [get_full_name $net]"
+    }
+    set path [lindex $paths 0]
+    lappend listed [get_full_name $net]
+    set slack [get_property $path slack]
+    lappend rows [list [get_full_name $net] $role $slack [get_full_name [get_property $path startpoint]] \
+      [get_full_name [get_property $path endpoint]]]
+    if {$role eq "cut" && $slack < $::env(MECO_MIN_SLACK)} {
+      incr short
+    }
+  }
+  set table_file [open $::env(MECO_SLACK_TABLE) w]
+  puts $table_file "net\trole\tslack_ps\tstartpoint\tendpoint"
+  foreach row $rows {
+    puts $table_file [join $row "\t"]
+    puts [format "MECO: %-6s %8.1f ps  %s  (%s to %s)" [lindex $row 1] [lindex $row 2] [lindex $row 0] \
+      [lindex $row 3] [lindex $row 4]]
+  }
+  close $table_file
+  if {$short > 0} {
+    error "$short cut nets have less than $::env(MECO_MIN_SLACK) ps of setup slack at SS"
+  }
+  puts "MECO: every cut net keeps $::env(MECO_MIN_SLACK) ps of setup slack at SS ([elapsed])"
+  exit 0
+}
+
+# Write the database of the spliced layout
+# A DEF carries no dont_touch, so the unused spare gates, the ties and their
+# nets get it back, as the spare check requires.
+if {$step eq "database"} {
+  set used [dict create]
+  foreach line [lrange [read_lines $::env(MECO_SPARE_TABLE)] 1 end] {
+    dict set used [lindex [split $line "\t"] 2] 1
+  }
+  set held 0
+  foreach line [read_lines $::env(SPARE_RECORD)] {
+    set name [lindex $line 0]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [dict exists $used $name] || [[$inst getMaster] isSequential]} {
+      continue
+    }
+    $inst setDoNotTouch 1
+    incr held
+    if {[string match *TIELO* [[$inst getMaster] getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          [$iterm getNet] setDoNotTouch 1
+        }
+      }
+    }
+  }
+  puts "MECO: $held unused spare gates and ties held dont_touch, [dict size $used] spares used"
+  write_db $::env(MECO_DATABASE)
+  puts "MECO: wrote $::env(MECO_DATABASE) ([elapsed])"
+  exit 0
+}
+
+# Names are split as text, since a DEF name's backslashes are no list quoting
+set listed [lsort [lmap line [read_lines $::env(MECO_NETS)] {lindex [split [string trim $line]] 0}]]
+puts "MECO: [llength $listed] changed nets"
 
 # Check the changed nets' surroundings
 # The detailed router checks convex corner spacing between routed wires but
@@ -105,7 +249,7 @@ if {$step eq "check"} {
   }
   close $marker_file
   puts "MECO: checked [llength $boxes] boxes of $design, markers in $::env(MECO_MARKERS) ([elapsed])"
-  return
+  exit 0
 }
 
 # Check that only the listed nets are left to route

@@ -18,6 +18,60 @@ if {[dict size $recorded] == 0} {
   error "spare check: $::env(SPARE_RECORD) lists no spare cells"
 }
 
+# Read the metal-only change's mapping table
+# Each spare that the change takes is held to the connections that the
+# table gives, in place of its tie, open output and dont_touch.
+set mapped [dict create]
+if {[info exists ::env(MECO_SPARE_TABLE)] && $::env(MECO_SPARE_TABLE) ne ""} {
+  if {![file readable $::env(MECO_SPARE_TABLE)]} {
+    error "spare check: no mapping table $::env(MECO_SPARE_TABLE)"
+  }
+  set table [open $::env(MECO_SPARE_TABLE)]
+  gets $table header
+  while {[gets $table line] >= 0} {
+    set fields [split $line "\t"]
+    set connections [dict create]
+    foreach pair [split [lindex $fields end] " "] {
+      set split_at [string first "=" $pair]
+      dict set connections [string range $pair 0 [expr {$split_at - 1}]] [string range $pair [expr {$split_at + 1}] end]
+    }
+    dict set mapped [lindex $fields 2] $connections
+  }
+  close $table
+  if {[dict size $mapped] == 0} {
+    error "spare check: $::env(MECO_SPARE_TABLE) maps no spare"
+  }
+}
+
+# Check a mapped spare's pins against the table
+proc check_mapped {inst connections} {
+  set faults {}
+  set seen {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    set net_name [expr {$net eq "NULL" ? "-" : [$net getName]}]
+    lappend seen $pin
+    if {![dict exists $connections $pin]} {
+      lappend faults "[$inst getName] $pin is missing from the mapping table"
+    } elseif {[dict get $connections $pin] ne $net_name} {
+      lappend faults "[$inst getName] $pin is on $net_name, mapped to [dict get $connections $pin]"
+    }
+    if {[$iterm isOutputSignal] && ($net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2)} {
+      lappend faults "[$inst getName] $pin drives nothing"
+    }
+  }
+  foreach pin [dict keys $connections] {
+    if {$pin ni $seen} {
+      lappend faults "[$inst getName] has no pin $pin"
+    }
+  }
+  return $faults
+}
+
 # Follow a net back through buffers and inverters to its port
 # Returns the port, or the master that ends the walk, and the inversions.
 proc spare_source {net} {
@@ -80,6 +134,11 @@ dict for {name inst} $found {
     lappend spare_failures "$name is not in the record"
   }
 }
+foreach name [dict keys $mapped] {
+  if {![dict exists $found $name] || ![dict exists $recorded $name]} {
+    lappend spare_failures "$name is in the mapping table but is no recorded spare"
+  }
+}
 
 # Check each cluster's connections
 # Gate inputs and the flop's D stay on the cluster's tie, gate outputs stay
@@ -90,7 +149,7 @@ dict for {name inst} $found {
     dict set clusters $cluster $cell $inst
   }
 }
-set counts [dict create gates 0 flops 0 ties 0 hclk 0]
+set counts [dict create gates 0 flops 0 ties 0 hclk 0 mapped 0]
 dict for {cluster cells} $clusters {
   set tie_net NULL
   if {[dict exists $cells tie]} {
@@ -110,12 +169,16 @@ dict for {cluster cells} $clusters {
     if {$cell eq "tie" || ![dict exists $recorded $name]} {
       continue
     }
+    if {[dict exists $mapped $name]} {
+      dict incr counts mapped
+      lappend spare_failures {*}[check_mapped $inst [dict get $mapped $name]]
+    }
     if {$cell eq "flop"} {
       dict incr counts flops
       if {[$inst isDoNotTouch]} {
         lappend spare_failures "$name is dont_touch, which stops the tree builder"
       }
-      if {[[$inst findITerm D] getNet] ne $tie_net} {
+      if {![dict exists $mapped $name] && [[$inst findITerm D] getNet] ne $tie_net} {
         lappend spare_failures "$name D is off its tie"
       }
       set clock [lindex [dict get $recorded $name] 4]
@@ -138,6 +201,9 @@ dict for {cluster cells} $clusters {
       continue
     }
     dict incr counts gates
+    if {[dict exists $mapped $name]} {
+      continue
+    }
     if {![$inst isDoNotTouch]} {
       lappend spare_failures "$name is not dont_touch"
     }
@@ -189,3 +255,6 @@ puts [format "Spare check: %d clusters, %d cells (%d gates, %d flops of which %d
   [dict size $clusters] [dict size $found] [dict get $counts gates] [dict get $counts flops] [dict get $counts hclk] \
   [dict get $counts ties]]
 puts "Spare check: $hook_count filter test nets found, one driver each"
+if {[dict size $mapped] > 0} {
+  puts "Spare check: [dict get $counts mapped] spares of the change connected as $::env(MECO_SPARE_TABLE) gives"
+}

@@ -488,11 +488,17 @@ def diff(arguments):
     # Tabulate the changed wiring
     rows = []
     layers_changed = set()
+    layer_before = {}
+    layer_after = {}
     for name in changed + added:
         old = wire_lengths(nets_before[name]) if name in nets_before else {}
         new = wire_lengths(nets_after[name])
         layers_changed.update(old)
         layers_changed.update(new)
+        for layer, length in old.items():
+            layer_before[layer] = layer_before.get(layer, 0) + length
+        for layer, length in new.items():
+            layer_after[layer] = layer_after.get(layer, 0) + length
         rows.append((name, sum(old.values()) / 1000, sum(new.values()) / 1000,
                      " ".join(sorted(old)), " ".join(sorted(new))))
     if rows:
@@ -500,6 +506,10 @@ def diff(arguments):
         for name, old, new, old_layers, new_layers in rows:
             print(f"{name:60} {old:10.1f} {new:10.1f}  {old_layers} / {new_layers}")
         print(f"layers with changed wiring: {' '.join(sorted(layers_changed))}")
+        print(f"{'layer':8} {'before um':>10} {'after um':>10}")
+        for layer in sorted(layers_changed):
+            print(f"{layer:8} {layer_before.get(layer, 0) / 1000:10.1f} {layer_after.get(layer, 0) / 1000:10.1f}")
+        print(f"{'all':8} {sum(layer_before.values()) / 1000:10.1f} {sum(layer_after.values()) / 1000:10.1f}")
     for problem in problems[:20]:
         print(f"meco_def: {problem}")
     if problems:
