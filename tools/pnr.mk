@@ -100,17 +100,18 @@ gds: $(FLOW_WORK)/tex_l15.gds
 # Hand-off views, one router session for the layout views, one per mode
 # and one per corner
 # VIEW_VARIANT=eco writes the change order's views from its own database,
-# with its constraints folded into each mode's hand-off constraints.
+# with its constraints folded into each mode's hand-off constraints, and
+# VIEW_VARIANT=meco the metal-only change's, which keeps those constraints.
 VIEW_VARIANT ?= base
 VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift
 VIEW_SDC_FILES := constraints/tex_l15_func.sdc constraints/tex_l15_shift.sdc
-ifeq ($(VIEW_VARIANT),eco)
-VIEW_DIR ?= $(FLOW_WORK)/views_eco
-VIEW_LAYOUT := $(FLOW_WORK)/tex_l15_eco
+ifneq ($(filter eco meco,$(VIEW_VARIANT)),)
+VIEW_DIR ?= $(FLOW_WORK)/views_$(VIEW_VARIANT)
+VIEW_LAYOUT := $(FLOW_WORK)/tex_l15_$(VIEW_VARIANT)
 VIEW_SDC_FILES += constraints/tex_l15_eco.sdc
-VIEW_ORFS_ARGS := FLOW_VARIANT=eco VIEW_EXTRA_SDC=$(CURDIR)/constraints/tex_l15_eco.sdc
-VIEW_CHECK_ARGS := FLOW_VARIANT=eco CHECK_EXTRA_SDC=$(CURDIR)/constraints/tex_l15_eco.sdc
+VIEW_ORFS_ARGS := FLOW_VARIANT=$(VIEW_VARIANT) VIEW_EXTRA_SDC=$(CURDIR)/constraints/tex_l15_eco.sdc
+VIEW_CHECK_ARGS := FLOW_VARIANT=$(VIEW_VARIANT) CHECK_EXTRA_SDC=$(CURDIR)/constraints/tex_l15_eco.sdc
 else
 VIEW_DIR ?= $(FLOW_WORK)/views
 VIEW_LAYOUT := $(FLOW_WORK)/tex_l15
@@ -292,7 +293,7 @@ growth: $(GROWTH_DIR)/growth.txt
 # corners of a mode run side by side, and each session keeps its own log.
 WORST_DIR := $(FLOW_REPORTS)/worst_paths_$(VIEW_VARIANT)
 WORST_SPEF := $(WORST_DIR)/tex_l15.spef
-WORST_EXTRA_SDC := $(if $(filter eco,$(VIEW_VARIANT)),$(CURDIR)/constraints/tex_l15_eco.sdc)
+WORST_EXTRA_SDC := $(if $(filter eco meco,$(VIEW_VARIANT)),$(CURDIR)/constraints/tex_l15_eco.sdc)
 
 .PHONY: worst-paths
 
