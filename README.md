@@ -166,13 +166,16 @@ equivalence tools are described in [tools/README.rst](tools/README.rst).
 | `scripts/reset_seeds.sh` | the reset run from 2,000 random start states, eight at a time, outside CI |
 | `make signoff` | builds the three revisions to GDS and the views, runs the project checks of each and the whole sign-off of each with the release bars (`signoff/tex_l15.toml`, `signoff/tex_l15_eco.toml`, `signoff/tex_l15_meco.toml`), outside CI (`SIGNOFF_BARS=--record` records the figures in runs/signoff.csv instead, `SIGNOFF_ARGS` holds the thread count) |
 
-A clean CI run (`.ci/run` in a fresh clone) took 12 minutes on this
-machine (runs/021). It runs `make ci` with three jobs, so that the bench
-with the mutants runs beside the flow, and the early sign-off of the placed
-DEF takes most of it. It stops at once when less than 10 GB is free for
+A clean CI run (`.ci/run` in a fresh clone with an empty HOME) took 18
+minutes on this machine at commit `62f8ccc`, with the patched bench of the
+metal-only change and the spare coverage check added (12 minutes before, in
+runs/021). It runs `make ci` with three jobs, so that the bench with the
+mutants runs beside the flow, and the early sign-off of the placed DEF takes
+most of it. It stops at once when less than 10 GB is free for
 `build/`, since the equivalence proof ends undecided on a full disk.
 `make -j 8 signoff` from a clean checkout took 150 minutes for
-both revisions (runs/020), about 110 of them in the two sign-off runs.
+the two revisions of release 1.1 (runs/020), about 110 of them in the two
+sign-off runs; release 1.2 adds a third.
 
 `make` with no target builds to GDS and the hand-off views and draws both
 pictures. Everything is rebuilt from committed files into `build/`.
