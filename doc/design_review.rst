@@ -518,11 +518,11 @@ a reviewer who read only the statement of work and the changed specification.
        and about 30 um of wire (about 11 fF, 135 ps), and nothing can be
        resized afterwards.
      - serious
-     - Each cluster also holds ``NAND2x2`` and ``NOR2x2``. The mapping takes a
-       spare only within a load limit (6 fF for x1, 12 fF for x2, 4.5 fF for
-       the flop, 25 fF for ``BUFx4``) and adds a ``BUFx4`` of the same cluster
-       beyond it. Every new net and every net that gains a load is timed for
-       slew before routing.
+     - Each cluster also holds ``NAND2x2`` and ``NOR2x2``. The mapping
+       refuses a spare over its load limit (6 fF for x1, 12 fF for x2,
+       4.5 fF for the flop, 25 fF for ``BUFx4``), and the change netlist puts
+       a ``BUFx4`` where a load is over it. Every net that the change cuts or
+       joins is timed for setup before mapping, and sign-off times slew.
      - run record of the metal change (slew before and after)
    * - W2
      - The plan found the sweep's filter test by its fan-in, but synthesis had
@@ -581,6 +581,9 @@ a reviewer who read only the statement of work and the changed specification.
        take it past the limit, which no repair can take back and the frozen
        table does not see.
      - minor
-     - The changed nets are routed with a double-spacing rule, and every net
-       within two tracks of a new wire is timed for slew and setup.
-     - sign-off ``slack`` and ``electrical`` of the third revision
+     - Planned: a double-spacing rule on the changed nets. It did not
+       converge in the held-net routing, so the changed nets take the normal
+       rule, sign-off times every net with its new neighbours, and an
+       OpenROAD check allows no new marker around the changed nets.
+     - sign-off ``slack`` and ``electrical`` of the third revision, the
+       routing stage's marker comparison

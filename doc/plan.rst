@@ -1065,18 +1065,25 @@ resizes and moves no cell, so it cannot repair what its wiring costs, and the
 change order leaves it a margin: two goals of its sign-off hold FF hold at
 5 ps or more beyond the 10 ps uncertainty, in both modes.
 
-The rounds repair every end short of 6 ps and hold themselves to 5 ps at FF.
-They also release the dont_touch that they put on registers and clock nets
-before they write the layout, because a spare flop must stay free of it.
+The change order runs in four sessions (``flow/eco.tcl``, then
+``flow/eco_corner.tcl`` at FF, SS and TT). The first loads SS, FF and TT and
+repairs slew, setup and hold in rounds, each end short of 6 ps. The second
+loads FF alone and repairs hold there in rounds until every end has 5 ps, and
+writes the revision. The last two load SS and TT alone, repair nothing, and
+fail where setup, slew or hold there is broken. Each round places only the
+cells that it adds or resizes, and reroutes only their nets. The sessions also
+release the dont_touch that they put on registers and clock nets before they
+write the layout, because a spare flop must stay free of it.
 
-The margin is not yet met (runs/022). The rounds time the layout with every
-corner in one session, and there the L2 fill inputs read 5.9 ps of hold at FF
-where sign-off, one corner a session, reads 4.3 ps (``l2_fill_data[9]`` to
-``u_l2_if.fill_data[9]``). The input delays of the ports follow the mean clock
-arrival at the registers, which the shared session takes from another corner.
-Raising the rounds' target to 8 ps padded 1,440 more ends, brought the touched
-cells to 3,055 of 3,066 and left that end at 4.3 ps. The fix is to time and
-repair the FF corner in a session of its own.
+The session at FF alone is needed because sign-off times one corner a session.
+The port budgets count from the register whose clock arrives nearest the mean
+at every loaded corner, so a session with three corners times the ports at FF
+from another register than sign-off does. In runs/022 the shared session read
+5.9 ps of hold at FF on the L2 fill inputs where sign-off read 4.3 ps, and a
+target of 8 ps there padded 1,440 more ends and left that end at 4.3 ps. The
+session at FF alone read 3.8 ps on the same layout, with 15 ends under 5 ps,
+and one round of 15 buffers and 22 resized cells took it to 6.0 ps
+(runs/023).
 
 The metal-only change
 ---------------------
@@ -1086,14 +1093,30 @@ The metal-only change
 #. Synthesis of the patched RTL with the base's synthesis script. Its netlist
    is ``files.synth`` of the third revision, and the netlist that the metal
    change must equal.
-#. Mapping. The change is written as a small netlist of spare-cell functions,
-   each gate named by the RTL signal that it carries. A script finds in the
-   routed change order the nets that the change joins: register outputs by
-   name, and the lookup's filter test and the sweep's test of each bank by
-   their support (the nets whose fan-in is exactly the filter bits and the
-   mask register) and then by a proof of their function. It gives each gate of
-   the change the nearest free spare of its type, along the path between the
-   nets that it joins, and writes the table of RTL signal to spare instance.
+#. Mapping. The change is written by hand as a small netlist of spare-cell
+   functions, ``eco/meco_change.v``, each gate named by the RTL signal that
+   it carries. Its inputs name nets of the routed change order: register
+   outputs, the kept ``filter_positive`` and ``test_positive`` nets of each
+   bank, and existing combinational nets of the register block that already
+   carry a term that the change needs (the word decode of address bits, the
+   access and write strobes and the write data's bit 0). Each such net is
+   named with its function in the netlist, the equivalence of the third
+   revision with the patched synthesis proves it, and the slack step times
+   every path through it. Joining those nets took the register block's part
+   from about 19 gates to 11. A script maps each gate onto the nearest free
+   spare of its master: unhinted gates are placed between their neighbours
+   (the midpoint of two, the median of more, so that a chain spreads evenly
+   and a branch sits at its Steiner point), and a gate may carry a place
+   hint. The MODE trunk to the banks needs hints, since the straight path
+   from the register block runs over the data macros, where no spare stands:
+   its 9 ``BUFx4`` sit in the north band's clusters. A flop takes only a spare
+   flop on its own clock, and a buffer that is a flop's only load comes from
+   the flop's cluster. The script refuses a spare over its load limit, from
+   Liberty's SS pin capacitance and a spanning tree of the net's pins at
+   0.19 fF/um: 6 fF on an x1 cell, 12 fF on an x2, ``INVx3`` and ``BUFx2``,
+   4.5 fF on the flop and 25 fF on a ``BUFx4``. No new wire hangs on a scan
+   flop's own output, whose slew has no margin for it. The script writes the
+   table of RTL signal to spare instance.
 #. Reconnection. The spare's tie connections are taken off, its inputs and
    output joined to the change's nets, and its dont_touch lifted. A spare flop
    keeps its clock, scan input, scan output and scan enable.
@@ -1125,9 +1148,17 @@ since every one starts at a flop or RAM and runs through spares and long wires.
 
 Neighbours. A new wire beside an existing one adds coupling that no repair can
 take back, and the change order's worst slew is within a few ps of its 90 ps
-limit. The changed nets are therefore routed with a double-spacing rule, and
-every net within two tracks of a new wire is timed for slew and setup with the
-others.
+limit. The plan was to route the changed nets with a double-spacing rule. That
+rule did not converge in the held-net routing, so the changed nets are routed
+at the normal rule, and sign-off's timing and electrical checks time every net
+with its new neighbours. An OpenROAD check of the routed change compares its
+markers around the changed nets with the change order's in the same box, and
+allows no new one.
+
+The third revision's database is written from the spliced DEF, which carries
+no dont_touch, so that step puts dont_touch back on every unused spare gate,
+tie cell and tie net, and the spare check holds each used spare to the
+mapping table's connections.
 
 If the change cannot close after three different, well-founded attempts, its
 misses stay pending with their best figures, no change of base layers stands
