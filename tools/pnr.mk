@@ -220,13 +220,18 @@ eco-check: $(CURDIR)/flow/eco_check.tcl $(CURDIR)/flow/eco_extract.tcl
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/tex_l15/eco
 ECO_REPORTS := $(FLOW_WORK)/reports/asap7/tex_l15/eco
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
-ECO_SCRIPTS := $(addprefix $(CURDIR)/,flow/eco.tcl flow/eco_extract.tcl constraints/tex_l15_eco.sdc)
+ECO_SCRIPTS := $(addprefix $(CURDIR)/,flow/eco.tcl flow/eco_common.tcl flow/eco_corner.tcl flow/eco_extract.tcl \
+	constraints/tex_l15_eco.sdc)
 
 $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(ECO_SCRIPTS)
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(FLOW_WORK)/logs/asap7/tex_l15/eco $(FLOW_WORK)/objects/asap7/tex_l15/eco
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 		ECO_BASE_ODB=$(FLOW_RESULTS)/6_final.odb EXTRACT_EXE=$(EXTRACT_EXE)
+	for corner in fast slow typical; do \
+		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_corner.tcl RUN_LOG_NAME_STEM=6_eco_$$corner \
+			ECO_CORNER=$$corner EXTRACT_EXE=$(EXTRACT_EXE) || exit 1; \
+	done
 
 $(FLOW_WORK)/tex_l15_eco.def $(FLOW_WORK)/tex_l15_eco.gds &: $(ECO_RESULTS)/6_1_fill.odb $(FINAL_SCRIPTS)
 	rm -f $(ECO_RESULTS)/6_final.*
