@@ -21,9 +21,9 @@ FLOORPLAN_CHECK = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/
 	FLOW_CONFIG=flow/config.mk PIN_ORDER_FILE=flow/pin_order.cfg \
 	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-.PHONY: all views-eco placed-image routed-image bench meco-bench function signoff early check-floorplan check-floorplan-selftest ci
+.PHONY: all views-eco placed-image routed-image meco-image bench meco-bench function signoff early check-floorplan check-floorplan-selftest ci
 
-all: views views-eco views-meco placed-image routed-image
+all: views views-eco views-meco placed-image routed-image meco-image
 
 # Write the change order's hand-off views
 views-eco: $(FLOW_WORK)/tex_l15_eco.def
@@ -41,6 +41,14 @@ routed-image: $(FLOW_WORK)/routed.png
 
 $(FLOW_WORK)/routed.png: $(FLOW_WORK)/tex_l15.def scripts/routed_image.py
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 ROUTED_DEF=$< ROUTED_IMAGE=$@ $(PYTHON_EXE) scripts/routed_image.py
+
+# Draw the metal-only change: used and unused spares and the changed nets' wires
+meco-image: $(FLOW_WORK)/meco.png
+
+$(FLOW_WORK)/meco.png: $(FLOW_WORK)/tex_l15_meco.def scripts/meco_image.py
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MECO_DEF=$< MECO_IMAGE=$@ \
+		MECO_NETS=$(FLOW_WORK)/results/asap7/tex_l15/meco/meco_nets.txt \
+		MECO_TABLE=$(FLOW_WORK)/reports/asap7/tex_l15/meco/spares.tsv $(PYTHON_EXE) scripts/meco_image.py
 
 # Run the bench checks
 bench:
