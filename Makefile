@@ -21,7 +21,7 @@ FLOORPLAN_CHECK = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/
 	FLOW_CONFIG=flow/config.mk PIN_ORDER_FILE=flow/pin_order.cfg \
 	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-.PHONY: all views-eco placed-image routed-image meco-image bench meco-bench function signoff early check-floorplan check-floorplan-selftest ci
+.PHONY: all views-eco placed-image routed-image meco-image meco-power-mode bench meco-bench function signoff early check-floorplan check-floorplan-selftest ci
 
 all: views views-eco views-meco placed-image routed-image meco-image
 
@@ -81,6 +81,12 @@ signoff: views views-eco views-meco four-state bumps meco-synth
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_BARS) $(SIGNOFF_ARGS) --out build/signoff/eco; eco=$$?; \
 	signoff run $(MECO_SIGNOFF_CONFIG) $(SIGNOFF_BARS) $(SIGNOFF_ARGS) --out build/signoff/meco; meco=$$?; \
 	test $$base -eq 0 && test $$eco -eq 0 && test $$meco -eq 0
+
+# Power and IR drop of the metal-only change at the workload with MODE bit 0
+# set, beside the sign-off's figures with it clear
+meco-power-mode: $(FLOW_WORK)/tex_l15_meco.def meco-src
+	signoff run $(MECO_SIGNOFF_CONFIG) --only power,ir -D 'workload=test=workload +mode=1' $(SIGNOFF_ARGS) \
+		--out build/signoff/meco-mode
 
 # Check constraints and taps on the placed layout
 early: $(PLACED_DEF)

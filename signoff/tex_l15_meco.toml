@@ -5,6 +5,11 @@ include = ["signoff/tex_l15_eco.limits.toml", "signoff/tex_l15.limits.toml", "si
 # patched RTL and testbench
 design = "eco/design.json"
 
+# the run whose activity gives power: the workload with MODE clear, and with
+# make meco-power-mode the same run with MODE bit 0 set (+mode=1)
+[vars]
+workload = "test=workload"
+
 [files]
 synth = "build/meco/synth/tex_l15.v"
 def = "build/flow/tex_l15_meco.def"
@@ -42,3 +47,7 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# power at the workload named in [vars]
+[power]
+workload = "$workload"
