@@ -4,21 +4,33 @@ tex_l15 integration guide
 
 tex_l15 is the texture L1.5 cache of one shader array, a flat ASAP7 block
 with 20 SRAM macros that runs ``clk_core`` at 1.06 GHz and its AHB-Lite
-registers on ``hclk``. It is delivered in two revisions of one layout. The
-base (``tex_l15``) is the one that the current stepping ships. The change
-order (``tex_l15_eco``) is the same layout after a scripted hold and slew
-repair for the next stepping's sign-off rules, which raise the hold
-uncertainty to 10 ps and tighten the signal transition limit to 90 ps. Both
-revisions have the same outline, pins, macros and clock tree. Take the change
-order's views if your chip signs off with the next stepping's rules, and the
-base's otherwise.
+registers on ``hclk``. It is delivered in three revisions of one layout:
 
-This guide describes release 1.1, which gates the macro clocks and brings the
-power at the workload from 195.0 mW to 158.9 mW. Its runs are recorded in
-runs/020-release-1.1.rst, and the layout trials and the change order's round
-in runs/019-macro-clock-gates.rst. Every figure here names its run. Release
-1.0 (commit ``1ce3687``, runs/017-release-1.0.rst) has the same outline, pins,
-ports and behaviour, and differs in its clock tree, placement and power.
+* The base (``tex_l15``) is the one that the current stepping ships.
+* The change order (``tex_l15_eco``) is the same layout after a scripted hold
+  and slew repair for the next stepping's sign-off rules, which raise the hold
+  uncertainty to 10 ps and tighten the signal transition limit to 90 ps.
+* The metal-only change (``tex_l15_meco``) is the change order's layout with
+  the MODE register added from spare cells in the metal layers alone. Its
+  bit 0 forces every filter test of a present line positive (*tex_l15
+  interface*, section "Force filter positive"). It has the change order's
+  rules, and its base layers, cells, pins and clock tree are the change
+  order's.
+
+All three have the same outline, pins, macros and clock tree. Take the change
+order's views if your chip signs off with the next stepping's rules and needs
+no MODE register, the metal-only change's if it needs the register, and the
+base's otherwise. In ``tex_l15`` and ``tex_l15_eco`` the word of MODE is
+unmapped.
+
+This guide describes release 1.2. It adds 988 spare cells to the base in 76
+clusters (section "Spare cells"), keeps each bank's two filter test nets
+through synthesis, reruns the change order on the new base with 5 ps of hold
+margin at FF, and adds the third revision. Its runs are recorded in
+runs/023-metal-only-change.rst, and every figure here names its run. Release
+1.1 (commit ``e966077``, runs/020-release-1.1.rst) has the same outline, pins,
+ports and behaviour in its two revisions, no spare cells, and differs in
+placement and in the change order's repair.
 
 Views
 =====
@@ -407,6 +419,46 @@ The 237 cells touched are 7.7% of the budget. Sign-off's ``frozen`` check
 counts 278, because 41 of the resized cells were also shifted by detailed
 placement, and it counts them as moved too. The script counts each of them
 once, as resized. Sign-off's figures of both revisions are in runs/020.
+
+Spare cells
+===========
+
+The base holds 988 spare cells in 76 clusters of 13 (runs/022-spare-base.rst):
+``INVx1``, ``INVx3``, ``BUFx2``, ``BUFx4``, ``NAND2x1``, ``NAND2x2``,
+``NOR2x1``, ``NOR2x2``, ``AOI21x1``, ``OAI21x1`` and ``XOR2x1`` in LVT, one
+``SDFHx1`` scan flop and one ``TIELOx1`` that ties every gate input and the
+flop's D. They are 119.7 um2, 0.96% of the routed base's cells, and every
+logic cell has a cluster within 28.3 um (``make spare-coverage``). The
+clusters follow the logic: a grid over the north band and the channels beside
+each bank's macros, and more over the register block, the AHB bridge and each
+bank's compare stage. The instance names are ``spare_N_KIND``, and
+``build/flow/results/asap7/tex_l15/base/spares.txt`` lists each spare's master,
+place and orientation, and for a flop its clock.
+
+Each spare flop is on the scan chains and on the ungated tree of ``clk_core``,
+except the four over the AHB slave and the ``hclk`` half of the bridge, which
+are on ``hclk`` and chain 15. The spare gates, ties and tie nets are
+dont_touch, and timing repair never sized or buffered them. A spare is counted
+with the cells in every figure of this guide, and the scan chain lengths
+include the spare flops.
+
+The metal-only change uses 45 of them (5 flops and 40 gates). The picture
+``doc/images/meco.png`` shows the used spares in red and the changed nets in
+blue. A later metal fix in either of the first two revisions can use every
+spare, and one in ``tex_l15_meco`` the 943 that remain.
+
+The MODE register
+=================
+
+Only ``tex_l15_meco`` has MODE, at word 0x014 of the AHB-Lite registers, with
+its window of effect given in *tex_l15 interface*, section "Force filter
+positive". It is reset by ``rst_core_n`` alone. With the bit clear the block
+behaves as the other two revisions: the bench's workload gives 3.9927 sectors
+a cycle and a hit latency of 9 cycles on the patched RTL, and 3.9917 and 9
+with the bit set (runs/023-metal-only-change.rst). The workload has no post,
+so no line is stale there and the bit changes almost nothing in it. With
+posts, a set bit turns lookups of lines older than their block into misses,
+and the return rate falls toward the L2 port's one sector a cycle.
 
 Known limits
 ============

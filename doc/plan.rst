@@ -1179,6 +1179,16 @@ workload with the bit set, on the third revision, and given beside the goal's
 figure. The spares add under 0.1 mW of clock pin power for their flops, and
 leakage.
 
+Measured on the working layout of the third revision (runs/023, ``make
+meco-power-mode``): with the bit set the workload draws 175.9 mW against
+158.8 mW with it clear, 17.1 mW more, of which 17.3 mW in the macros, the tag
+write clocks that every forced lookup opens. The cells' share falls by
+0.2 mW. The IR drop rises to 1.38% on VDD and 2.02% on VSS, within the 3%
+limit. The workload then gives 3.9917 sectors a cycle and a hit latency of 9
+cycles. The power goal of at most 170 mW is taken with the bit clear; with
+the bit set the block draws 5.9 mW over it, and a parent that sets the bit
+must budget 176 mW.
+
 Verification of the change
 --------------------------
 
