@@ -70,13 +70,20 @@ if {$step eq "layout"} {
     read_liberty -corner $corner $lib_file
   }
 
-  # Read the routed block in one mode
+  # Read the hand-off netlist and wires in one mode
   # The wires come before the constraints, as sign-off reads them, because
   # the constraints pick each port delay's reference pin by the arrivals that
   # they see. Read without wires, the router and OpenROAD estimate them
-  # differently and picked different registers at FF.
-  read_db $final_odb
-  rename_port_named_nets
+  # differently and picked different registers at FF. This session runs in
+  # OpenROAD on the hand-off netlist and SPEF, as a parent's timer and
+  # sign-off read them: the router's own timer, on its database, picked a
+  # register 0.76 ps from OpenROAD's for the change order's functional mode
+  # at FF, since many registers lie within a picosecond of the mean.
+  foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+    read_lef $lef
+  }
+  read_verilog [file join $view_dir tex_l15.v]
+  link_design tex_l15
   read_spef -corner $corner [file join $view_dir tex_l15.spef]
   set ::clock_tree_built 1
   read_sdc $::env(PROJECT_ROOT)/constraints/tex_l15_$mode.sdc
