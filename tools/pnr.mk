@@ -124,14 +124,21 @@ VIEW_FILES := $(addprefix $(VIEW_DIR)/,tex_l15.lef tex_l15.v tex_l15.spef \
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),tex_l15_$(mode)_$(corner).sdc)) $(VIEW_COPIES))
 VIEW_SOURCES := $(CURDIR)/flow/views.tcl $(VIEW_SDC_FILES) flow/pin_order.cfg
 
-# The mode steps read the layout step's SPEF, and each mode and corner has
-# a session of its own.
+# The mode steps read the layout step's netlist and SPEF, and each mode and
+# corner has a session of its own. They run in OpenROAD, whose timer picks
+# the port delays' reference registers as sign-off's does; laypnr's picked
+# one 0.76 ps away for the change order's functional mode at FF, which failed
+# the hand-off constraint check.
 $(VIEW_FILES) &: $(VIEW_LAYOUT).def $(VIEW_LAYOUT).gds $(VIEW_SOURCES)
 	rm -rf $(VIEW_DIR)
 	mkdir -p $(VIEW_DIR)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_layout \
 		NUM_CORES=4 VIEW_DIR=$(VIEW_DIR) VIEW_STEP=layout $(VIEW_ORFS_ARGS)
-	for step in $(foreach mode,$(VIEW_MODES),$(addprefix $(mode)_,$(VIEW_CORNERS))) $(VIEW_CORNERS); do \
+	for step in $(foreach mode,$(VIEW_MODES),$(addprefix $(mode)_,$(VIEW_CORNERS))); do \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$step OPENROAD_EXE=$(EXTRACT_EXE) \
+			NUM_CORES=4 VIEW_DIR=$(VIEW_DIR) VIEW_STEP=$$step $(VIEW_ORFS_ARGS) || exit 1; \
+	done
+	for step in $(VIEW_CORNERS); do \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$step \
 			NUM_CORES=4 VIEW_DIR=$(VIEW_DIR) VIEW_STEP=$$step $(VIEW_ORFS_ARGS) || exit 1; \
 	done
