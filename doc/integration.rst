@@ -35,10 +35,11 @@ placement and in the change order's repair.
 Views
 =====
 
-``make`` builds every view of both revisions from a checkout, in
-``make views`` and ``make views-eco``. The base's views are in
-``build/flow/views/`` and the change order's in ``build/flow/views_eco/``,
-with the same file names in both.
+``make`` builds every view of the three revisions from a checkout, in
+``make views``, ``make views-eco`` and ``make views-meco``. The base's views
+are in ``build/flow/views/``, the change order's in ``build/flow/views_eco/``
+and the metal-only change's in ``build/flow/views_meco/``, with the same file
+names in all three.
 
 =================  ===========================  ==============================================
 View               File                         Contents
@@ -62,44 +63,55 @@ pin order          ``pin_order.cfg``            the order of every pin group on 
 
 The hand-off constraints are written for each mode (``func``, ``shift``) and
 corner (``ss``, ``tt``, ``ff``), so that each names the reference register
-that sign-off picks at that corner (see the section "Port timing"). The change
-order's constraints are folded into its own files, so each mode and corner is
-one file in both revisions, and its timing models were also written with
+that sign-off picks at that corner (see the section "Port timing"). They are
+written in OpenROAD from the hand-off netlist and SPEF, which is how sign-off
+and a parent's timer read the block. The change order's constraints are
+folded into its own files and the metal-only change's, so each mode and corner
+is one file in every revision, and their timing models were also written with
 them. The constraints in ``constraints/`` find their reference pins with a
 script of the sign-off tool, so take the hand-off ones, which name them.
 ``make views-check`` reads each hand-off file at SS and FF in an OpenROAD
 session without that script and compares its setup and hold slack with the
 committed constraints', which must agree within 0.5 ps
-(runs/015-standalone-constraints.rst). In release 1.1 they agree to 0.000 ps
-but for the functional setup at FF, which differs by 0.3 ps (runs/020).
+(runs/015-standalone-constraints.rst). In release 1.2 they agree to 0.000 ps
+in both modes of every revision (runs/024-release-1.2-record.rst). Before the
+constraints were written in OpenROAD, the router's timer picked a reference
+register 0.76 ps away for the change order's functional mode at FF, and the
+check failed on it.
 
 The SPEF of the views is the flow's own extraction, not sign-off's, so a
 timer that reads the views gives slacks a few picoseconds from sign-off's.
 The table compares them in the functional mode (the committed constraints
-read with the views by ``make views-check``, and runs/020-release-1.1.rst).
+read with the views by ``make views-check``, and the record run,
+runs/024-release-1.2-record.rst).
 
-=============================  ====================  ====================
-Figure, ps                     Views in OpenROAD     Sign-off
-=============================  ====================  ====================
-Base, setup at SS              +55.3                 +60.7
-Base, hold at FF               +5.2                  +4.2
-Change order, setup at SS      +55.3                 +60.7
-Change order, hold at FF       +1.7                  +2.0
-=============================  ====================  ====================
+=================================  ====================  ====================
+Figure, ps                         Views in OpenROAD     Sign-off
+=================================  ====================  ====================
+Base, setup at SS                  +48.2                 +49.7
+Base, hold at FF                   +5.2                  +3.8
+Change order, setup at SS          +48.2                 +49.6
+Change order, hold at FF           +5.1                  +6.0
+Metal-only change, setup at SS     +47.7                 +48.7
+Metal-only change, hold at FF      +5.1                  +6.0
+=================================  ====================  ====================
 
-The views read the base's hold at FF 1.0 ps better than sign-off does, so
-keep that much margin if you repair hold across the boundary from them.
+The views read the base's hold at FF 1.4 ps better than sign-off does, so
+keep that much margin if you repair hold across the boundary from them. They
+read the change order's and the metal-only change's 0.9 ps worse.
 
-The routed databases and DEFs of both revisions are these.
+The routed databases and DEFs of the three revisions are these.
 
-==============  ===============================================  ==============================
-Revision        Database                                         DEF
-==============  ===============================================  ==============================
-base            ``build/flow/results/asap7/tex_l15/base/``       ``build/flow/tex_l15.def``
-                ``6_final.odb``
-change order    ``build/flow/results/asap7/tex_l15/eco/``        ``build/flow/tex_l15_eco.def``
-                ``6_final.odb``
-==============  ===============================================  ==============================
+=================  ===============================================  ===============================
+Revision           Database                                         DEF
+=================  ===============================================  ===============================
+base               ``build/flow/results/asap7/tex_l15/base/``       ``build/flow/tex_l15.def``
+                   ``6_final.odb``
+change order       ``build/flow/results/asap7/tex_l15/eco/``        ``build/flow/tex_l15_eco.def``
+                   ``6_final.odb``
+metal-only change  ``build/flow/results/asap7/tex_l15/meco/``       ``build/flow/tex_l15_meco.def``
+                   ``6_final.odb``
+=================  ===============================================  ===============================
 
 The databases are written by the router that tools/README.rst names. If your
 OpenROAD build does not read them, read the DEF, which holds the same layout.
@@ -165,42 +177,46 @@ other two columns were measured in OpenSTA on the base's netlist and SPEF with
 its hand-off constraints, which drive the pin from a BUFx4. They give the
 spread over every register and SRAM clock pin, and the arrival at the
 register that the port delays count from. All of them hold the 5% derate of
-the constraints. ``make clock-latency`` measures them on the views of either
-revision (runs/020-release-1.1.rst). The change order keeps the tree.
+the constraints. ``make clock-latency`` measures them on the views of any revision; the table
+is the base's (runs/024-release-1.2-record.rst). The change order and the
+metal-only change keep the tree.
 
 ========  ======  ====================  ====================  ====================
 Clock     Corner  Model arcs, ideal     Every register and    Reference register,
                   edge (ps)             SRAM pin, from a      from a BUFx4 (ps)
                                         BUFx4 (ps)
 ========  ======  ====================  ====================  ====================
-clk_core  SS      225.7 to 279.5        222.7 to 303.9        244.8 to 286.1
-clk_core  TT      178.1 to 219.7        174.5 to 237.3        192.1 to 222.1
-clk_core  FF      153.3 to 192.6        149.4 to 206.9        163.6 to 189.1
-hclk      SS      51.5 to 56.6          71.5 to 85.3          72.0 to 84.8
-hclk      TT      42.4 to 46.3          53.5 to 63.7          53.9 to 63.2
-hclk      FF      37.7 to 41.1          44.3 to 52.8          44.8 to 52.4
+clk_core  SS      229.9 to 280.5        226.5 to 304.9        242.3 to 281.1
+clk_core  TT      184.8 to 223.8        180.8 to 241.4        191.1 to 221.8
+clk_core  FF      157.4 to 198.5        153.3 to 213.1        164.1 to 191.6
+hclk      SS      45.6 to 50.1          66.4 to 79.0          67.0 to 78.4
+hclk      TT      37.1 to 40.6          48.9 to 58.2          49.5 to 57.7
+hclk      FF      32.4 to 35.5          39.8 to 47.5          40.4 to 46.8
 ========  ======  ====================  ====================  ====================
 
-Each figure runs from the early arrival to the late one of a rising edge. The
-earliest SRAM clock pin of ``clk_core`` is a filter RAM's, and the latest sink
-is a miss entry's register at SS and a data RAM clock pin at TT and FF. The
-clock gates' own clock pins arrive earlier than any register, as early as
-146 ps at SS, since each gate stands one stage above the registers that it
-feeds. The BUFx4 gives the clock pins a slew of 20 ps on ``clk_core`` and
-45 ps on ``hclk`` at SS (measured on release 1.0), which is most of the
-difference between the first two columns on ``hclk``.
+Each figure runs from the early arrival to the late one of a rising edge. In
+release 1.1 the earliest SRAM clock pin of ``clk_core`` was a filter RAM's,
+the latest sink a miss entry's register at SS and a data RAM clock pin at TT
+and FF, and the clock gates' own clock pins arrived as early as 146 ps at SS,
+since each gate stands one stage above the registers that it feeds; those
+were not measured again for release 1.2. The BUFx4 gives the clock pins a
+slew of 20 ps on ``clk_core`` and 45 ps on ``hclk`` at SS (measured on
+release 1.0), which is most of the difference between the first two columns
+on ``hclk``.
 
 The insertion delay grows with the slew that you deliver at the pin. At SS it
 rises by about 13 ps on either clock between an ideal edge and the models'
 largest slew, and the models give it as a table of input slew. Keep the slew
 at the clock pins under the models' ``max_transition``, which is about 119 ps
-on ``clk_core`` and 104 ps on ``hclk`` at every corner.
+on ``clk_core`` and 104 ps on ``hclk`` at every corner (figures read from
+release 1.1's models).
 
-Inside the block the flow reads the worst slew at a register, clock gate or
-SRAM clock pin as 58.4 ps at TT, at the clock gate of bank 2's return
-register, and at an SRAM clock pin as 35.3 ps at TT and 44.0 ps at SS
-(runs/019). Sign-off reads 33.1 ps at the registers' clock pins, against its
-limit of 60 ps (runs/020).
+Sign-off reads 33.9 ps at the registers' clock pins in every revision,
+against its limit of 60 ps, and a port skew of 15.8 ps (runs/024). In
+release 1.1 the flow read the worst slew at a register, clock gate or SRAM
+clock pin as 58.4 ps at TT, at the clock gate of bank 2's return register, and
+at an SRAM clock pin as 35.3 ps at TT and 44.0 ps at SS (runs/019); ``make
+macro-clocks`` was not run again for release 1.2.
 
 The data RAM clocks and the tag RAMs' write clocks are gated beside their
 macros. Each gate stands beside the nearest register leaf buffer and is fed
@@ -300,20 +316,25 @@ traced from each revision's netlist by ``scripts/scan_chains.py``.
 Chain      Ports                      Clock     Flops   ``scan_out`` against
                                                         ``scan_in``
 =========  =========================  ========  ======  =====================
-0 to 13    ``scan_in[N]``,            clk_core  1,576   the same value
+0 and 7    ``scan_in[N]``,            clk_core  1,580   the same value
            ``scan_out[N]``
-14         ``scan_in[14]``,           clk_core  1,577   inverted
-           ``scan_out[14]``
-15         ``scan_in[15]``,           hclk      85      inverted
+1 to 6,    ``scan_in[N]``,            clk_core  1,581   inverted
+8 to 14    ``scan_out[N]``
+15         ``scan_in[15]``,           hclk      89      inverted
            ``scan_out[15]``
 =========  =========================  ========  ======  =====================
 
+The counts include the 76 spare flops, 72 on the ``clk_core`` chains and 4 on
+chain 15. The table is the base's, traced and shifted by ``make scan-shift`` on
+its hand-off netlist (runs/024).
+
 The kit's scan flop has only an inverted output, and repair left pairs of
 inverters on some scan links, so a chain inverts when its count of flops and
-inverters is odd. Both revisions have the same chains, lengths and
-polarities. A bit that enters ``scan_in[N]`` before a rising edge appears on
+inverters is odd. The metal-only change's hand-off netlist gives the same
+chains, lengths and polarities (runs/024); the change order's was not shifted
+for release 1.2, and its hold repair adds only buffers. A bit that enters ``scan_in[N]`` before a rising edge appears on
 ``scan_out[N]`` after as many rising edges as the chain has flops, so a full
-load of the longest chain takes 1,577 cycles, 15.8 us at 100 MHz.
+load of the longest chain takes 1,581 cycles, 15.8 us at 100 MHz.
 
 To shift, you do the following:
 
@@ -361,29 +382,41 @@ what the block leaves.
 =====  ===========================  ===========================
 Rail   Block's static drop          Left to your grid
 =====  ===========================  ===========================
-VDD    1.47% (10.3 mV)              1.53% (10.7 mV)
-VSS    1.95% (13.7 mV)              1.05% (7.3 mV)
+VDD    1.34% (9.4 mV)               1.66% (11.6 mV)
+VSS    1.86% (13.0 mV)              1.14% (8.0 mV)
 =====  ===========================  ===========================
 
-Sign-off measured these drops on the routed base (runs/020). The worst VSS
-node lies at the south end of bank 0's channel, beside its tag RAMs. Release
-1.0 dropped 1.56% and 2.24%, and the gated macro clocks lower the load. The drop rests on the
-macros' estimated power. A sparser bump array needs a grid of yours that
-reaches these points.
+Sign-off measured these drops on the routed base at the workload
+(runs/022-spare-base.rst); the change order and the metal-only change with
+MODE clear read the same to 0.01%. The worst VSS node lies at the south end
+of bank 0's channel, beside its tag RAMs (39.8, 35.6 um). Release 1.1 dropped
+1.47% and 1.95%; the base of release 1.2 has one more M7 strap pair in each
+bank column, over the pockets between the tag RAMs and the filter RAM. With
+MODE bit 0 set, ``tex_l15_meco`` drops 1.38% on VDD and 2.02% on VSS
+(runs/023-metal-only-change.rst), so leave your grid 0.98% on VSS for that
+revision. The drop rests on the macros' estimated power. A sparser bump array
+needs a grid of yours that reaches these points.
 
 Power
 =====
 
-At the testbench's sustained workload and the typical corner the block draws
-158.9 mW, 110.2 mW of it in the macros and 48.7 mW in the standard cells
-(sign-off's ``power``, runs/020). Each macro's power is its Liberty model's at
-the workload plus the specification's figure for it (6 mW a data RAM, 1.5 mW
-a tag RAM and 0.8 mW a filter RAM), so the macro part is an estimate. The
-macro models charge each clock edge whatever the enables, so the clock pins
-draw 44.1 mW. Release 1.0, with no macro clock gates, drew 195.0 mW. Power
-depends on the traffic. Lookups that a post may make stale, and fills, open
-the tag write gates, and traffic that keeps them open in every cycle draws up
-to about 22 mW more.
+At the testbench's sustained workload and the typical corner the base draws
+158.7 mW, 110.2 mW of it in the macros and 48.5 mW in the standard cells
+(sign-off's ``power``, runs/022). The change order and the metal-only change
+with MODE clear draw 158.8 mW (runs/023). Each macro's power is its Liberty
+model's at the workload plus the specification's figure for it (6 mW a data
+RAM, 1.5 mW a tag RAM and 0.8 mW a filter RAM), so the macro part is an
+estimate. The macro models charge each clock edge whatever the enables.
+Release 1.0, with no macro clock gates, drew 195.0 mW, and release 1.1
+158.9 mW. Power depends on the traffic. Lookups that a post may make stale,
+and fills, open the tag write gates, and traffic that keeps them open in every
+cycle draws up to about 22 mW more.
+
+MODE bit 0 of ``tex_l15_meco`` is such traffic: every lookup takes its filter
+test as positive and opens its bank's tag write clock. At the workload with the
+bit set the block draws 175.9 mW, 17.1 mW more, all of it in the macros
+(runs/023). The specification's power goal, at most 170 mW, is taken with the
+bit clear, so budget 176 mW for a chip that runs with the bit set.
 
 Change order
 ============
@@ -392,33 +425,47 @@ The change order takes the next stepping's rules. It raises the hold
 uncertainty of both clocks to 10 ps at both corners and in both modes, and
 limits the transition of every signal net to 90 ps. Setup uncertainty is
 unchanged. ``make eco`` runs it as a script on the base's routed database,
-which keeps the RTL, the pins, the macros' places and the clock tree. It may
-add, resize or move up to 3% of the base's 102,757 cells (3,082 cells), setup
-must stay met at SS, and hold buffers must stay under 10% of the cell area.
-The script repairs in rounds until no pin is over 90 ps at SS, TT or FF, no
-hold end is negative and setup is met, and each round is measured on an
-extraction like sign-off's.
+which keeps the RTL, the pins, the macros' places, the clock tree and every
+spare cell. It may add, resize or move up to 3% of the base's 102,210 cells,
+its 988 spare cells aside (3,066 cells), setup must stay met at SS, and hold
+buffers must stay under 10% of the cell area. In release 1.2 it also leaves
+5 ps of hold at FF beyond the 10 ps, for the metal-only change that follows.
 
-One round sufficed (runs/019, from
-``build/flow/reports/asap7/tex_l15/eco/eco_rounds.txt``).
+The script runs in four sessions: SS, FF and TT together, which repair slew,
+setup and hold in rounds, then FF alone, which repairs hold as sign-off times
+FF, then SS and TT alone, which check. Each round is measured on an extraction
+like sign-off's. From ``build/flow/reports/asap7/tex_l15/eco/eco_rounds.txt``
+(runs/023):
 
 =========================================  ==================  ==================
-Figure                                     Base                After round 1
+Figure                                     Base                Change order
 =========================================  ==================  ==================
-Setup WNS at SS (ps)                       +60.7               +60.7
-Hold WNS at SS, TT, FF with 10 ps (ps)     +1.6, +2.3, -3.4    +13.5, +9.1, +2.0
-Hold ends below 0                          17                  0
-Worst slew at SS, TT, FF (ps)              96.1, 84.0, 81.6    84.4, 77.7, 75.4
-Pins over 90 ps                            7                   0
-Cells added, resized, moved                none                160, 77, 0
-Hold buffers, share of cell area           1,338, 0.62%        1,496, 0.70%
-Nets routed again                          none                155
+Setup WNS at SS (ps)                       +48.6               +49.7
+Hold WNS at SS, TT with 10 ps (ps)         +1.8, +2.7          +8.6, +8.2
+Hold WNS at FF with 10 ps, FF alone (ps)   n/a                 +6.0
+Hold ends below 0                          21                  0
+Worst slew at SS, TT, FF (ps)              97.1, 74.4, 71.3    84.7, 74.4, 71.3
+Pins over 90 ps                            11                  0
+Cells added, resized, moved                none                1,597, 48, 2
+Hold buffers, share of cell area           1,714, 0.83%        3,303, 1.51%
 =========================================  ==================  ==================
 
-The 237 cells touched are 7.7% of the budget. Sign-off's ``frozen`` check
-counts 278, because 41 of the resized cells were also shifted by detailed
-placement, and it counts them as moved too. The script counts each of them
-once, as resized. Sign-off's figures of both revisions are in runs/020.
+Sign-off counts 1,663 cells touched, 54% of the budget: 1,597 added, 48
+resized and 18 moved, since detailed placement shifted 16 resized cells as
+well, and it counts them again. It reads hold at FF as +6.0 ps in both modes,
+at SS as +8.7 ps, setup at SS as +49.6 ps, and the worst slew as 84.7 ps
+(runs/023).
+
+Metal-only change
+=================
+
+``make meco`` makes the third revision from the change order's routed
+database in the metal layers alone. It maps a small netlist of the change
+(``eco/meco_change.v``) onto 45 spare cells, reconnects them, and routes the
+79 changed nets on M2 and M3 with every other net held, so that 107,754 nets,
+every cell, the base layers, M8, M9 and the clock tree are byte for byte the
+change order's. Sign-off's ``frozen`` check holds it to the change order's
+DEF, and counts no cell added, removed, resized or moved.
 
 Spare cells
 ===========

@@ -161,4 +161,34 @@ Sign-off of the third revision
 The first full sign-off of the third revision was killed by the kernel for
 lack of memory 16 minutes in, while three other sign-off runs of 4 to 7
 threads each ran beside it (47 GB in all). It was started again with one
-other run beside it.
+other run beside it and took 82 minutes. Every check passed (29), and only
+``record`` failed, since the copy of the configuration has a name of its own
+with no row in runs/signoff.csv.
+
+=====================================  ================  ================
+Figure (sign-off)                      Change order      Metal-only change
+=====================================  ================  ================
+setup, SS, func and shift (ps)         +49.6, +159.0     +48.7, +144.3
+hold, FF, func and shift (ps)          +6.0, +6.0        +6.0, +6.0
+hold, SS (ps)                          +8.7              +8.7
+worst slew (ps, at most 90)            84.7              88.2
+cells added, removed, resized, moved   (1,597, 0, 48,    0, 0, 0, 0
+                                       18 from the base)
+frozen items unchanged                 6 of 6            10 of 10
+power at the workload (mW)             n/a (partial)     158.8
+IR drop VDD, VSS (%)                   n/a (partial)     1.34, 1.86
+clock-pin slew, port skew (ps)         33.9, 15.8        33.9, 15.8
+mutants, control mutants               n/a (partial)     30 of 30, 20 of 20
+coverage, lines and branches           n/a (partial)     900 of 900, 349 of 349
+DRC, router markers                    n/a (partial)     0, 0
+=====================================  ================  ================
+
+The shift setup loss (14.7 ps) is on ``request_word[6]`` to
+``u_regs.counter[4][31]`` through ``_030740_`` (word bits 7 to 4 zero), which
+took 22.8 um more wire and a NAND2x1 input. The worst slew moved onto a
+changed net: bank 2's sweep test at the input of its ``INVx3``
+(``spare_13_inv_x3/A``, 88.2 ps at SS, 1.8 ps from the limit), which the
+mapping's lumped load limit (2.3 of 12 fF) does not see, since the net runs
+23.7 um. The patched bench's 12 runs passed on the patched RTL, with 3.9927 sectors a
+cycle and a hit latency of 9 at the workload, and the gate simulation passed
+24 of 24 items on the patched synthesis and the final netlist.

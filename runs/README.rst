@@ -216,3 +216,21 @@ named in the first column.
      - none beyond tracks
      - 0 router, DRC not run
      - 17,103 and 17,219
+   * - 023-metal-only-change
+     - MISS_ENTRIES 6, the base of run 022, and the patched RTL for the third revision
+     - change order with hold at FF in its own session, metal-only change; sign-off's layout and timing groups of the change order, power and IR with MODE set
+     - +49.6 (change order)
+     - 0
+     - +6.0 (change order, 10 ps uncertainty)
+     - none beyond tracks
+     - 0 router
+     - 17,221 (change order)
+   * - 024-release-1.2-record
+     - MISS_ENTRIES 6, commit c90555f, three revisions
+     - whole sign-off of each revision with --record on the working layouts of runs 022 and 023; views and project checks
+     - +49.7 (base), +49.6 (change order), +48.7 (metal-only change)
+     - 0
+     - +3.8 (base, 5 ps), +6.0 (change order and metal-only change, 10 ps)
+     - none beyond tracks
+     - 0 router, 0 deck beyond stock classes
+     - 17,103, 17,221 and 17,221

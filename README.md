@@ -12,11 +12,13 @@ both revisions is in [doc/integration.rst](doc/integration.rst).
 
 ![Placed layout](doc/images/placed.png)
 
-The picture shows the placed base of release 1.1 (runs 019 and 020): the four bank columns of data,
+The picture shows the placed base of release 1.2 (runs 022 and 024): the four bank columns of data,
 tag and filter RAMs in the south band, the logic in the north band, the wide
 interfaces on the north edge and AHB-Lite, clocks, resets and scan on the
 west edge. [doc/images/routed.png](doc/images/routed.png) shows its signal
-wiring above M3.
+wiring above M3, and [doc/images/meco.png](doc/images/meco.png) the metal-only
+change: the 45 spares that it uses in red, the other spares in grey and its
+79 nets in blue.
 
 ## Status
 
@@ -44,18 +46,34 @@ figure below comes from run 020 unless the table names another run. What
 changed from release 1.0 is in the specification's sections "Clock gates",
 "Power at the workload" and "Clock tree", and in runs/018 to 020.
 
-Release 1.2 is in progress on main and is not yet signed off. It puts 988
-spare cells into the base, keeps each bank's two filter test nets through
-synthesis, runs the change order on the new base with 5 ps of hold margin at
-FF, and adds a third revision, `tex_l15_meco`: the MODE register's force
-filter positive bit (*tex_l15 interface*, section "Force filter positive"),
-made in the metal layers alone from spares on the change order's routed
-database. The plan is in the specification's section "Release 1.2: spare
-cells and a metal-only change", and working runs are in runs/022. Until its
-record and release runs, `make signoff` on main builds and judges all three
-revisions, and runs/signoff.csv still holds release 1.1's figures, so the
-record check fails on main until the record run writes the new ones. The
-figures below are release 1.1's.
+Release 1.2 is recorded on main and not yet released. It puts 988 spare
+cells into the base in 76 clusters, keeps each bank's two filter test nets
+through synthesis, runs the change order on the new base with hold at FF
+repaired in a session of its own to 5 ps beyond its 10 ps uncertainty, and
+adds a third revision, `tex_l15_meco`: the MODE register's force filter
+positive bit (*tex_l15 interface*, section "Force filter positive"), made in
+the metal layers alone from 45 spares on the change order's routed database.
+The plan is in the specification's section "Release 1.2: spare cells and a
+metal-only change". The record run (runs/024) signed off all three revisions
+of commit `c90555f` from the working layouts of runs/022 and 023 and wrote
+their figures to runs/signoff.csv. The release run, `make -j 8 signoff` from
+a clean checkout with the release bars, has not been made, so release 1.2 is
+not yet a release. The pending list is empty.
+
+| Release 1.2, record run | Base `tex_l15` | Change order `tex_l15_eco` | Metal-only change `tex_l15_meco` |
+|---|---|---|---|
+| Verdict | `SIGNOFF PASS tex_l15: 28 passed` | `SIGNOFF PASS tex_l15_eco: 29 passed` | `SIGNOFF PASS tex_l15_meco: 29 passed` |
+| Setup at SS, func and shift | +49.7 ps, +159.1 ps | +49.6 ps, +159.0 ps | +48.7 ps, +144.3 ps |
+| Hold at FF, both modes | +3.8 ps (5 ps uncertainty) | +6.0 ps (10 ps) | +6.0 ps (10 ps) |
+| Hold at SS | +6.7 ps | +8.7 ps | +8.7 ps |
+| Worst slew at SS, limit | 96.6 ps of 120 | 84.7 ps of 90 | 88.2 ps of 90 |
+| Power at the workload | 158.7 mW | 158.8 mW | 158.8 mW, 175.9 mW with MODE set |
+| IR drop VDD, VSS | 1.34%, 1.86% | 1.34%, 1.86% | 1.34%, 1.86%; 1.38%, 2.02% with MODE set |
+| Cells touched | n/a | 1,663 of 3,066 | none added, removed, resized or moved |
+| Mutants, coverage | 30 of 30, 20 of 20; 100% lines and branches | as the base | 30 of 30, 20 of 20; 100% lines and branches of the patched RTL |
+
+The tables below are release 1.1's, the current release, unless a row names
+release 1.2.
 
 To build release 1.0, check out commit `1ce3687` and run `make signoff`
 without `-j`, since its makefile does not yet keep the stock flow to one job.
@@ -126,7 +144,20 @@ Open items, none of them a target of the specification:
   only by the core reset, which is itself random for the first three edges of
   a random start. In 11 of 2,000 random-start seeds of `+test=resets` it fired
   before the reset took effect. The bench's own seed passes, and the
-  assertion was not changed for release 1.1.
+  assertion was not changed for release 1.1. Release 1.2 guards it by the
+  first reset cycle (finding F12), and 2,000 of 2,000 seeds then pass.
+- Release 1.2 is recorded, not released: the release run from a clean
+  checkout, which rebuilds every layout and compares its figures with the
+  record, has not been made (runs/024).
+- The metal-only change's worst slew, 88.2 ps against 90 ps at SS, is on one
+  of its own nets: bank 2's sweep test into the `INVx3` of cluster 13, a
+  23.7 um net. The mapping's load limit is lumped and does not see wire
+  resistance, so a later change on that net has 1.8 ps left (runs/023).
+- With MODE bit 0 set, the metal-only change draws 175.9 mW at the workload,
+  over the 170 mW that the power goal allows with the bit clear (runs/023).
+- Sign-off's mutant draw put no mutant in the MODE logic of the patched RTL;
+  hand mutants of it stand in, and those that shift timing inside the window
+  that the interface allows are not caught.
 - The base's hold at SS fell from +18.6 ps in release 1.0 to +6.6 ps, on a
   scan link from bank 3's sweep state to a miss entry of bank 2. It is above
   the 5 ps of uncertainty, and the change order keeps +13.4 ps with 10 ps.
@@ -162,20 +193,25 @@ equivalence tools are described in [tools/README.rst](tools/README.rst).
 | `make meco-equivalence` | proves the patched synthesis equal to the patched RTL (`MECO_EQUIVALENCE_NETLIST=...` for the metal-only change's netlist) |
 | `make meco` | the metal-only change on the change order's routed database: spares mapped by `eco/meco_change.v`, changed nets routed with every other net held, spliced, checked and finished, `build/flow/tex_l15_meco.*` |
 | `make views-meco` | the metal-only change's hand-off views, in `build/flow/views_meco/` |
+| `make meco-image` | draws the metal-only change's used spares and wires, `build/flow/meco.png` |
+| `make meco-power-mode` | sign-off's power and IR checks of the metal-only change at the workload with MODE bit 0 set (`+mode=1`), in `build/signoff/meco-mode` |
 | `make spare-coverage` | the distance from every logic cell of the placed layout to its nearest spare cluster, at most 30 um (`spare-coverage-selftest` takes ten clusters out and must fail) |
 | `scripts/reset_seeds.sh` | the reset run from 2,000 random start states, eight at a time, outside CI |
 | `make signoff` | builds the three revisions to GDS and the views, runs the project checks of each and the whole sign-off of each with the release bars (`signoff/tex_l15.toml`, `signoff/tex_l15_eco.toml`, `signoff/tex_l15_meco.toml`), outside CI (`SIGNOFF_BARS=--record` records the figures in runs/signoff.csv instead, `SIGNOFF_ARGS` holds the thread count) |
 
-A clean CI run (`.ci/run` in a fresh clone with an empty HOME) took 18
-minutes on this machine at commit `62f8ccc`, with the patched bench of the
-metal-only change and the spare coverage check added (12 minutes before, in
-runs/021). It runs `make ci` with three jobs, so that the bench with the
-mutants runs beside the flow, and the early sign-off of the placed DEF takes
-most of it. It stops at once when less than 10 GB is free for
-`build/`, since the equivalence proof ends undecided on a full disk.
-`make -j 8 signoff` from a clean checkout took 150 minutes for
-the two revisions of release 1.1 (runs/020), about 110 of them in the two
-sign-off runs; release 1.2 adds a third.
+A clean CI run (`.ci/run` in a fresh clone with an empty HOME) took 12
+minutes on this machine at commit `c90555f` (690 s, with the patched bench of
+the metal-only change and the spare coverage check; 18 minutes at `62f8ccc`
+while layout runs shared the machine). It runs `make ci` with three jobs, so
+that the bench with the mutants runs beside the flow, and the early sign-off
+of the placed DEF takes most of it. It stops at once when less than 10 GB is
+free for `build/`, since the equivalence proof ends undecided on a full disk.
+`make -j 8 signoff` from a clean checkout took 150 minutes for the two
+revisions of release 1.1 (runs/020), about 110 of them in the two sign-off
+runs. Release 1.2 adds a third; its record run's three sign-off runs took 63,
+about 60 and about 65 minutes one after the other (runs/024). Sign-off runs
+side by side need memory: four at once on this machine's 47 GB had one killed
+(runs/023).
 
 `make` with no target builds to GDS and the hand-off views and draws both
 pictures. Everything is rebuilt from committed files into `build/`.
