@@ -471,7 +471,7 @@
      // stream hits with a miss in about a thousand requests
      $display("workload: four ports streaming with rsp_ready high");
      for (int p = 0; p < PORTS; p++) source[p].fresh_per_mille = 1;
-@@ -2063,6 +2129,7 @@
+@@ -2119,6 +2185,7 @@
      $display("ahb: values after reset");
      reg_expect(REG_CONTROL, 32'h0);
      reg_expect(REG_STATUS, 32'h0);
@@ -479,7 +479,7 @@
      check_storage_registers();
      for (logic [11:0] address = REG_HITS; address <= REG_UNEXPECTED_FILLS; address += 4) reg_expect(address, 32'h0);
  
-@@ -2076,8 +2143,16 @@
+@@ -2132,8 +2199,16 @@
      reg_write(REG_STATUS, 32'hFFFF_FFFF);
      reg_expect(REG_STATUS, 32'h0);
  
@@ -497,7 +497,7 @@
      foreach (unmapped[i]) begin
        reg_write(unmapped[i], random.next());
        reg_expect(unmapped[i], 32'h0);
-@@ -2343,6 +2418,599 @@
+@@ -2399,6 +2474,599 @@
      murphi_sweep_in_walk();
    endtask
  
@@ -1097,7 +1097,7 @@
    // Run watchdog
    initial begin
      int unsigned limit_us;
-@@ -2370,6 +3038,9 @@
+@@ -2426,6 +3094,9 @@
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
      random = new(64'(seed) * 64'd7919 + 64'd17);
      l2.random = random;
@@ -1107,7 +1107,7 @@
      for (int p = 0; p < PORTS; p++) source[p] = new(p);
      $display("run %s, seed %0d, core clock %0.4f ns", test_name, seed, core_period);
  
-@@ -2378,17 +3049,27 @@
+@@ -2434,17 +3105,27 @@
      rst_core_n = 1'b1;
      wait_ports_open();
  

@@ -108,6 +108,8 @@ module tex_l15
   logic [NUM_PORTS-1:0]                  hit_valid;
   logic [NUM_PORTS-1:0]                  offer_valid;
   logic [NUM_PORTS-1:0]                  offer_take;
+  logic [NUM_PORTS-1:0]                  port_wanted;
+  logic [NUM_PORTS-1:0]                  port_blocked;
   logic [NUM_PORTS-1:0][ID_W-1:0]        return_id;
   logic [NUM_PORTS-1:0][DATA_W-1:0]      return_data;
   logic [NUM_PORTS-1:0][2:0]             miss_count;
@@ -129,6 +131,7 @@ module tex_l15
   logic [NUM_BANKS-1:0][ID_W-1:0]        dlv_id;
   logic [NUM_BANKS-1:0][DATA_W-1:0]      dlv_data;
   logic [NUM_BANKS-1:0]                  dlv_ready;
+  logic [NUM_BANKS-1:0][NUM_PORTS-1:0]   dlv_wanted;
 
   // bank L2 traffic
   logic [NUM_BANKS-1:0]                  l2r_valid;
@@ -231,6 +234,8 @@ module tex_l15
       .head_id     (head_id[p]),
       .head_grant  (head_grant[p]),
       .hit_valid   (hit_valid[p]),
+      .dlv_wanted  (port_wanted[p]),
+      .dlv_blocked (port_blocked[p]),
       .dlv_offer   (offer_valid[p]),
       .dlv_take    (offer_take[p]),
       .return_id   (return_id[p]),
@@ -277,6 +282,8 @@ module tex_l15
       .dlv_id             (dlv_id[b]),
       .dlv_data           (dlv_data[b]),
       .dlv_ready          (dlv_ready[b]),
+      .dlv_wanted         (dlv_wanted[b]),
+      .port_blocked      (port_blocked),
       .l2r_valid          (l2r_valid[b]),
       .l2r_addr           (l2r_addr[b]),
       .l2r_entry          (l2r_entry[b]),
@@ -324,6 +331,8 @@ module tex_l15
     .dlv_id      (dlv_id),
     .dlv_data    (dlv_data),
     .dlv_ready   (dlv_ready),
+    .dlv_wanted  (dlv_wanted),
+    .port_wanted (port_wanted),
     .hit_valid   (hit_valid),
     .offer_valid (offer_valid),
     .offer_take  (offer_take),

@@ -31,6 +31,8 @@ module tex_l15_bank
   output logic [ID_W-1:0]         dlv_id,
   output logic [DATA_W-1:0]       dlv_data,
   input  logic                    dlv_ready,
+  output logic [NUM_PORTS-1:0]    dlv_wanted,
+  input  logic [NUM_PORTS-1:0]    port_blocked,
 
   // L2 request
   output logic                    l2r_valid,
@@ -952,6 +954,8 @@ module tex_l15_bank
     .dlv_id            (dlv_id),
     .dlv_data          (dlv_data),
     .dlv_ready         (dlv_ready),
+    .dlv_wanted        (dlv_wanted),
+    .port_blocked     (port_blocked),
     .write_valid       (table_write_valid),
     .write_entry       (table_write_entry),
     .write_line        (table_write_line),

@@ -23,7 +23,10 @@ module tex_l15_miss_entry
   input  logic                poison,
 
   // delivery and allocation write
+  input  logic [NUM_PORTS-1:0] port_blocked,
   input  logic                deliver_take,
+  input  logic                deliver_return,
+  input  logic [$clog2(TARGETS)-1:0] return_slot,
   input  logic                delivering,
   input  logic                write_take,
   input  logic                write_done,
@@ -37,11 +40,14 @@ module tex_l15_miss_entry
   output logic                full,
   output logic                write_pending,
   output logic                deliver_pending,
+  output logic                deliver_ready,
+  output logic [NUM_PORTS-1:0] deliver_wanted,
   output logic [ADDR_W-4:0]   line,
   output logic                sector,
   output logic [EPOCH_W-1:0]  epoch,
   output logic [1:0]          deliver_port,
   output logic [ID_W-1:0]     deliver_id,
+  output logic [$clog2(TARGETS)-1:0] deliver_slot,
   output logic [DATA_W-1:0]   data
 );
 
@@ -54,26 +60,49 @@ module tex_l15_miss_entry
   logic [COUNT_BITS-1:0] target_count;
   logic                  write_issued;
   logic                  release_entry;
+  logic [TARGETS-1:0]    target_open;
   logic [TARGETS-1:0]    first_pending;
   logic                  data_clock;
   logic [SLOT_BITS-1:0]  target_slot;
+
+  // Pass over targets whose port has no credit
+  // A target never waits behind another target's port, so a stalled port holds
+  // back its own deliveries alone.
+  always_comb begin
+    for (int t = 0; t < TARGETS; t++) begin
+      target_open[t] = target_pending[t] & ~port_blocked[target_port[t]];
+    end
+  end
 
   // Find the next target to deliver
   always_comb begin
     first_pending = '0;
     deliver_port = target_port[0];
     deliver_id = target_id[0];
+    deliver_slot = '0;
     for (int t = TARGETS - 1; t >= 0; t--) begin
-      if (target_pending[t]) begin
+      if (target_open[t]) begin
         first_pending = '0;
         first_pending[t] = 1'b1;
         deliver_port = target_port[t];
         deliver_id = target_id[t];
+        deliver_slot = SLOT_BITS'(t);
+      end
+    end
+  end
+
+  // Flag the ports that have landed targets
+  always_comb begin
+    deliver_wanted = '0;
+    for (int t = 0; t < TARGETS; t++) begin
+      if (landed && target_pending[t]) begin
+        deliver_wanted[target_port[t]] = 1'b1;
       end
     end
   end
 
   assign deliver_pending = |target_pending;
+  assign deliver_ready = |target_open;
   assign full = (target_count == COUNT_BITS'(TARGETS));
 
   // Free after the last delivery and the allocation write
@@ -127,8 +156,9 @@ module tex_l15_miss_entry
         write_issued <= 1'b0;
       end
 
-      // Add a merged target, hand the first pending one to delivery
+      // Add a merged target, hand an open one to delivery, take back a withdrawn one
       target_pending <= (target_pending & ~(deliver_take ? first_pending : '0))
+                      | (deliver_return ? TARGETS'(1) << return_slot : '0)
                       | (merge ? TARGETS'(1) << target_count : '0);
       if (merge) begin
         target_count <= target_count + 1'b1;

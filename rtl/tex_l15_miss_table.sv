@@ -31,6 +31,8 @@ module tex_l15_miss_table
   input  logic [DATA_W-1:0]       fill_data,
 
   // delivery to the port slices
+  input  logic [NUM_PORTS-1:0]    port_blocked,
+  output logic [NUM_PORTS-1:0]    dlv_wanted,
   output logic                    dlv_valid,
   output logic [1:0]              dlv_port,
   output logic [ID_W-1:0]         dlv_id,
@@ -61,6 +63,7 @@ module tex_l15_miss_table
 );
 
   localparam int LINE_W = ADDR_W - 3;
+  localparam int SLOT_W = $clog2(TARGETS);
 
   // entry state
   logic [MISS_ENTRIES-1:0] busy;
@@ -70,6 +73,9 @@ module tex_l15_miss_table
   logic [MISS_ENTRIES-1:0] full;
   logic [MISS_ENTRIES-1:0] write_pending;
   logic [MISS_ENTRIES-1:0] deliver_pending;
+  logic [MISS_ENTRIES-1:0] deliver_ready;
+  logic [NUM_PORTS-1:0]    deliver_wanted [MISS_ENTRIES];
+  logic [SLOT_W-1:0]       deliver_slot [MISS_ENTRIES];
   logic [LINE_W-1:0]       line [MISS_ENTRIES];
   logic                    sector [MISS_ENTRIES];
   logic [EPOCH_W-1:0]      epoch [MISS_ENTRIES];
@@ -86,6 +92,7 @@ module tex_l15_miss_table
   logic [MISS_ENTRIES-1:0] fill_load;
   logic [MISS_ENTRIES-1:0] poison;
   logic [MISS_ENTRIES-1:0] deliver_take;
+  logic [MISS_ENTRIES-1:0] deliver_return;
   logic [MISS_ENTRIES-1:0] delivering;
   logic [MISS_ENTRIES-1:0] write_take_entry;
   logic [MISS_ENTRIES-1:0] write_done_one;
@@ -99,6 +106,8 @@ module tex_l15_miss_table
   logic [INDEX_W-1:0]      request_pointer;
   logic [INDEX_W-1:0]      request_entry;
   logic                    deliver_load;
+  logic                    withdraw;
+  logic [SLOT_W-1:0]       dlv_slot;
   logic [INDEX_W-1:0]      deliver_pick;
   logic [INDEX_W-1:0]      deliver_pointer;
   logic [INDEX_W-1:0]      deliver_entry;
@@ -148,7 +157,10 @@ module tex_l15_miss_table
       .fill_load      (fill_load[i]),
       .fill_data      (fill_data),
       .poison         (poison[i]),
+      .port_blocked   (port_blocked),
       .deliver_take   (deliver_take[i]),
+      .deliver_return (deliver_return[i]),
+      .return_slot    (dlv_slot),
       .delivering     (delivering[i]),
       .write_take     (write_take_entry[i]),
       .write_done     (write_done_one[i]),
@@ -160,11 +172,14 @@ module tex_l15_miss_table
       .full           (full[i]),
       .write_pending  (write_pending[i]),
       .deliver_pending(deliver_pending[i]),
+      .deliver_ready  (deliver_ready[i]),
+      .deliver_wanted (deliver_wanted[i]),
       .line           (line[i]),
       .sector         (sector[i]),
       .epoch          (epoch[i]),
       .deliver_port   (deliver_port[i]),
       .deliver_id     (deliver_id[i]),
+      .deliver_slot   (deliver_slot[i]),
       .data           (data[i])
     );
   end
@@ -298,13 +313,31 @@ module tex_l15_miss_table
     end
   end
 
+  // Flag the ports with a delivery waiting or offered
+  always_comb begin
+    dlv_wanted = '0;
+    for (int i = 0; i < MISS_ENTRIES; i++) begin
+      dlv_wanted = dlv_wanted | deliver_wanted[i];
+    end
+    if (dlv_valid) begin
+      dlv_wanted[dlv_port] = 1'b1;
+    end
+  end
+
+  // Withdraw an offer to a port without a credit
+  // The target goes back to its entry, so the register serves another port. A port
+  // takes an offer only with a reserved credit, so a withdrawal never meets a take.
+  assign withdraw = dlv_valid & port_blocked[dlv_port];
+
   // Load the delivery register
-  assign deliver_load = (~dlv_valid | dlv_ready) & (|(landed & deliver_pending));
-  assign deliver_pick = rotate_pick(landed & deliver_pending, deliver_pointer);
+  assign deliver_load = (~dlv_valid | dlv_ready | withdraw) & (|(landed & deliver_ready));
+  assign deliver_pick = rotate_pick(landed & deliver_ready, deliver_pointer);
 
   always_comb begin
     deliver_take = '0;
     deliver_take[deliver_pick] = deliver_load;
+    deliver_return = '0;
+    deliver_return[deliver_entry] = withdraw;
     delivering = '0;
     delivering[deliver_entry] = dlv_valid;
   end
@@ -319,7 +352,7 @@ module tex_l15_miss_table
         dlv_valid <= 1'b1;
         deliver_entry <= deliver_pick;
         deliver_pointer <= next_index(deliver_pick);
-      end else if (dlv_ready) begin
+      end else if (dlv_ready | withdraw) begin
         dlv_valid <= 1'b0;
       end
     end
@@ -329,6 +362,7 @@ module tex_l15_miss_table
     if (deliver_load) begin
       dlv_port <= deliver_port[deliver_pick];
       dlv_id <= deliver_id[deliver_pick];
+      dlv_slot <= deliver_slot[deliver_pick];
     end
   end
 

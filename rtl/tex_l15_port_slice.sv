@@ -29,6 +29,8 @@ module tex_l15_port_slice
 
   // returns from the return crossbar
   input  logic               hit_valid,
+  input  logic               dlv_wanted,
+  output logic               dlv_blocked,
   input  logic               dlv_offer,
   output logic               dlv_take,
   input  logic [ID_W-1:0]    return_id,
@@ -55,7 +57,11 @@ module tex_l15_port_slice
 
   // credits and delivery reservation
   logic [CREDIT_W-1:0] credits;
+  logic [CREDIT_W-1:0] credits_next;
   logic              credit_free;
+  logic              credit_spare;
+  logic              wanted;
+  logic              reserved_next;
   logic              skip;
   logic              reserve;
   logic              reserved;
@@ -98,8 +104,11 @@ module tex_l15_port_slice
   assign pop = head_grant;
 
   // Offer the head for a grant
+  // While a bank has a delivery for this port, a grant leaves one credit for it, so
+  // the port never looks blocked to that bank once it has a credit.
   assign credit_free = credits != '0;
-  assign head_valid = queue_valid[0] & credit_free & !skip;
+  assign credit_spare = credits > CREDIT_W'(1);
+  assign head_valid = queue_valid[0] & !skip & ((wanted & !reserved) ? credit_spare : credit_free);
   assign head_addr = queue_addr[0];
   assign head_id = queue_id[0];
 
@@ -159,20 +168,29 @@ module tex_l15_port_slice
   assign reserve = skip & credit_free;
   assign dlv_take = reserved & dlv_offer & !hit_valid & (!cap_valid | slot_free_any);
   assign handshake = rsp_valid & rsp_ready;
+  assign reserved_next = (reserved & !dlv_take) | reserve;
+  assign credits_next = credits
+                      - CREDIT_W'(head_grant | reserve)
+                      + CREDIT_W'(handshake)
+                      + CREDIT_W'(miss_count);
 
   // Count credits
+  // The banks offer no delivery to a port that has neither a credit nor a reserved
+  // one, and withdraw a standing offer, so a stalled port holds back only its own
+  // deliveries.
   always_ff @(posedge clk) begin
     if (rst_core) begin
       credits <= CREDIT_W'(CREDITS);
       skip <= 1'b0;
       reserved <= 1'b0;
+      wanted <= 1'b0;
+      dlv_blocked <= 1'b0;
     end else begin
-      credits <= credits
-               - CREDIT_W'(head_grant | reserve)
-               + CREDIT_W'(handshake)
-               + CREDIT_W'(miss_count);
+      credits <= credits_next;
       skip <= dlv_offer & !reserved & !reserve;
-      reserved <= (reserved & !dlv_take) | reserve;
+      reserved <= reserved_next;
+      wanted <= dlv_wanted;
+      dlv_blocked <= (credits_next == '0) & !reserved_next;
     end
   end
 

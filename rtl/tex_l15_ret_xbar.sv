@@ -22,6 +22,8 @@ module tex_l15_ret_xbar
   input  logic [NUM_BANKS-1:0][ID_W-1:0]        dlv_id,
   input  logic [NUM_BANKS-1:0][DATA_W-1:0]      dlv_data,
   output logic [NUM_BANKS-1:0]                  dlv_ready,
+  input  logic [NUM_BANKS-1:0][NUM_PORTS-1:0]   dlv_wanted,
+  output logic [NUM_PORTS-1:0]                  port_wanted,
 
   // port slice side
   output logic [NUM_PORTS-1:0]                  hit_valid,
@@ -61,6 +63,14 @@ module tex_l15_ret_xbar
       for (int b = 0; b < NUM_BANKS; b++) begin
         miss_count[p] = miss_count[p] + 3'(miss_valid[b] & (miss_port[b] == 2'(p)));
       end
+    end
+  end
+
+  // Gather the banks' credit requests by port
+  always_comb begin
+    port_wanted = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      port_wanted = port_wanted | dlv_wanted[b];
     end
   end
 

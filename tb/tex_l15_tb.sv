@@ -1424,6 +1424,61 @@ module tex_l15_tb;
     if (counted < 1000) fail("R7 timed too few hits");
   endtask
 
+  // Wait for a port's next response, up to a limit in cycles.
+  task automatic wait_response_count(int port, longint unsigned count, int limit, output bit answered);
+    int waited;
+    waited = 0;
+    while (responses[port] < count && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    answered = responses[port] >= count;
+  endtask
+
+  task automatic review_delivery_isolation();
+    logic [31:0] held_hit;
+    logic [31:0] held_miss;
+    logic [31:0] other_miss;
+    logic [31:0] shared_miss;
+    bit answered;
+
+    // fill port 0's return storage with hits while its own miss on bank 1 waits to be delivered
+    $display("Delivery isolation: port 0 holds rsp_ready low with a delivery of bank 1 waiting");
+    clear_pools();
+    held_hit = sector_address(23'h00900, 6'd10, 2, 0);
+    held_miss = sector_address(23'h00901, 6'd11, 1, 0);
+    other_miss = sector_address(23'h00902, 6'd12, 1, 1);
+    shared_miss = sector_address(23'h00903, 6'd13, 1, 0);
+    source[0].queue.push_back(held_hit);
+    drain("isolation warm-up");
+    source[0].ready_percent = 0;
+    source[0].queue.push_back(held_miss);
+    repeat (11) source[0].queue.push_back(held_hit);
+    cycles(150);
+
+    // miss on another sector of the same bank from port 1
+    source[1].queue.push_back(other_miss);
+    wait_response_count(1, responses[1] + 1, 1000, answered);
+    if (!answered) fail("port 1's miss on bank 1 waited 1000 cycles behind a delivery to port 0, which holds rsp_ready low");
+    source[0].ready_percent = 100;
+    drain("isolation, another sector");
+
+    // port 1 joins the miss entry of port 0's request before the fill lands
+    $display("Delivery isolation: port 1 shares a miss entry with port 0, which holds rsp_ready low");
+    l2.hold_all = 1'b1;
+    source[0].ready_percent = 0;
+    source[0].queue.push_back(shared_miss);
+    repeat (11) source[0].queue.push_back(held_hit);
+    cycles(60);
+    source[1].queue.push_back(shared_miss);
+    cycles(40);
+    l2.hold_all = 1'b0;
+    wait_response_count(1, responses[1] + 1, 1000, answered);
+    if (!answered) fail("port 1's target in a miss entry waited 1000 cycles behind the entry's target on port 0, which holds rsp_ready low");
+    source[0].ready_percent = 100;
+    drain("isolation, shared entry");
+  endtask
+
   task automatic run_review();
     review_credits();
     review_full_table();
@@ -1432,6 +1487,7 @@ module tex_l15_tb;
     review_epoch_wrap();
     review_evicted_lookup();
     review_hit_latency();
+    review_delivery_isolation();
   endtask
 
   // review cases
