@@ -58,6 +58,7 @@ module tex_l15_port_slice
   // credits and delivery reservation
   logic [CREDIT_W-1:0] credits;
   logic [CREDIT_W-1:0] credits_next;
+  logic [CREDIT_W-1:0] credits_kept;
   logic              credit_free;
   logic              credit_spare;
   logic              wanted;
@@ -169,10 +170,8 @@ module tex_l15_port_slice
   assign dlv_take = reserved & dlv_offer & !hit_valid & (!cap_valid | slot_free_any);
   assign handshake = rsp_valid & rsp_ready;
   assign reserved_next = (reserved & !dlv_take) | reserve;
-  assign credits_next = credits
-                      - CREDIT_W'(head_grant | reserve)
-                      + CREDIT_W'(handshake)
-                      + CREDIT_W'(miss_count);
+  assign credits_kept = credits + CREDIT_W'(handshake) + CREDIT_W'(miss_count);
+  assign credits_next = credits_kept - CREDIT_W'(head_grant | reserve);
 
   // Count credits
   // The banks offer no delivery to a port that has neither a credit nor a reserved
@@ -190,7 +189,13 @@ module tex_l15_port_slice
       skip <= dlv_offer & !reserved & !reserve;
       reserved <= reserved_next;
       wanted <= dlv_wanted;
-      dlv_blocked <= (credits_next == '0) & !reserved_next;
+      // The grant comes late in the cycle, so both outcomes are decoded ahead of
+      // it. A grant never meets a reservation, since a skip holds the head.
+      if (head_grant) begin
+        dlv_blocked <= (credits_kept == CREDIT_W'(1)) & !(reserved & !dlv_take);
+      end else begin
+        dlv_blocked <= (credits_next == '0) & !reserved_next;
+      end
     end
   end
 
