@@ -297,8 +297,9 @@ Reset              Kind                            Minimum length
 ``hresetn`` is timed like the AHB-Lite inputs, with 900 ps. The path from
 ``rst_core_n`` to its synchronizer is bounded to one ``clk_core`` period and
 has no hold check. After ``rst_core_n`` rises the banks clear their tag and
-filter RAMs, and every ready output rises 69 ``clk_core`` cycles after the
-first edge that samples it high. The L2 side of the L2 port must be reset with
+filter RAMs, and the ready outputs rise at the 68th ``clk_core`` edge after the
+first edge that samples it high, so the first transfer is accepted at the 69th
+(*tex_l15 interface*, section "Resets"). The L2 side of the L2 port must be reset with
 ``rst_core_n``, or drained of the block's reads before it is asserted. What
 each reset does alone and together is given in *tex_l15 interface*, section
 "Resets".

@@ -116,13 +116,23 @@ with no such hit.
 
 A sector that arrives for a miss is delivered by the bank's miss table. When a
 bank offers a delivery to a port, the port skips its grant in the next cycle
-and reserves a credit, waiting while it has none. Each port takes the banks'
-deliveries in round-robin order. The delivery enters the port in the first
-later cycle in which no hit enters the capture register and the storage has
-room, at the latest in the gap of the skipped grant five cycles later, and it
-leaves in the output cycle of that gap. A port takes at most one delivery every
-3 cycles, and one every 7 cycles while it streams hits. A delivery never delays
-a hit.
+and reserves a credit. Each port takes the banks' deliveries in round-robin
+order. The delivery enters the port in the first later cycle in which no hit
+enters the capture register and the storage has room, at the latest in the gap
+of the skipped grant five cycles later, and it leaves in the output cycle of
+that gap. A port takes at most one delivery every 3 cycles, and one every 7
+cycles while it streams hits. A delivery never delays a hit.
+
+A delivery waits only for a credit of its own port. A bank offers nothing to a
+port that has neither a free credit nor a reserved one, and withdraws an offer
+standing to it, so that its other targets and other ports' deliveries go first.
+The targets of one miss entry are delivered in the order of their ports'
+credits. While a bank has a delivery for a port, that port is granted only
+while it has a second credit, so the delivery gets the first credit that frees.
+A port that holds ``rsp_ready`` low therefore never delays another port's
+deliveries. Its own misses keep their miss entries busy until it takes their
+sectors, and enough of them can fill a bank's table, which then closes that
+bank to lookups from every port (section "Hit latency and throughput").
 
 A grant takes a credit. A hit gives it back at its response handshake, and a
 miss when the bank reports the miss at E4, in time for a grant in the next
@@ -184,11 +194,16 @@ An ERROR response takes two cycles, the first with ``ahb_hreadyout`` low and
 the second with it high, and ``ahb_hresp`` high in both. ``ahb_hrdata`` is
 valid in the last cycle of an OKAY read.
 
-A data phase that crosses the bridge lasts 6 or 7 ``hclk`` cycles, by the phase
-of the two clocks, with ``ahb_hreadyout`` low for 5 or 6. A transfer whose
-address phase falls in the last data-phase cycle of another waits first for the
-bridge handshake to return to idle, which makes about 8 cycles a transfer. The
-master must accept any number of wait states.
+At the functional periods a data phase that crosses the bridge lasts 5 or 6
+``hclk`` cycles, by the phase of the two clocks, with ``ahb_hreadyout`` low for
+4 or 5. A transfer whose address phase falls in the last data-phase cycle of
+another, or in the cycle after it, first waits up to two cycles for the bridge
+handshake to return to idle, which makes about 8 cycles a transfer back to
+back. The master must accept any number of wait states.
+
+``hclk`` may stop between transfers. The ``clk_core`` domain and its ports do
+not need it, so L1, L2 and invalidation traffic goes on, and AHB-Lite transfers
+resume when ``hclk`` runs again.
 
 
 Addresses
@@ -282,7 +297,9 @@ When a post is accepted, every occupied miss entry of every bank whose sector
 lies in the range is poisoned, whatever its state, and the range becomes the
 active post range with the post's epoch. A poisoned entry takes no more
 targets. Its fill is still delivered to the targets it has, but it is not
-written into the cache, and it is counted in ``POISONED_FILLS``. An allocation
+written into the cache. A fill that lands in an entry already poisoned is
+counted in ``POISONED_FILLS``, and an entry poisoned after its fill landed is
+not. An allocation
 write of a covered sector that is already in a bank pipeline completes, and its
 line then tests stale.
 
@@ -308,8 +325,10 @@ A stale lookup counts as a miss and in ``STALE_DROPS``. It drops the line by
 clearing both sector valids and then allocates or joins a miss entry as any
 miss does.
 
-A fill allocates an invalid way of its set, or else a round-robin victim. A
-fill for a line that is already present writes that way. If the present line
+A fill allocates an invalid way of its set, or else a round-robin victim. The
+victim pointer is one two-bit pointer a bank, shared by its 64 sets. It is 0
+after the core reset and advances by one at each allocation write that evicts
+a line, and a hit does not move it. A fill for a line that is already present writes that way. If the present line
 tests stale in the fill's slot, its other sector is dropped first, because the
 line has one fill epoch for both sectors.
 
@@ -460,7 +479,8 @@ in the core before its OKAY response.
      - POISONED_FILLS
      - R, write clears
      - 0
-     - fills that landed in a poisoned entry
+     - fills that landed in an entry poisoned by then. Poisoning an entry
+       whose fill has already landed does not count it
    * - 0x038
      - UNEXPECTED_FILLS
      - R, write clears
@@ -486,10 +506,13 @@ A write of 1 to CONTROL bit 0 starts the command, and CONTROL bit 0 reads 1
 from the second ``clk_core`` cycle after the write's access. When no walk runs,
 the command makes every bank sweep pending, and a bank that is already sweeping
 then sweeps once more. When all four banks have finished, the active seeds load
-from SEED0 and SEED1 as they stand then, so a seed write during the command is
-used, and the bit clears. ``inv_ready`` stays low from the write until then. A
-write of 0 has no effect, and so does a write of 1 while a command is in
-progress. Writes to SEED0 and SEED1 change only the staged values that they
+from SEED0 and SEED1 as they stand, at the edge at which CONTROL bit 0 clears,
+one cycle before ``inv_ready`` rises. A seed write whose OKAY response comes
+before ``inv_ready`` rises is therefore used, and one whose address phase
+follows that rise is not. ``inv_ready`` is low from the write to that rise. A
+command written during a walk acts after the walk's end, so a bank that the end
+of that walk makes sweep pending sweeps twice. A write of 0 has no effect, and
+so does a write of 1 while a command is in progress. Writes to SEED0 and SEED1 change only the staged values that they
 read back.
 
 
@@ -530,7 +553,8 @@ follows:
   response handshake completes at or after X, and every way of a sweep that
   starts after X use the new value,
 * a lookup whose response handshake completed before the write's address
-  phase, and a sweep that ended before it, used the old value,
+  phase, a fill whose allocation write completed before it, and a sweep that
+  ended before it, used the old value,
 * every other lookup, fill or sweep way may use either value. This includes a
   lookup accepted before the address phase that waits in its port for a bank
   that is sweeping, and the ways of a sweep that runs across the write.
@@ -572,9 +596,10 @@ E4    Every other ``clk_core`` register clears. Transfers accepted up to E3 and
 While ``rst_core_n`` is low and until initialization ends, the ports accept
 nothing and offer nothing. After ``rst_core_n`` rises, each bank writes every
 tag and filter word to 0 over 64 cycles, and STATUS bit 0 reads 1. All the
-ready outputs then rise together, 69 ``clk_core`` cycles after the first edge
-that samples ``rst_core_n`` high, and a request, post or fill offered through
-the reset is accepted at that edge.
+ready outputs rise together at the 68th ``clk_core`` edge after the first edge
+that samples ``rst_core_n`` high, so a request, post or fill offered through
+the reset is accepted at the 69th. ``inv_ready`` stays low past that edge while
+a sweep command written during initialization waits or runs.
 
 A core reset alone leaves the AHB slave running. A transfer that starts while
 the slave sees the core in reset ends with ERROR. A transfer in flight when the
@@ -649,6 +674,8 @@ resource, or states that the order is free.
    * - A post against a miss in flight
      - Entries in the range are poisoned when the post is accepted. Their
        targets get the fill, and the cache does not take it.
+   * - A lookup against a walk that writes its filter block
+     - Free: the lookup tests the block as it was or as the walk wrote it.
    * - A post against a sweep
      - They never overlap. ``inv_ready`` stays low from the end of a walk until
        every pending or running sweep has finished.
@@ -664,6 +691,10 @@ resource, or states that the order is free.
      - The hits keep the output register and their 9 cycles. The delivery
        enters in a cycle with no hit, at the latest in the gap of its port's
        skipped grant.
+   * - Deliveries to a port without credits and to another port, from one bank
+       or one miss entry
+     - The other port's delivery goes out. The first waits for a credit of its
+       own port.
    * - Responses of one port
      - Any order.
    * - A counter write against a counted event

@@ -163,8 +163,18 @@ A lookup that misses gives its credit back at E4, so misses never hold return
 storage through an L2 round trip. A delivery from a miss table takes a credit
 like a hit before it enters the output stage, and goes out in a slot that its
 port leaves empty by skipping a grant. Hits therefore keep the output register
-and their 9 cycles, and deliveries wait a bounded time. The rule is given in
-*tex_l15 interface*, section "L1 ports".
+and their 9 cycles, and deliveries wait a bounded time.
+
+A bank has one delivery register, which its miss entries share. A port that
+holds ``rsp_ready`` low runs out of credits, so the register must never wait
+on it. Each port slice therefore tells the banks, from a register, when it has
+neither a free credit nor a reserved one. A bank offers such a port nothing,
+withdraws an offer that stands to it (the target goes back to its entry), and
+an entry hands out its first target whose port has a credit, so a stalled port
+holds back only its own deliveries. While a bank has a delivery for a port, the
+port's grants leave one credit free for it, so a port that takes its responses
+never looks blocked to the bank for long. The rule is given in *tex_l15
+interface*, section "L1 ports".
 
 
 Miss entries
