@@ -54,13 +54,13 @@ $(FLOW_WORK)/meco.png: $(FLOW_WORK)/tex_l15_meco.def scripts/meco_image.py
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
-# Run the patched bench on the patched RTL of the metal-only change
+# Run the patched bench and its coverage on the patched RTL of the metal-only change
 meco-bench: meco-src
-	signoff run $(MECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/meco-bench
+	signoff run $(MECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage --out build/signoff/meco-bench
 
-# Run the bench and the mutants
+# Run the bench, the mutants and the coverage
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 # Build the three revisions to GDS and the views, then run the project checks
 # and the whole sign-off of each with the release bars. Each revision's
