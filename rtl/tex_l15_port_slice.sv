@@ -64,6 +64,8 @@ module tex_l15_port_slice
   logic              wanted;
   logic              reserved_next;
   logic              skip;
+  logic [3:0]        skipped;
+  logic              gap_coming;
   logic              reserve;
   logic              reserved;
   logic              handshake;
@@ -166,12 +168,18 @@ module tex_l15_port_slice
 
   // A delivery first takes a credit in a skipped grant slot, then waits for a cycle
   // without a hit at the capture register.
-  assign reserve = skip & credit_free;
+  assign reserve = skip & credit_free & !reserved;
   assign dlv_take = reserved & dlv_offer & !hit_valid & (!cap_valid | slot_free_any);
   assign handshake = rsp_valid & rsp_ready;
   assign reserved_next = (reserved & !dlv_take) | reserve;
   assign credits_kept = credits + CREDIT_W'(handshake) + CREDIT_W'(miss_count);
   assign credits_next = credits_kept - CREDIT_W'(head_grant | reserve);
+
+  // Skip again for an offer that waits behind hits with no gap on its way
+  // A credit reserved for an offer that its bank then withdrew can outlast the gap
+  // of its skipped grant, so the offer that follows needs a gap of its own. A skipped
+  // grant leaves its gap at the capture register five cycles later.
+  assign gap_coming = skip | (skipped != '0);
 
   // Count credits
   // The banks offer no delivery to a port that has neither a credit nor a reserved
@@ -181,12 +189,14 @@ module tex_l15_port_slice
     if (rst_core) begin
       credits <= CREDIT_W'(CREDITS);
       skip <= 1'b0;
+      skipped <= '0;
       reserved <= 1'b0;
       wanted <= 1'b0;
       dlv_blocked <= 1'b0;
     end else begin
       credits <= credits_next;
-      skip <= dlv_offer & !reserved & !reserve;
+      skip <= (dlv_offer & !reserved & !reserve) | (reserved & dlv_offer & !dlv_take & !gap_coming);
+      skipped <= {skipped[2:0], skip};
       reserved <= reserved_next;
       wanted <= dlv_wanted;
       // The grant comes late in the cycle, so both outcomes are decoded ahead of
