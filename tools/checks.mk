@@ -105,3 +105,41 @@ tag-write-gate-selftest: $(RTL_FILES) $(BENCH_FILES)
 	@test "$$(cat $(TAG_GATE_DIR)/status)" -ne 0
 	@grep -q "write with a mask and its write clock stopped" $(TAG_GATE_DIR)/run.log
 	@echo "tag write gate: $$(grep -c 'write clock stopped' $(TAG_GATE_DIR)/run.log) writes failed on the stopped clock, as they must"
+
+# Delivery gap test with Poppy
+
+DELIVERY_GAP_DIR := $(CHECKS_DIR)/delivery_gap
+DELIVERY_GAP_SOURCES = $(abspath $(RTL_FILES) $(wildcard macros/*.sv) tests/delivery_gap_tb.sv)
+
+# Run the delivery gap test on the sources listed in $(1)/files.f
+define delivery_gap_run
+	@echo "poppy sim delivery_gap_tb in $(1), log in $(1)/run.log"
+	@cd $(1) && { poppy sim -f files.f --top delivery_gap_tb --seed 1 --timescale 1ns/1ps; echo $$? > status; } > run.log 2>&1
+endef
+
+.PHONY: delivery-gap delivery-gap-selftest
+
+# Check that an offer to a credit reserved after a withdrawal enters within six cycles
+delivery-gap: $(RTL_FILES) tests/delivery_gap_tb.sv
+	@rm -rf $(DELIVERY_GAP_DIR)/clean
+	@mkdir -p $(DELIVERY_GAP_DIR)/clean
+	@printf '%s\n' $(DELIVERY_GAP_SOURCES) > $(DELIVERY_GAP_DIR)/clean/files.f
+	$(call delivery_gap_run,$(DELIVERY_GAP_DIR)/clean)
+	@tail -n 4 $(DELIVERY_GAP_DIR)/clean/run.log
+	@test "$$(cat $(DELIVERY_GAP_DIR)/clean/status)" -eq 0
+	@grep -q "^delivery gap: PASS" $(DELIVERY_GAP_DIR)/clean/run.log
+
+# Show that the test fails on a port slice that never skips again for a late offer
+delivery-gap-selftest: $(RTL_FILES) tests/delivery_gap_tb.sv
+	@rm -rf $(DELIVERY_GAP_DIR)/mutant
+	@mkdir -p $(DELIVERY_GAP_DIR)/mutant/rtl
+	@cp $(RTL_FILES) $(DELIVERY_GAP_DIR)/mutant/rtl/
+	@printf '%s\n' $(DELIVERY_GAP_SOURCES) | sed 's|$(CURDIR)/rtl/|$(abspath $(DELIVERY_GAP_DIR)/mutant)/rtl/|' > $(DELIVERY_GAP_DIR)/mutant/files.f
+	@sed -i "s/assign gap_coming = skip | (skipped != '0);/assign gap_coming = skip | ({skipped[3:2], ~skipped[1], skipped[0]} != '0);/" \
+		$(DELIVERY_GAP_DIR)/mutant/rtl/tex_l15_port_slice.sv
+	@! cmp -s rtl/tex_l15_port_slice.sv $(DELIVERY_GAP_DIR)/mutant/rtl/tex_l15_port_slice.sv
+	@echo "delivery gap: the port slice copy has bit 1 of its skip history inverted"
+	$(call delivery_gap_run,$(DELIVERY_GAP_DIR)/mutant)
+	@test "$$(cat $(DELIVERY_GAP_DIR)/mutant/status)" -ne 0
+	@grep -q "waiting more than 6 cycles" $(DELIVERY_GAP_DIR)/mutant/run.log
+	@echo "delivery gap: $$(grep -c 'waiting more than 6 cycles' $(DELIVERY_GAP_DIR)/mutant/run.log) offers failed on the copy, as they must"
