@@ -587,3 +587,57 @@ a reviewer who read only the statement of work and the changed specification.
        OpenROAD check allows no new marker around the changed nets.
      - sign-off ``slack`` and ``electrical`` of the third revision, the
        routing stage's marker comparison
+
+Delivery isolation
+==================
+
+Finding D1 was found in the RTL of release 1.2 after its record run. The mend
+changes the return path's flow control, so it was reviewed by a reviewer who
+had no part in it and read the statement of work, the changed sections and the
+RTL. Findings D2 and D3 come from that review, which also ran a
+credit-conservation monitor beside the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 31 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Port 0 holds ``rsp_ready`` low with its nine credits spent, and bank 1
+       offers it a delivery. The bank's one delivery register holds that offer,
+       so port 1's fill on bank 1, or port 1's target behind port 0's in the
+       same miss entry, is not delivered while port 0 stays stalled, and with
+       enough such misses every entry of bank 1 stays busy and the bank closes
+       to every port.
+     - serious
+     - A port flags itself blocked when it has neither a free nor a reserved
+       credit. A bank offers a blocked port nothing and withdraws a standing
+       offer to it, an entry hands out its first target whose port is not
+       blocked, and a port keeps one credit for a delivery that waits for it.
+     - ``+test=review`` (the two delivery isolation cases)
+   * - D2
+     - A bank loads an offer for port 1 in the cycle that port 1 spends its
+       last credit, and withdraws it. The port still skips a grant and
+       reserves a credit returned in that cycle, the gap passes unused, and
+       the next offer waits for a cycle without a hit, which a port streaming
+       hits need not give.
+     - serious
+     - A port with a reserved credit and a standing offer that no gap will
+       reach skips a grant again, so the offer enters within six cycles.
+     - ``make delivery-gap`` and its self-test, which fails on a port slice
+       that never skips again; the review's credit-conservation monitor over
+       review, workload, random, cases and stress runs, which the repository
+       does not keep (runs/025)
+   * - D3
+     - ``+test=review +seed=2`` reports a hit latency of 10 cycles in R7: the
+       grant waited one cycle because the bank's miss-entry reservation held
+       lookups, which the specification counts apart from the hit latency, but
+       the bench counts only entries with an L2 read issued or a fill landed.
+     - minor
+     - None in the design. The bench is locked as released, and the seeds it
+       runs (review at its default seed) set the sample aside.
+     - not covered; the failing seed is listed here

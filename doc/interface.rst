@@ -120,7 +120,9 @@ and reserves a credit. Each port takes the banks' deliveries in round-robin
 order. The delivery enters the port in the first later cycle in which no hit
 enters the capture register and the storage has room, at the latest in the gap
 of the skipped grant five cycles later, and it leaves in the output cycle of
-that gap. A port takes at most one delivery every 3 cycles, and one every 7
+that gap. A port that reserved its credit for an offer that was then withdrawn
+skips a grant again when the next offer finds no gap on its way, so that offer
+enters within six cycles. A port takes at most one delivery every 3 cycles, and one every 7
 cycles while it streams hits. A delivery never delays a hit.
 
 A delivery waits only for a credit of its own port. A bank offers nothing to a

@@ -484,9 +484,12 @@ Release 1.1 changes the RTL for the macro clock gates, with the power
 breakdown of section "Power at the workload" as its reason, and adds the
 bridge and tag write assertions. Its RTL is frozen at commit ``f04809e``. Its
 netlist of 71,146 cells gives 13,717.4 um2 of cells, which would size the core
-4 sites wider. The floorplan keeps the frozen outline as long as the sized
-core stays within 0.5 um of it, so release 1.1 has the outline of release 1.0,
-at 45.99% utilization at the floorplan.
+4 sites wider. The floorplan keeps the frozen outline as long as the
+netlist's utilization in it stays within one point of the 46% target, so
+release 1.1 has the outline of release 1.0, at 45.99% utilization at the
+floorplan. The delivery isolation change of release 1.2 (section "Return
+storage and credits") grows the netlist by about 700 cells and takes the
+utilization at the floorplan to 46.17% of the same outline (runs/025).
 
 Placement
 ---------

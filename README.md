@@ -171,7 +171,7 @@ equivalence tools are described in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that `.ci/run` calls: sign-off's lock, design, bench, mutants and coverage checks of the RTL (`make function`), its lock, design, bench and coverage checks of the metal-only change's patched RTL and bench (`make meco-bench`), synthesis, floorplan and placement, the floorplan check and its self-test, the spare coverage check and its self-test, the equivalence check of the placed netlist, the early sign-off of the placed DEF, and the self-tests of the bridge payload and tag write gate assertions |
+| `make ci` | the test command that `.ci/run` calls: sign-off's lock, design, bench, mutants and coverage checks of the RTL (`make function`), its lock, design, bench and coverage checks of the metal-only change's patched RTL and bench (`make meco-bench`), synthesis, floorplan and placement, the floorplan check and its self-test, the spare coverage check and its self-test, the equivalence check of the placed netlist, the early sign-off of the placed DEF, the self-tests of the bridge payload and tag write gate assertions, and the delivery gap test and its self-test |
 | `make bench` | the testbench runs on the RTL through sign-off |
 | `make synth`, `make floorplan`, `make place` | the flow stage by stage, under `build/` |
 | `make check-floorplan` | holds the placed layout to the floorplan and scan targets |
@@ -233,6 +233,7 @@ input and must fail.
 | `make bumps` | the committed bump feed points against the M9 stripes of the routed DEF | pass (runs/020) |
 | `make bridge-payload-selftest` | runs the bench on the RTL and on two mutated bridges, whose request payload or response data move while they are taken, and requires the bridge assertions to pass on the RTL and fail on each copy (CI) | pass, 95 and 18 failing transfers on the copies |
 | `make tag-write-gate-selftest` | runs the bench on the RTL and on a bank whose tag write gate leaves out the positive filter test, and requires the write gate assertion to pass on the RTL and fail on the copy (CI) | pass, 338 failing writes on the copy |
+| `make delivery-gap`, `make delivery-gap-selftest` | a directed bench (`tests/delivery_gap_tb.sv`) that sweeps 6,048 short attempts to reach the withdrawn offer of the specification's section "Return storage and credits" at least 50 times and requires every offer to a reserved credit to enter within six cycles; the self-test runs it on a port slice whose skip history has bit 1 inverted, a mutant that sign-off's bench leaves alive, and requires it to fail (CI) | pass, 216 cases reached, longest wait 6 cycles; all 216 cases fail on the copy, with waits of 8 cycles |
 | `make check-eco` | every macro of the change order in its base place and orientation, and hold buffers (`hold*` cells) as a share of the cell area | pass, 20 of 20 macros, 0.70% (runs/020) |
 | `make views` | every hand-off view exists, names tex_l15, matches the routed DEF's outline and pins, each mode's constraints at each corner name both clocks, and the Liberty corners are in order | pass on both revisions (runs/020) |
 | `make views-check` | the hand-off constraints of each mode at SS and FF against the committed ones, read without sign-off's SDC script | pass on both revisions, equal to 0.000 ps but for the functional setup at FF, 0.3 ps apart, within the check's 0.5 ps (runs/020) |
