@@ -45,16 +45,17 @@ module meco_change (
   // _057941_   the response register's bit 0 next value without MODE
 
   // Decode word 5
-  // The decode ends in the cluster of the MODE register, since the word select
-  // runs on to the read-back gates 30 um west, which a NOR2x2 spare drives only
-  // from there. The high half's gate sits beside it.
+  // The decode sits in the cluster nearest its inputs, since the word [1:0]
+  // term comes from an AND3x1 that cannot drive a longer wire within 90 ps.
   (* near = "71.4 98.9" *) NAND2x2_ASAP7_75t_L \u_regs.word_mode_low_n  (.A(_034343_), .B(_023293_), .Y(\u_regs.word_mode_low_n ));
-  (* near = "71.5 118.9" *) NAND2x1_ASAP7_75t_L \u_regs.word_mode_high_n  (.A(net145782), .B(_034478_), .Y(\u_regs.word_mode_high_n ));
-  (* near = "71.5 118.9" *) NOR2x2_ASAP7_75t_L \u_regs.word_mode  (.A(\u_regs.word_mode_low_n ), .B(\u_regs.word_mode_high_n ), .Y(\u_regs.word_mode ));
+  (* near = "71.4 98.9" *) NAND2x1_ASAP7_75t_L \u_regs.word_mode_high_n  (.A(net145782), .B(_034478_), .Y(\u_regs.word_mode_high_n ));
+  (* near = "71.4 98.9" *) NOR2x2_ASAP7_75t_L \u_regs.word_mode  (.A(\u_regs.word_mode_low_n ), .B(\u_regs.word_mode_high_n ), .Y(\u_regs.word_mode ));
 
   // Qualify with the access and the write
-  NAND2x2_ASAP7_75t_L \u_regs.mode_access_n  (.A(\u_regs.word_mode ), .B(_036985_), .Y(\u_regs.mode_access_n ));
-  NAND2x2_ASAP7_75t_L \u_regs.mode_write_n  (.A(\u_regs.word_mode ), .B(_046906_), .Y(\u_regs.mode_write_n ));
+  // Both gates sit in the MODE register's cluster, so the word select runs to
+  // one place, and the read-back select takes the stronger gate for its run west.
+  (* near = "71.5 118.9" *) NAND2x2_ASAP7_75t_L \u_regs.mode_access_n  (.A(\u_regs.word_mode ), .B(_036985_), .Y(\u_regs.mode_access_n ));
+  (* near = "71.5 118.9" *) NAND2x1_ASAP7_75t_L \u_regs.mode_write_n  (.A(\u_regs.word_mode ), .B(_046906_), .Y(\u_regs.mode_write_n ));
 
   // Load, hold or reset MODE
   // The clear term is rst_core | (mode_write & ~wdata[0]), so the next value
