@@ -1072,8 +1072,10 @@ Change order on the new base
 ----------------------------
 
 The change order runs by its script on the new base, which neither uses nor
-moves a spare. Its 3% is counted on the new base's 102,210 cells, its 988
-spare cells aside (3,066). The metal change that follows adds, removes,
+moves a spare. Its 3% was counted on the first new base's 102,210 cells, its
+988 spare cells aside, and the goal stays at 3,066. The base rebuilt with the
+delivery isolation change has 103,631 cells without its spares, whose 3% is
+3,108, so the goal is 42 cells tighter than 3% (runs/025). The metal change that follows adds, removes,
 resizes and moves no cell, so it cannot repair what its wiring costs, and the
 change order leaves it a margin: two goals of its sign-off hold FF hold at
 5 ps or more beyond the 10 ps uncertainty, in both modes.
@@ -1192,15 +1194,14 @@ workload with the bit set, on the third revision, and given beside the goal's
 figure. The spares add under 0.1 mW of clock pin power for their flops, and
 leakage.
 
-Measured on the working layout of the third revision (runs/023, ``make
-meco-power-mode``): with the bit set the workload draws 175.9 mW against
-158.8 mW with it clear, 17.1 mW more, of which 17.3 mW in the macros, the tag
-write clocks that every forced lookup opens. The cells' share falls by
-0.2 mW. The IR drop rises to 1.38% on VDD and 2.02% on VSS, within the 3%
-limit. The workload then gives 3.9917 sectors a cycle and a hit latency of 9
-cycles. The power goal of at most 170 mW is taken with the bit clear; with
-the bit set the block draws 5.9 mW over it, and a parent that sets the bit
-must budget 176 mW.
+Measured on the third revision of runs/025 (``make meco-power-mode``): with
+the bit set the workload draws 176.7 mW against 159.5 mW with it clear,
+17.1 mW more, of which 17.3 mW in the macros, the tag write clocks that every
+forced lookup opens. The cells' share falls by 0.2 mW. The IR drop rises to
+1.45% on VDD and 2.13% on VSS, within the 3% limit. The workload then gives
+3.9917 sectors a cycle and a hit latency of 9 cycles. The power goal of at
+most 170 mW is taken with the bit clear; with the bit set the block draws
+6.7 mW over it, and a parent that sets the bit must budget 177 mW.
 
 Verification of the change
 --------------------------

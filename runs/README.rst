@@ -234,3 +234,12 @@ named in the first column.
      - none beyond tracks
      - 0 router, 0 deck beyond stock classes
      - 17,103, 17,221 and 17,221
+   * - 025-delivery-isolation
+     - MISS_ENTRIES 6, 71,958 cells, the mended delivery path, three revisions
+     - every layout rebuilt from the mended RTL; whole sign-off of each revision with --record; views and project checks
+     - +52.0 (base), +51.9 (change order), +51.9 (metal-only change)
+     - 0
+     - +3.9 (base, 5 ps), +6.0 (change order, 10 ps), +6.0 (metal-only change, 10 ps)
+     - none beyond tracks
+     - 0 router, 0 deck beyond stock classes
+     - 17,274, 17,369 and 17,369

@@ -12,13 +12,13 @@ both revisions is in [doc/integration.rst](doc/integration.rst).
 
 ![Placed layout](doc/images/placed.png)
 
-The picture shows the placed base of release 1.2 (runs 022 and 024): the four bank columns of data,
+The picture shows the placed base of release 1.2 (runs/025): the four bank columns of data,
 tag and filter RAMs in the south band, the logic in the north band, the wide
 interfaces on the north edge and AHB-Lite, clocks, resets and scan on the
 west edge. [doc/images/routed.png](doc/images/routed.png) shows its signal
 wiring above M3, and [doc/images/meco.png](doc/images/meco.png) the metal-only
 change: the 45 spares that it uses in red, the other spares in grey and its
-79 nets in blue.
+82 nets in blue.
 
 ## Status
 
@@ -30,7 +30,10 @@ outline is the one frozen with release 1.0's RTL: a core of 407.808 x 204.120
 um and a die of 416.880 x 208.440 um (86,894.5 um2), 2:1, at 46% utilization.
 Both revisions are signed off: the base (`tex_l15`) and the change order
 (`tex_l15_eco`), which raises the hold uncertainty to 10 ps and tightens the
-transition limit to 90 ps. The pending list is empty.
+transition limit to 90 ps. Releases 1.0 and 1.1 have a fault at the L1
+ports (finding D1 of the design review): a port that holds `rsp_ready` low
+can hold back another port's deliveries from the same bank, and with enough
+misses the whole bank. Release 1.2 mends it.
 
 | Release | Commit | Base | Change order | Power at the workload | Run |
 |---|---|---|---|---|---|
@@ -46,7 +49,9 @@ figure below comes from run 020 unless the table names another run. What
 changed from release 1.0 is in the specification's sections "Clock gates",
 "Power at the workload" and "Clock tree", and in runs/018 to 020.
 
-Release 1.2 is recorded on main and not yet released. It puts 988 spare
+Release 1.2 is recorded on main and not yet released. It mends the delivery
+fault, so that a delivery waits only for a credit of its own port (*tex_l15
+interface*, section "L1 ports", and findings D1 to D3). It puts 988 spare
 cells into the base in 76 clusters, keeps each bank's two filter test nets
 through synthesis, runs the change order on the new base with hold at FF
 repaired in a session of its own to 5 ps beyond its 10 ps uncertainty, and
@@ -54,26 +59,29 @@ adds a third revision, `tex_l15_meco`: the MODE register's force filter
 positive bit (*tex_l15 interface*, section "Force filter positive"), made in
 the metal layers alone from 45 spares on the change order's routed database.
 The plan is in the specification's section "Release 1.2: spare cells and a
-metal-only change". The record run (runs/024) signed off all three revisions
-of commit `c90555f` from the working layouts of runs/022 and 023 and wrote
-their figures to runs/signoff.csv. The release run, `make -j 8 signoff` from
-a clean checkout with the release bars, has not been made, so release 1.2 is
-not yet a release. The pending list is empty.
+metal-only change". The record run (runs/025) rebuilt the three layouts from
+the files of commit `15f76af`, signed off all three revisions and wrote their
+figures to runs/signoff.csv. The release run, `make -j 8 signoff` from a
+clean checkout with the release bars, has not been made, so release 1.2 is
+not yet a release. The pending list is empty. The metal-only change of the
+layouts before the mend (runs/022 to 024) stays in
+`eco/layout-024/meco_change.v`, outside the build and CI; it runs at commit
+`21c6c80`.
 
 | Release 1.2, record run | Base `tex_l15` | Change order `tex_l15_eco` | Metal-only change `tex_l15_meco` |
 |---|---|---|---|
 | Verdict | `SIGNOFF PASS tex_l15: 28 passed` | `SIGNOFF PASS tex_l15_eco: 29 passed` | `SIGNOFF PASS tex_l15_meco: 29 passed` |
-| Setup at SS, func and shift | +49.7 ps, +159.1 ps | +49.6 ps, +159.0 ps | +48.7 ps, +144.3 ps |
-| Hold at FF, both modes | +3.8 ps (5 ps uncertainty) | +6.0 ps (10 ps) | +6.0 ps (10 ps) |
-| Hold at SS | +6.7 ps | +8.7 ps | +8.7 ps |
-| Worst slew at SS, limit | 96.6 ps of 120 | 84.7 ps of 90 | 88.2 ps of 90 |
-| Power at the workload | 158.7 mW | 158.8 mW | 158.8 mW, 175.9 mW with MODE set |
-| IR drop VDD, VSS | 1.34%, 1.86% | 1.34%, 1.86% | 1.34%, 1.86%; 1.38%, 2.02% with MODE set |
-| Cells touched | n/a | 1,663 of 3,066 | none added, removed, resized or moved |
-| Mutants, coverage | 30 of 30, 20 of 20; 100% lines and branches | as the base | 30 of 30, 20 of 20; 100% lines and branches of the patched RTL |
+| Setup at SS, func and shift | +52.0 ps, +165.9 ps | +51.9 ps, +165.9 ps | +51.9 ps, +151.1 ps |
+| Hold at FF, both modes | +3.9 ps (5 ps uncertainty) | +6.0 ps (10 ps) | +6.0 ps (10 ps) |
+| Hold at SS | +18.9 ps | +17.9 ps | +17.9 ps |
+| Worst slew at SS, limit | 97.1 ps of 120 | 85.7 ps of 90 | 85.7 ps of 90 |
+| Power at the workload | 159.5 mW | 159.5 mW | 159.5 mW, 176.7 mW with MODE set |
+| IR drop VDD, VSS | 1.40%, 2.02% | 1.40%, 2.02% | 1.40%, 2.02%; 1.45%, 2.13% with MODE set |
+| Cells touched | n/a | 1,321 of 3,066 | none added, removed, resized or moved |
+| Mutants, coverage | 29 of 30 (the survivor killed by `make delivery-gap`), 20 of 20; 100% lines and branches | as the base | 29 of 30 (the same survivor), 20 of 20; 100% lines and branches of the patched RTL |
 
-The tables below are release 1.1's, the current release, unless a row names
-release 1.2.
+The tables below give release 1.2's record run (runs/025) unless a row names
+another run. Release 1.1's figures are in runs/020.
 
 To build release 1.0, check out commit `1ce3687` and run `make signoff`
 without `-j`, since its makefile does not yet keep the stock flow to one job.
@@ -82,53 +90,52 @@ without `-j`, since its makefile does not yet keep the stock flow to one job.
 |---|---|---|---|
 | Sectors a cycle, four ports on four banks | at least 3.98 | 3.9927 | bench `+test=workload` |
 | Hit latency | at most 9 cycles | 9 | bench `+test=workload` |
-| Cells | about 50,000 | 71,146 synthesized, 102,757 routed | runs/001, 019 |
+| Cells | about 50,000 | 71,958 synthesized, 104,619 routed (988 of them spares) | runs/001, 025 |
 | MISS_ENTRIES | 6 to 12, nearest 50,000 cells | 6 | runs/001 |
-| Outline | 2:1, 46% at the start | die 416.880 x 208.440 um (2.000:1), core 407.808 x 204.120 um, 46.31% with taps at the floorplan | `make check-utilization` |
-| Setup at SS, both modes | met at 1.06 GHz | +60.7 ps func, +111.7 ps shift | sign-off `slack` |
-| Hold at FF and SS, both modes | met with 5 ps uncertainty | +4.2 ps at FF, +6.6 ps at SS | sign-off `slack` |
-| Port skew | within sign-off's bars (47.2 ps) | 10.3 ps | sign-off `clocks` |
-| Clock-pin slew at TT | at most 60 ps | 33.1 ps | sign-off `clocks` |
-| Max transition | 120 ps | no pin over, worst 95.6 ps at SS | sign-off `electrical` |
-| SLVT share | at most 28% of cells | 6.93% | `make check-vt` |
+| Outline | 2:1, 46% at the start | die 416.880 x 208.440 um (2.000:1), core 407.808 x 204.120 um, 46.64% with taps and spares at the floorplan, 46.50% without spares | `make check-utilization` |
+| Setup at SS, both modes | met at 1.06 GHz | +52.0 ps func, +165.9 ps shift | sign-off `slack` |
+| Hold at FF and SS, both modes | met with 5 ps uncertainty | +3.9 ps at FF, +18.9 ps at SS | sign-off `slack` |
+| Port skew | within sign-off's bars (47.2 ps) | 11.6 ps | sign-off `clocks` |
+| Clock-pin slew at TT | at most 60 ps | 34.4 ps | sign-off `clocks` |
+| Max transition | 120 ps | no pin over, worst 97.1 ps at SS | sign-off `electrical` |
+| SLVT share | at most 28% of cells | 9.51% | `make check-vt` |
 | Scan chains | 16, 15 on clk_core and 1 on hclk | 16, every chain shifts | `make scan-shift` |
 | No control output unknown after reset | none | none | `make four-state` |
-| IR drop, static, fed at the parent's bumps | at most 3% a rail | 1.47% VDD, 1.95% VSS | sign-off `ir` |
+| IR drop, static, fed at the parent's bumps | at most 3% a rail | 1.40% VDD, 2.02% VSS | sign-off `ir` |
 | DRC | no marker beyond a stock block's classes | none | sign-off `drc` |
 | LVS, routing, antennas | clean | clean, no router marker, no antenna rules in the kit | sign-off |
 | Equivalence of the routed netlist with the RTL | proved | proved | sign-off `equiv` |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30, 20 of 20 | sign-off `mutants` |
-| Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | sign-off `coverage` |
-| Power at the workload, typical corner | at most 170 mW | 158.9 mW, 110.2 mW of it in the macros and 44.1 mW of that in their clock pins | sign-off `power`, runs/019 |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20; the survivor (bit 1 of the port slice's skip history inverted) fails `make delivery-gap` | sign-off `mutants`, `make delivery-gap-selftest` |
+| Coverage | 90% of lines and branches | 100% of lines, 100% of branches | sign-off `coverage` |
+| Power at the workload, typical corner | at most 170 mW | 159.5 mW, 110.2 mW of it in the macros | sign-off `power` |
 
 The first estimate of the power, 103 to 123 mW, left out the macros' own
 Liberty power. Each macro clock pin charges 1.345 pJ on every edge, whatever
 the macro's enables, which was 79.8 mW over the 28 pins in release 1.0
 (runs/018). The specification derives the power by class.
 
-The routed base holds 102,757 cells, 31,611 more than synthesis gave, and
-1,338 of them are hold buffers. Taps and end caps are 7,304 of them. In
-release 1.0, with 101,526 cells, `make growth` placed the 31,487 buffers and
-inverters that the flow added and kept: 6,730 on SRAM pins, 6,682 on the
-return buses and crossbars, 3,903 on wide selects, 3,598 on port paths, 4,339
-in the scan network, 1,369 in the clock tree and 4,866 elsewhere
-(runs/011-cell-growth-and-hold.rst). The limits' `cells` figure is the
-planned size for the size check of the synthesized netlist, not a bound on
-routed cells.
+The routed base holds 104,619 cells, 32,661 more than synthesis gave, 988 of
+them spares. Taps and end caps are 7,304 more. In release 1.0, with 101,526
+cells, `make growth` placed the 31,487 buffers and inverters that the flow
+added and kept: 6,730 on SRAM pins, 6,682 on the return buses and crossbars,
+3,903 on wide selects, 3,598 on port paths, 4,339 in the scan network, 1,369 in
+the clock tree and 4,866 elsewhere (runs/011-cell-growth-and-hold.rst). The
+limits' `cells` figure is the planned size for the size check of the
+synthesized netlist, not a bound on routed cells.
 
-The change order is a script on the routed base. One round added 160 cells and
-resized 77, and left the rest of the layout as it was (runs/019).
+The change order is a script on the routed base. Its sessions added 1,291
+cells and resized 26, and left the rest of the layout as it was (runs/025).
 
 | Target of the change order | Specification | Measured | Run |
 |---|---|---|---|
-| Hold at FF and SS with 10 ps uncertainty, both modes | met | +2.0 ps at FF, +13.4 ps at SS | sign-off `slack` |
-| Max transition | 90 ps | 84.4 ps at SS | sign-off `electrical` |
-| Setup at SS, both modes | stays met | +60.7 ps func, +111.7 ps shift | sign-off `slack` |
-| Instances added, resized or moved | at most 3% (3,082 cells) | 278 as sign-off counts them (160 added, 77 resized, 41 moved), 237 distinct cells, since the 41 moved are resized ones | sign-off `frozen`, `goals` |
+| Hold at FF and SS with 10 ps uncertainty, both modes | met | +6.0 ps at FF, +17.9 ps at SS | sign-off `slack` |
+| Max transition | 90 ps | 85.7 ps at SS | sign-off `electrical` |
+| Setup at SS, both modes | stays met | +51.9 ps func, +165.9 ps shift | sign-off `slack` |
+| Instances added, resized or moved | at most 3% | 1,321 as sign-off counts them (1,291 added, 26 resized, 4 of those also moved), against a goal of 3,066 (3% of the base of runs/022; 3% of this base's 103,631 cells without spares is 3,108) | sign-off `frozen`, `goals` |
 | RTL, pins, macro placement, clock tree | frozen | unchanged | sign-off `frozen`, `make check-eco` |
-| Hold buffers | under 10% of cell area | 0.70% | `make check-eco` |
-| Equivalence with the frozen RTL | proved | proved | sign-off `equiv`, `rtl`, and the equivalence tool |
-| Every target of the base | as above | met; IR drop, power, clock-pin slew and port skew equal the base's, SLVT 6.92%, every scan chain shifts | sign-off, `make checks` |
+| Hold buffers | under 10% of cell area | 1.28% | `make check-eco` |
+| Equivalence with the frozen RTL | proved | proved | sign-off `equiv`, `rtl` |
+| Every target of the base | as above | met; IR drop, clock-pin slew and port skew equal the base's, power 159.5 mW, SLVT 9.40%, every scan chain shifts | sign-off, `make checks` |
 
 Open items, none of them a target of the specification:
 
@@ -148,19 +155,20 @@ Open items, none of them a target of the specification:
   first reset cycle (finding F12), and 2,000 of 2,000 seeds then pass.
 - Release 1.2 is recorded, not released: the release run from a clean
   checkout, which rebuilds every layout and compares its figures with the
-  record, has not been made (runs/024).
-- The metal-only change's worst slew, 88.2 ps against 90 ps at SS, is on one
-  of its own nets: bank 2's sweep test into the `INVx3` of cluster 13, a
-  23.7 um net. The mapping's load limit is lumped and does not see wire
-  resistance, so a later change on that net has 1.8 ps left (runs/023).
-- With MODE bit 0 set, the metal-only change draws 175.9 mW at the workload,
-  over the 170 mW that the power goal allows with the bit clear (runs/023).
+  record, has not been made (runs/025).
+- With MODE bit 0 set, the metal-only change draws 176.7 mW at the workload,
+  over the 170 mW that the power goal allows with the bit clear (runs/025).
 - Sign-off's mutant draw put no mutant in the MODE logic of the patched RTL;
   hand mutants of it stand in, and those that shift timing inside the window
   that the interface allows are not caught.
-- The base's hold at SS fell from +18.6 ps in release 1.0 to +6.6 ps, on a
-  scan link from bank 3's sweep state to a miss entry of bank 2. It is above
-  the 5 ps of uncertainty, and the change order keeps +13.4 ps with 10 ps.
+- A port that holds `rsp_ready` low keeps the miss entries of its own misses
+  busy until it takes their sectors, and enough of them fill a bank's table,
+  which then closes that bank to lookups from every port. Other ports'
+  deliveries are not held back.
+- The locked bench's `+test=review +seed=2` fails R7 with a hit latency of 10
+  cycles: it counts a grant held by the miss-entry reservation, which the
+  specification counts apart (finding D3). The bench runs the default seed,
+  which passes, and it is locked, so the case is listed, not mended.
 
 ## Using the repository
 
