@@ -177,8 +177,8 @@ netlists, which ``make signoff`` also runs, were not run here; sign-off's
 ``equiv`` and ``rtl`` proved both.
 
 CI (``.ci/run`` in a fresh clone with an empty HOME) passed at commit
-``7c1ca48`` in 537 s, with the coverage checks of the RTL and of the patched
-RTL and the delivery gap test.
+``7c1ca48`` in 537 s and at ``cffe212`` in 525 s, with the coverage checks of
+the RTL and of the patched RTL and the delivery gap test.
 
 The release run, ``make -j 8 signoff`` from a clean checkout with the release
 bars, has not been made for these layouts.

@@ -207,19 +207,20 @@ equivalence tools are described in [tools/README.rst](tools/README.rst).
 | `scripts/reset_seeds.sh` | the reset run from 2,000 random start states, eight at a time, outside CI |
 | `make signoff` | builds the three revisions to GDS and the views, runs the project checks of each and the whole sign-off of each with the release bars (`signoff/tex_l15.toml`, `signoff/tex_l15_eco.toml`, `signoff/tex_l15_meco.toml`), outside CI (`SIGNOFF_BARS=--record` records the figures in runs/signoff.csv instead, `SIGNOFF_ARGS` holds the thread count) |
 
-A clean CI run (`.ci/run` in a fresh clone with an empty HOME) took 12
-minutes on this machine at commit `c90555f` (690 s, with the patched bench of
-the metal-only change and the spare coverage check; 18 minutes at `62f8ccc`
-while layout runs shared the machine). It runs `make ci` with three jobs, so
-that the bench with the mutants runs beside the flow, and the early sign-off
-of the placed DEF takes most of it. It stops at once when less than 10 GB is
-free for `build/`, since the equivalence proof ends undecided on a full disk.
-`make -j 8 signoff` from a clean checkout took 150 minutes for the two
-revisions of release 1.1 (runs/020), about 110 of them in the two sign-off
-runs. Release 1.2 adds a third; its record run's three sign-off runs took 63,
-about 60 and about 65 minutes one after the other (runs/024). Sign-off runs
+A clean CI run (`.ci/run` in a fresh clone with an empty HOME) took 9
+minutes on this machine at commit `cffe212` (525 s, with the coverage checks of
+the RTL and of the patched RTL of the metal-only change, the patched bench, the
+spare coverage check and the delivery gap test). It runs `make ci` with three
+jobs, so that the bench with the mutants and coverage runs beside the flow,
+and the early sign-off of the placed DEF takes most of it. It stops at once
+when less than 10 GB is free for `build/`, since the equivalence proof ends
+undecided on a full disk. `make -j 8 signoff` from a clean checkout took 150
+minutes for the two revisions of release 1.1 (runs/020), about 110 of them in
+the two sign-off runs. Release 1.2 adds a third; its record run's sign-off
+runs took about 45 minutes for the base alone and about 48 and 55 for the
+change order and the metal-only change side by side (runs/025). Sign-off runs
 side by side need memory: four at once on this machine's 47 GB had one killed
-(runs/023).
+(runs/023), and so did three heavy runs at once (runs/025).
 
 `make` with no target builds to GDS and the hand-off views and draws both
 pictures. Everything is rebuilt from committed files into `build/`.
