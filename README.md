@@ -44,9 +44,8 @@ Release 1.1 is `make -j 8 signoff` from a clean checkout of commit
 `e966077`. It rebuilt both revisions to GDS and the hand-off views,
 passed every project check on both, and ran sign-off with the release bars on
 each, with every recorded figure equal to runs/signoff.csv, which the record
-run of commit `4c33325` wrote. CI passed at that commit in 884 s. Every
-figure below comes from run 020 unless the table names another run. What
-changed from release 1.0 is in the specification's sections "Clock gates",
+run of commit `4c33325` wrote. CI passed at that commit in 884 s. Its
+figures are in run 020. What changed from release 1.0 is in the specification's sections "Clock gates",
 "Power at the workload" and "Clock tree", and in runs/018 to 020.
 
 Release 1.2 is recorded on main and not yet released. It mends the delivery
