@@ -396,10 +396,16 @@ module tex_l15_tb;
     l2_held_id = l2_req_id;
   endtask
 
-  // Estimate the busy miss entries of a bank: reads out, and fills until their targets are answered.
+  // Estimate the busy miss entries of a bank: open requests that can miss, reads out, and fills until
+  // their targets are answered.
+  // A miss allocates its entry at E5, before its read leaves the L2 queue, so open requests for sectors
+  // that are not resident count too.
   function automatic int busy_entries(int bank);
     int count;
     count = 0;
+    foreach (board.pending[k]) begin
+      if (!board.pending[k].resident && bank_of(board.pending[k].address) == bank) count++;
+    end
     foreach (l2.outstanding[i]) begin
       if (int'(l2.outstanding[i].id[5:4]) == bank) count++;
     end
@@ -1440,6 +1446,9 @@ module tex_l15_tb;
     logic [31:0] held_miss;
     logic [31:0] other_miss;
     logic [31:0] shared_miss;
+    logic [31:0] resident_hit;
+    longint unsigned base1;
+    longint unsigned base2;
     bit answered;
 
     // fill port 0's return storage with hits while its own miss on bank 1 waits to be delivered
@@ -1477,6 +1486,32 @@ module tex_l15_tb;
     if (!answered) fail("port 1's target in a miss entry waited 1000 cycles behind the entry's target on port 0, which holds rsp_ready low");
     source[0].ready_percent = 100;
     drain("isolation, shared entry");
+
+    // port 0's own misses take every entry of bank 1 while its credits go to hits that it does not take
+    $display("Delivery isolation: port 0 holds rsp_ready low with its own misses in every entry of bank 1");
+    resident_hit = sector_address(23'h00904, 6'd14, 1, 0);
+    source[1].queue.push_back(resident_hit);
+    drain("isolation, own misses warm-up");
+    l2.hold_all = 1'b1;
+    source[0].ready_percent = 0;
+    for (int k = 0; k < MISS_ENTRIES; k++) source[0].queue.push_back(sector_address(23'h00910 + 23'(k), 6'(20 + k), 1, 0));
+    cycles(40);
+    repeat (11) source[0].queue.push_back(held_hit);
+    cycles(60);
+    l2.hold_all = 1'b0;
+    cycles(200);
+    base1 = responses[1];
+    base2 = responses[2];
+    source[1].queue.push_back(resident_hit);
+    source[1].queue.push_back(sector_address(23'h00920, 6'd30, 1, 0));
+    source[2].queue.push_back(resident_hit);
+    source[2].queue.push_back(sector_address(23'h00921, 6'd31, 3, 0));
+    wait_response_count(1, base1 + 2, 1000, answered);
+    if (!answered) fail("port 1's hit and miss on bank 1 waited 1000 cycles while port 0, which holds rsp_ready low, had its own misses in every entry of bank 1");
+    wait_response_count(2, base2 + 2, 1000, answered);
+    if (!answered) fail("port 2's hit on bank 1, and its request to bank 3 behind it, waited 1000 cycles while port 0, which holds rsp_ready low, had its own misses in every entry of bank 1");
+    source[0].ready_percent = 100;
+    drain("isolation, own misses");
   endtask
 
   task automatic run_review();
