@@ -595,7 +595,11 @@ Finding D1 was found in the RTL of release 1.2 after its record run. The mend
 changes the return path's flow control, so it was reviewed by a reviewer who
 had no part in it and read the statement of work, the changed sections and the
 RTL. Findings D2 and D3 come from that review, which also ran a
-credit-conservation monitor beside the bench.
+credit-conservation monitor beside the bench. Finding D4 was found in the
+mended RTL. Its fix adds the replay slots, and a second reviewer with no part
+in it reviewed the fix in the same way, with monitors of credits, targets and
+replay slots and a stress run of one to three stalled ports. Finding D5 comes
+from that review.
 
 .. list-table::
    :header-rows: 1
@@ -614,10 +618,11 @@ credit-conservation monitor beside the bench.
        enough such misses every entry of bank 1 stays busy and the bank closes
        to every port.
      - serious
-     - A port flags itself blocked when it has neither a free nor a reserved
-       credit. A bank offers a blocked port nothing and withdraws a standing
-       offer to it, an entry hands out its first target whose port is not
-       blocked, and a port keeps one credit for a delivery that waits for it.
+     - A port flags itself blocked when it has no free, reserved or kept
+       credit. A bank offers a blocked port no delivery and withdraws a
+       standing delivery offer to it, so the register serves other targets
+       (the blocked port takes its own sectors back as replays, finding D4),
+       and a port keeps one credit for a delivery that waits for it.
      - ``+test=review`` (the two delivery isolation cases)
    * - D2
      - A bank loads an offer for port 1 in the cycle that port 1 spends its
@@ -638,6 +643,37 @@ credit-conservation monitor beside the bench.
        lookups, which the specification counts apart from the hit latency, but
        the bench counts only entries with an L2 read issued or a fill landed.
      - minor
-     - None in the design. The bench is locked as released, and the seeds it
-       runs (review at its default seed) set the sample aside.
-     - not covered; the failing seed is listed here
+     - None in the design. The bench's estimate of busy entries also counts
+       open requests for sectors that are not resident, since a miss takes
+       its entry before its L2 read leaves, so such a sample is set aside.
+     - ``make review-seed-2`` in CI
+   * - D4
+     - Port 0 holds ``rsp_ready`` low and misses on six sectors of bank 1, and
+       each miss gives its credit back at E4. It then spends its nine credits
+       on hits. When the fills land their deliveries wait for port 0's
+       credits, all six entries of bank 1 stay busy, and the bank's
+       reservation closes it to every port: port 1's hit and miss on bank 1,
+       and port 2's request to bank 3 queued behind its hit on bank 1, are not
+       answered while port 0 stays stalled.
+     - serious
+     - Each miss is promised one of its port's six replay slots, or keeps its
+       credit when all six are promised. A blocked port is offered its
+       waiting sectors as replays: it takes address and ID into a slot, the
+       entry drops the target and frees, and the port looks the request up
+       again once it has a credit. A replay's lookup is not counted.
+     - ``+test=review`` (the third delivery isolation case); ``make
+       replay-queue`` and its self-test, which fails on a port slice that
+       writes every replay into its first slot
+   * - D5
+     - The first form of the fix also told the banks which ports had a replay
+       slot promised, masked the targets of a blocked port without one, and
+       withdrew a replay offer to it. A blocked port has no free, reserved or
+       kept credit, so each target it has in the banks holds a promised slot,
+       and a blocked port without one has no target. The mask and the
+       withdrawal never acted in any run, which makes them logic that serves
+       no function.
+     - minor
+     - The signal, the mask and the withdrawal term were removed before
+       layout. An entry hands out its lowest pending target.
+     - the review's monitors over review, workload, random, cases, resets and
+       its stress runs, which the repository does not keep (runs/026)

@@ -125,20 +125,30 @@ skips a grant again when the next offer finds no gap on its way, so that offer
 enters within six cycles. A port takes at most one delivery every 3 cycles, and one every 7
 cycles while it streams hits. A delivery never delays a hit.
 
-A delivery waits only for a credit of its own port. A bank offers nothing to a
-port that has neither a free credit nor a reserved one, and withdraws an offer
-standing to it, so that its other targets and other ports' deliveries go first.
-The targets of one miss entry are delivered in the order of their ports'
-credits. While a bank has a delivery for a port, that port is granted only
-while it has a second credit, so the delivery gets the first credit that frees.
-A port that holds ``rsp_ready`` low therefore never delays another port's
-deliveries. Its own misses keep their miss entries busy until it takes their
-sectors, and enough of them can fill a bank's table, which then closes that
-bank to lookups from every port (section "Hit latency and throughput").
+A grant takes a credit. A hit gives it back at its response handshake. A miss
+gives it back when the bank reports the miss at E4, in time for a grant in the
+next cycle, and is promised one of the port's six replay slots instead. A miss
+that finds all six slots promised keeps its credit, and the port's next
+delivery uses that credit before any other.
 
-A grant takes a credit. A hit gives it back at its response handshake, and a
-miss when the bank reports the miss at E4, in time for a grant in the next
-cycle.
+A delivery waits only for a credit of its own port. A port is blocked when it
+has no free, reserved or kept credit. A bank offers a blocked port no delivery
+and withdraws one that stands to it, so that the entry's other targets and
+other ports' deliveries go first. It offers such a port its waiting sectors as
+replays instead. The port takes the request's address and ID into a replay
+slot, and the miss entry drops the target. When the port has a credit again,
+it looks the request up again ahead of its input FIFO, and the response comes
+as for any request, from a hit, or from a new miss if the line has been
+replaced or its fill was poisoned in the meantime. A miss entry hands out its
+targets lowest first, each as a delivery or, to a blocked port, as a replay.
+While a bank has a delivery for a port, that port is granted only while it has
+a second credit, so the delivery gets the first credit that frees.
+
+A port that holds ``rsp_ready`` low therefore never delays another port's
+responses. Each of its waiting sectors goes into its return storage or back to
+it as a replay, so it keeps no miss entry busy and holds no bank's delivery
+register, and its replays take lookup slots only once it takes responses again.
+
 
 Invalidation port
 -----------------
@@ -233,7 +243,8 @@ edge to its response's handshake edge with ``rsp_ready`` high. It is 9 cycles
 for a request that hits and is granted in the cycle after its handshake. A
 request can wait for its grant because another port was granted its bank, or
 because the bank gave the slot to a fill, a walk or a sweep, or held lookups
-for its miss-entry reservation. These waits are counted separately and are not
+for its miss-entry reservation, or because a replay of its own port went
+first. These waits are counted separately and are not
 part of the hit latency. The bench reports the largest hit latency it sees as
 ``FIGURE hit_latency_cycles``, which must be at most 9.
 
@@ -251,7 +262,8 @@ high, the block returns four sectors a cycle. The bench measures
 it must be at least 3.98.
 
 Each bank grants one lookup a cycle, in round-robin order over the ports that
-have a request for it at the head of their FIFO and a free credit. A bank gives
+have a request for it at their head and a free credit. A port's head is its
+oldest replay, or the head of its FIFO when no replay waits. A bank gives
 its pipeline slots in this order:
 
 #. initialization and sweeps, which take every slot while they run,
@@ -492,9 +504,11 @@ in the core before its OKAY response.
 Unused bits read 0, and a write to STATUS is ignored. Every other word address
 is unmapped.
 
-The counters sum all four banks and wrap at 2^32. Each lookup of a request is
-counted once, in ``HITS`` or in ``MISSES``. Walks, fills and sweeps are not
-lookups, and ways dropped by a sweep are not counted in ``STALE_DROPS``.
+The counters sum all four banks and wrap at 2^32. Each request is counted once,
+by its first lookup, in ``HITS`` or in ``MISSES``. The lookup of a replay
+(section "L1 ports") is not counted, nor is a line that it drops. Walks, fills
+and sweeps are not lookups, and ways dropped by a sweep are not counted in
+``STALE_DROPS``.
 ``UNEXPECTED_FILLS`` counts both the fills that the L2 interface drops for a
 bad ID and those that a bank drops. A read can miss the events of the last two
 cycles before its access. A write of any value clears a counter. A clearing
@@ -695,8 +709,11 @@ resource, or states that the order is free.
        skipped grant.
    * - Deliveries to a port without credits and to another port, from one bank
        or one miss entry
-     - The other port's delivery goes out. The first waits for a credit of its
-       own port.
+     - The other port's delivery goes out. The first goes back to its port as a
+       replay, and its entry frees once it has no other target.
+   * - A replay against a replacement of its line or a post
+     - The replay's lookup is an ordinary lookup. It hits, or misses and reads
+       the L2 again.
    * - Responses of one port
      - Any order.
    * - A counter write against a counted event

@@ -46,7 +46,7 @@
            if (word == WORD_COUNTERS + 10'(i)) begin
 --- a/rtl/tex_l15.sv
 +++ b/rtl/tex_l15.sv
-@@ -159,6 +159,7 @@
+@@ -164,6 +164,7 @@
    logic [31:0]                           seed1;
    logic                                  command_busy;
    logic                                  sweep_command;
@@ -54,7 +54,7 @@
  
    // registers
    logic [THRESHOLD_W-1:0]                threshold;
-@@ -303,6 +304,7 @@
+@@ -316,6 +317,7 @@
        .sweep_all          (sweep_all),
        .sweep_busy         (sweep_busy[b]),
        .threshold          (threshold),
@@ -62,7 +62,7 @@
        .seed0              (seed0),
        .seed1              (seed1),
        .init_busy          (init_busy[b]),
-@@ -408,6 +410,7 @@
+@@ -423,6 +425,7 @@
      .staging_seed0      (staging_seed0),
      .staging_seed1      (staging_seed1),
      .sweep_command      (sweep_command),
@@ -72,7 +72,7 @@
      .walk_active        (walk_active),
 --- a/rtl/tex_l15_bank.sv
 +++ b/rtl/tex_l15_bank.sv
-@@ -58,6 +58,7 @@
+@@ -61,6 +61,7 @@
    input  logic                    sweep_all,
    output logic                    sweep_busy,
    input  logic [THRESHOLD_W-1:0]  threshold,
@@ -80,7 +80,7 @@
    input  logic [31:0]             seed0,
    input  logic [31:0]             seed1,
  
-@@ -173,6 +174,7 @@
+@@ -179,6 +180,7 @@
    logic                      compare_in_range;
    logic [FILTER_BITS-1:0]    compare_mask;
    logic                      compare_forward;
@@ -88,7 +88,7 @@
    logic                      compare_tags;
    logic                      compare_fill;
    logic [WAYS*WORD_W-1:0]    tag_read_word;
-@@ -529,6 +531,12 @@
+@@ -539,6 +541,12 @@
      compare_forward <= channel_forward;
    end
  
@@ -101,7 +101,7 @@
    assign compare_tags = compare_valid & ((compare_kind == SLOT_LOOKUP) | (compare_kind == SLOT_FILL));
    assign compare_fill = compare_kind == SLOT_FILL;
  
-@@ -555,7 +563,7 @@
+@@ -565,7 +573,7 @@
        line_present[w] = tag_match[w] & (|way_valid[w]);
        way_empty[w] = ~(|way_valid[w]);
        line_stale[w] = (compare_in_range & (way_epoch[w] < bank_epoch))
@@ -110,7 +110,7 @@
      end
    end
  
-@@ -791,7 +799,7 @@
+@@ -803,7 +811,7 @@
  
    // Drop a stale way, and set the epoch of every way to 0
    assign test_positive = ((filter_bits & test_mask) == test_mask);
@@ -119,7 +119,7 @@
  
    // Decode the way with constant part selects
    // A part select at a variable offset reads back as a shift with signed offsets, which the
-@@ -834,9 +842,10 @@
+@@ -846,9 +854,10 @@
    // Open the tag write clocks on a superset of the writes
    // The write stays at the end of the compare cycle, so the gate cannot wait for
    // the tag match. It opens for a fill, and for a lookup that a post can drop,

@@ -370,7 +370,7 @@
        end
      end
      l2_held = l2_req_valid === 1'b1 && l2_req_ready !== 1'b1 && rst_core_n === 1'b1;
-@@ -431,6 +463,7 @@
+@@ -437,6 +469,7 @@
          if (core_port_closed()) fail($sformatf("port %0d accepted a request while the core is in reset or initialization", p));
          record = board.request(p, req_id[p], req_addr[p], cycle, rst_core_n !== 1'b1);
          handshakes[p]++;
@@ -378,7 +378,7 @@
          bank = bank_of(req_addr[p]);
          conflict = 1'b0;
          for (int q = 0; q < PORTS; q++) begin
-@@ -489,8 +522,29 @@
+@@ -495,8 +528,29 @@
      end
    endtask
  
@@ -408,7 +408,7 @@
      for (int p = 0; p < PORTS; p++) begin
        if (req_valid[p] !== 1'b1 || req_ready[p] === 1'b1) begin
          if (source[p].next(random, address)) begin
-@@ -616,6 +670,7 @@
+@@ -622,6 +676,7 @@
      if (ahb_queue.size() > 0 && !random.chance(ahb_gap_percent)) address_op = ahb_queue.pop_front();
      if (address_op != null) begin
        address_time = $realtime;
@@ -416,7 +416,7 @@
        ahb_hsel <= address_op.select;
        ahb_haddr <= address_op.address;
        ahb_htrans <= address_op.idle ? HTRANS_IDLE : HTRANS_NONSEQ;
-@@ -660,6 +715,7 @@
+@@ -666,6 +721,7 @@
          data_op.rdata = ahb_hrdata;
          data_op.error = data_to_dut && ahb_hresp === 1'b1;
          data_op.done = 1'b1;
@@ -424,7 +424,7 @@
          if (data_to_dut && (ahb_hresp === 1'bx || (!data_op.write && !data_op.error && $isunknown(ahb_hrdata)))) fail("AHB response or read data unknown");
          if (data_op.idle && (data_op.error || data_op.waits != 0)) fail("IDLE transfer did not get a zero-wait OKAY");
        end
-@@ -688,6 +744,7 @@
+@@ -694,6 +750,7 @@
    endtask
  
    always @(posedge hclk) begin
@@ -432,7 +432,7 @@
      if (hresetn !== 1'b1) begin
        ahb_low_edges++;
        ahb_abort();
-@@ -706,6 +763,7 @@
+@@ -712,6 +769,7 @@
        hresetn <= 1'b1;
        ahb_drive_address();
      end
@@ -440,7 +440,7 @@
    end
  
    // test steps
-@@ -728,7 +786,7 @@
+@@ -734,7 +792,7 @@
        if (registers.is_storage(address)) begin
          logic [31:0] value;
          logic [31:0] written;
@@ -449,7 +449,7 @@
          reg_read(address, value);
          if (value !== registers.storage_value(address) && value !== written) fail($sformatf("register %h reads %h after an aborted write", address, value));
          registers.write(address, value);
-@@ -1013,6 +1071,7 @@
+@@ -1019,6 +1077,7 @@
      longint unsigned posts_base;
      longint unsigned unexpected_base;
      real rate;
@@ -457,7 +457,7 @@
  
      // build a working set of 32 lines in each bank and fresh lines for misses
      $display("workload: warming up 32 lines in each bank");
-@@ -1028,6 +1087,13 @@
+@@ -1034,6 +1093,13 @@
      posts_base = posts_accepted;
      unexpected_base = unexpected_sent;
  
@@ -471,7 +471,7 @@
      // stream hits with a miss in about a thousand requests
      $display("workload: four ports streaming with rsp_ready high");
      for (int p = 0; p < PORTS; p++) source[p].fresh_per_mille = 1;
-@@ -2119,6 +2185,7 @@
+@@ -2154,6 +2220,7 @@
      $display("ahb: values after reset");
      reg_expect(REG_CONTROL, 32'h0);
      reg_expect(REG_STATUS, 32'h0);
@@ -479,7 +479,7 @@
      check_storage_registers();
      for (logic [11:0] address = REG_HITS; address <= REG_UNEXPECTED_FILLS; address += 4) reg_expect(address, 32'h0);
  
-@@ -2132,8 +2199,16 @@
+@@ -2167,8 +2234,16 @@
      reg_write(REG_STATUS, 32'hFFFF_FFFF);
      reg_expect(REG_STATUS, 32'h0);
  
@@ -497,7 +497,7 @@
      foreach (unmapped[i]) begin
        reg_write(unmapped[i], random.next());
        reg_expect(unmapped[i], 32'h0);
-@@ -2399,6 +2474,599 @@
+@@ -2434,6 +2509,599 @@
      murphi_sweep_in_walk();
    endtask
  
@@ -1097,7 +1097,7 @@
    // Run watchdog
    initial begin
      int unsigned limit_us;
-@@ -2426,6 +3094,9 @@
+@@ -2461,6 +3129,9 @@
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
      random = new(64'(seed) * 64'd7919 + 64'd17);
      l2.random = random;
@@ -1107,7 +1107,7 @@
      for (int p = 0; p < PORTS; p++) source[p] = new(p);
      $display("run %s, seed %0d, core clock %0.4f ns", test_name, seed, core_period);
  
-@@ -2434,17 +3105,27 @@
+@@ -2469,17 +3140,27 @@
      rst_core_n = 1'b1;
      wait_ports_open();
  

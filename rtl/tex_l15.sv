@@ -104,9 +104,11 @@ module tex_l15
   logic [NUM_PORTS-1:0]                  head_valid;
   logic [NUM_PORTS-1:0][ADDR_W-1:0]      head_addr;
   logic [NUM_PORTS-1:0][ID_W-1:0]        head_id;
+  logic [NUM_PORTS-1:0]                  head_replay;
   logic [NUM_PORTS-1:0]                  head_grant;
   logic [NUM_PORTS-1:0]                  hit_valid;
   logic [NUM_PORTS-1:0]                  offer_valid;
+  logic [NUM_PORTS-1:0]                  offer_replay;
   logic [NUM_PORTS-1:0]                  offer_take;
   logic [NUM_PORTS-1:0]                  port_wanted;
   logic [NUM_PORTS-1:0]                  port_blocked;
@@ -118,6 +120,7 @@ module tex_l15
   logic [NUM_BANKS-1:0]                  lkp_valid;
   logic [NUM_BANKS-1:0][1:0]             lkp_port;
   logic [NUM_BANKS-1:0][ID_W-1:0]        lkp_id;
+  logic [NUM_BANKS-1:0]                  lkp_replay;
   logic [NUM_BANKS-1:0][ADDR_W-1:0]      lkp_addr;
   logic [NUM_BANKS-1:0]                  lookup_open;
   logic [NUM_BANKS-1:0]                  ret_valid;
@@ -127,6 +130,7 @@ module tex_l15
   logic [NUM_BANKS-1:0]                  miss_valid;
   logic [NUM_BANKS-1:0][1:0]             miss_port;
   logic [NUM_BANKS-1:0]                  dlv_valid;
+  logic [NUM_BANKS-1:0]                  dlv_replay;
   logic [NUM_BANKS-1:0][1:0]             dlv_port;
   logic [NUM_BANKS-1:0][ID_W-1:0]        dlv_id;
   logic [NUM_BANKS-1:0][DATA_W-1:0]      dlv_data;
@@ -232,11 +236,13 @@ module tex_l15
       .head_valid  (head_valid[p]),
       .head_addr   (head_addr[p]),
       .head_id     (head_id[p]),
+      .head_replay (head_replay[p]),
       .head_grant  (head_grant[p]),
       .hit_valid   (hit_valid[p]),
       .dlv_wanted  (port_wanted[p]),
       .dlv_blocked (port_blocked[p]),
       .dlv_offer   (offer_valid[p]),
+      .dlv_replay  (offer_replay[p]),
       .dlv_take    (offer_take[p]),
       .return_id   (return_id[p]),
       .return_data (return_data[p]),
@@ -251,11 +257,13 @@ module tex_l15
     .head_valid  (head_valid),
     .head_addr   (head_addr),
     .head_id     (head_id),
+    .head_replay (head_replay),
     .head_grant  (head_grant),
     .lookup_open (lookup_open),
     .lkp_valid   (lkp_valid),
     .lkp_port    (lkp_port),
     .lkp_id      (lkp_id),
+    .lkp_replay  (lkp_replay),
     .lkp_addr    (lkp_addr)
   );
 
@@ -269,6 +277,7 @@ module tex_l15
       .lkp_valid          (lkp_valid[b]),
       .lkp_port           (lkp_port[b]),
       .lkp_id             (lkp_id[b]),
+      .lkp_replay         (lkp_replay[b]),
       .lkp_addr           (lkp_addr[b]),
       .lookup_open        (lookup_open[b]),
       .ret_valid          (ret_valid[b]),
@@ -278,12 +287,13 @@ module tex_l15
       .miss_valid         (miss_valid[b]),
       .miss_port          (miss_port[b]),
       .dlv_valid          (dlv_valid[b]),
+      .dlv_replay         (dlv_replay[b]),
       .dlv_port           (dlv_port[b]),
       .dlv_id             (dlv_id[b]),
       .dlv_data           (dlv_data[b]),
       .dlv_ready          (dlv_ready[b]),
       .dlv_wanted         (dlv_wanted[b]),
-      .port_blocked      (port_blocked),
+      .port_blocked       (port_blocked),
       .l2r_valid          (l2r_valid[b]),
       .l2r_addr           (l2r_addr[b]),
       .l2r_entry          (l2r_entry[b]),
@@ -330,11 +340,13 @@ module tex_l15
     .dlv_port    (dlv_port),
     .dlv_id      (dlv_id),
     .dlv_data    (dlv_data),
+    .dlv_replay  (dlv_replay),
     .dlv_ready   (dlv_ready),
     .dlv_wanted  (dlv_wanted),
     .port_wanted (port_wanted),
     .hit_valid   (hit_valid),
     .offer_valid (offer_valid),
+    .offer_replay(offer_replay),
     .offer_take  (offer_take),
     .return_id   (return_id),
     .return_data (return_data),

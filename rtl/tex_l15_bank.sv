@@ -12,6 +12,7 @@ module tex_l15_bank
   input  logic                    lkp_valid,
   input  logic [1:0]              lkp_port,
   input  logic [ID_W-1:0]         lkp_id,
+  input  logic                    lkp_replay,
   input  logic [ADDR_W-1:0]       lkp_addr,
   output logic                    lookup_open,
 
@@ -27,6 +28,7 @@ module tex_l15_bank
 
   // delivery from the miss table
   output logic                    dlv_valid,
+  output logic                    dlv_replay,
   output logic [1:0]              dlv_port,
   output logic [ID_W-1:0]         dlv_id,
   output logic [DATA_W-1:0]       dlv_data,
@@ -136,6 +138,7 @@ module tex_l15_bank
   logic                      front_valid;
   slot_kind_t                front_kind;
   logic [1:0]                front_port;
+  logic                      front_replay;
   logic [ID_W-1:0]           front_id;
   logic [ADDR_W-4:0]         front_line;
   logic                      front_sector;
@@ -152,6 +155,7 @@ module tex_l15_bank
   logic                      channel_valid;
   slot_kind_t                channel_kind;
   logic [1:0]                channel_port;
+  logic                      channel_replay;
   logic [ID_W-1:0]           channel_id;
   logic [TAG_W-1:0]          channel_tag;
   logic [SET_W-1:0]          channel_set;
@@ -166,6 +170,7 @@ module tex_l15_bank
   logic                      compare_valid;
   slot_kind_t                compare_kind;
   logic [1:0]                compare_port;
+  logic                      compare_replay;
   logic [ID_W-1:0]           compare_id;
   logic [TAG_W-1:0]          compare_tag;
   logic [SET_W-1:0]          compare_set;
@@ -206,6 +211,7 @@ module tex_l15_bank
   logic                      result_valid;
   slot_kind_t                result_kind;
   logic [1:0]                result_port;
+  logic                      result_replay;
   logic [ID_W-1:0]           result_id;
   logic [ADDR_W-4:0]         result_line;
   logic                      result_sector;
@@ -442,6 +448,7 @@ module tex_l15_bank
 
   always_ff @(posedge clk) begin
     front_port <= lkp_port;
+    front_replay <= lkp_replay;
     front_id <= lookup_take ? lkp_id : fill_id;
     front_line <= lookup_take ? lkp_addr[ADDR_W-1:SET_LSB] : table_write_line;
     front_sector <= lookup_take ? lkp_addr[0] : table_write_sector;
@@ -489,6 +496,7 @@ module tex_l15_bank
 
   always_ff @(posedge clk) begin
     channel_port <= front_port;
+    channel_replay <= front_replay;
     channel_id <= front_id;
     channel_tag <= front_line[ADDR_W-4:SET_W];
     channel_set <= front_line[SET_W-1:0];
@@ -520,6 +528,7 @@ module tex_l15_bank
 
   always_ff @(posedge clk) begin
     compare_port <= channel_port;
+    compare_replay <= channel_replay;
     compare_id <= channel_id;
     compare_tag <= channel_tag;
     compare_set <= channel_set;
@@ -656,6 +665,7 @@ module tex_l15_bank
 
   always_ff @(posedge clk) begin
     result_port <= compare_port;
+    result_replay <= compare_replay;
     result_id <= compare_id;
     result_line <= {compare_tag, compare_set};
     result_sector <= compare_sector;
@@ -664,11 +674,12 @@ module tex_l15_bank
   assign result_lookup = result_valid & (result_kind == SLOT_LOOKUP);
 
   // Return the miss credit and count the lookup
+  // The counters count each request once, so a replay's second lookup is left out.
   assign miss_valid = result_lookup & ~result_hit;
   assign miss_port = result_port;
-  assign ev_hit = result_lookup & result_hit;
-  assign ev_miss = result_lookup & ~result_hit;
-  assign ev_stale = result_lookup & result_stale;
+  assign ev_hit = result_lookup & result_hit & ~result_replay;
+  assign ev_miss = result_lookup & ~result_hit & ~result_replay;
+  assign ev_stale = result_lookup & result_stale & ~result_replay;
 
   // Hand misses to the table and finish allocation writes
   assign table_miss = result_lookup & ~result_hit;
@@ -950,12 +961,13 @@ module tex_l15_bank
     .fill_entry        (fill_entry),
     .fill_data         (fill_data),
     .dlv_valid         (dlv_valid),
+    .dlv_replay        (dlv_replay),
     .dlv_port          (dlv_port),
     .dlv_id            (dlv_id),
     .dlv_data          (dlv_data),
     .dlv_ready         (dlv_ready),
     .dlv_wanted        (dlv_wanted),
-    .port_blocked     (port_blocked),
+    .port_blocked      (port_blocked),
     .write_valid       (table_write_valid),
     .write_entry       (table_write_entry),
     .write_line        (table_write_line),

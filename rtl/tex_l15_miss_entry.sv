@@ -23,7 +23,6 @@ module tex_l15_miss_entry
   input  logic                poison,
 
   // delivery and allocation write
-  input  logic [NUM_PORTS-1:0] port_blocked,
   input  logic                deliver_take,
   input  logic                deliver_return,
   input  logic [$clog2(TARGETS)-1:0] return_slot,
@@ -40,7 +39,6 @@ module tex_l15_miss_entry
   output logic                full,
   output logic                write_pending,
   output logic                deliver_pending,
-  output logic                deliver_ready,
   output logic [NUM_PORTS-1:0] deliver_wanted,
   output logic [ADDR_W-4:0]   line,
   output logic                sector,
@@ -60,28 +58,20 @@ module tex_l15_miss_entry
   logic [COUNT_BITS-1:0] target_count;
   logic                  write_issued;
   logic                  release_entry;
-  logic [TARGETS-1:0]    target_open;
   logic [TARGETS-1:0]    first_pending;
   logic                  data_clock;
   logic [SLOT_BITS-1:0]  target_slot;
 
-  // Pass over targets whose port has no credit
-  // A target never waits behind another target's port, so a stalled port holds
-  // back its own deliveries alone.
-  always_comb begin
-    for (int t = 0; t < TARGETS; t++) begin
-      target_open[t] = target_pending[t] & ~port_blocked[target_port[t]];
-    end
-  end
-
   // Find the next target to deliver
+  // A blocked port takes its target back as a replay, so no target waits behind
+  // another target's port.
   always_comb begin
     first_pending = '0;
     deliver_port = target_port[0];
     deliver_id = target_id[0];
     deliver_slot = '0;
     for (int t = TARGETS - 1; t >= 0; t--) begin
-      if (target_open[t]) begin
+      if (target_pending[t]) begin
         first_pending = '0;
         first_pending[t] = 1'b1;
         deliver_port = target_port[t];
@@ -102,7 +92,6 @@ module tex_l15_miss_entry
   end
 
   assign deliver_pending = |target_pending;
-  assign deliver_ready = |target_open;
   assign full = (target_count == COUNT_BITS'(TARGETS));
 
   // Free after the last delivery and the allocation write

@@ -34,6 +34,7 @@ module tex_l15_miss_table
   input  logic [NUM_PORTS-1:0]    port_blocked,
   output logic [NUM_PORTS-1:0]    dlv_wanted,
   output logic                    dlv_valid,
+  output logic                    dlv_replay,
   output logic [1:0]              dlv_port,
   output logic [ID_W-1:0]         dlv_id,
   output logic [DATA_W-1:0]       dlv_data,
@@ -73,7 +74,6 @@ module tex_l15_miss_table
   logic [MISS_ENTRIES-1:0] full;
   logic [MISS_ENTRIES-1:0] write_pending;
   logic [MISS_ENTRIES-1:0] deliver_pending;
-  logic [MISS_ENTRIES-1:0] deliver_ready;
   logic [NUM_PORTS-1:0]    deliver_wanted [MISS_ENTRIES];
   logic [SLOT_W-1:0]       deliver_slot [MISS_ENTRIES];
   logic [LINE_W-1:0]       line [MISS_ENTRIES];
@@ -107,6 +107,8 @@ module tex_l15_miss_table
   logic [INDEX_W-1:0]      request_entry;
   logic                    deliver_load;
   logic                    withdraw;
+  logic [LINE_W-1:0]       deliver_line;
+  logic                    deliver_sector;
   logic [SLOT_W-1:0]       dlv_slot;
   logic [INDEX_W-1:0]      deliver_pick;
   logic [INDEX_W-1:0]      deliver_pointer;
@@ -157,7 +159,6 @@ module tex_l15_miss_table
       .fill_load      (fill_load[i]),
       .fill_data      (fill_data),
       .poison         (poison[i]),
-      .port_blocked   (port_blocked),
       .deliver_take   (deliver_take[i]),
       .deliver_return (deliver_return[i]),
       .return_slot    (dlv_slot),
@@ -172,7 +173,6 @@ module tex_l15_miss_table
       .full           (full[i]),
       .write_pending  (write_pending[i]),
       .deliver_pending(deliver_pending[i]),
-      .deliver_ready  (deliver_ready[i]),
       .deliver_wanted (deliver_wanted[i]),
       .line           (line[i]),
       .sector         (sector[i]),
@@ -324,14 +324,18 @@ module tex_l15_miss_table
     end
   end
 
-  // Withdraw an offer to a port without a credit
-  // The target goes back to its entry, so the register serves another port. A port
-  // takes an offer only with a reserved credit, so a withdrawal never meets a take.
-  assign withdraw = dlv_valid & port_blocked[dlv_port];
+  // Withdraw an offer of the wrong kind
+  // A port without a credit takes its waiting sector back as a replay of its request
+  // and looks it up again later, so that the entry can free. A delivery offer to a
+  // port that turns blocked, or a replay offer to one that no longer is, goes back
+  // to its entry and is offered again as the other kind. A port takes a delivery
+  // only with a reserved credit and a replay only while blocked, so a withdrawal
+  // never meets a take.
+  assign withdraw = dlv_valid & (dlv_replay ? ~port_blocked[dlv_port] : port_blocked[dlv_port]);
 
   // Load the delivery register
-  assign deliver_load = (~dlv_valid | dlv_ready | withdraw) & (|(landed & deliver_ready));
-  assign deliver_pick = rotate_pick(landed & deliver_ready, deliver_pointer);
+  assign deliver_load = (~dlv_valid | dlv_ready | withdraw) & (|(landed & deliver_pending));
+  assign deliver_pick = rotate_pick(landed & deliver_pending, deliver_pointer);
 
   always_comb begin
     deliver_take = '0;
@@ -363,16 +367,24 @@ module tex_l15_miss_table
       dlv_port <= deliver_port[deliver_pick];
       dlv_id <= deliver_id[deliver_pick];
       dlv_slot <= deliver_slot[deliver_pick];
+      dlv_replay <= port_blocked[deliver_port[deliver_pick]];
     end
   end
 
-  // Select the delivering entry's data
+  // Select the delivering entry's data, or its address for a replay
   always_comb begin
     dlv_data = '0;
+    deliver_line = '0;
+    deliver_sector = 1'b0;
     for (int i = 0; i < MISS_ENTRIES; i++) begin
       if (deliver_entry == INDEX_W'(i)) begin
         dlv_data = data[i];
+        deliver_line = line[i];
+        deliver_sector = sector[i];
       end
+    end
+    if (dlv_replay) begin
+      dlv_data[ADDR_W-1:0] = {deliver_line, 2'(BANK), deliver_sector};
     end
   end
 

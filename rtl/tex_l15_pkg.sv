@@ -14,6 +14,9 @@ package tex_l15_pkg;
   // return storage a port
   localparam int CREDITS = 9;
 
+  // replay slots a port, one for each entry of a bank
+  localparam int REPLAYS = MISS_ENTRIES;
+
   // bank geometry
   localparam int SETS = 64;
   localparam int WAYS = 4;

@@ -25,6 +25,7 @@ module tex_l15_port_slice
   output logic               head_valid,
   output logic [ADDR_W-1:0]  head_addr,
   output logic [ID_W-1:0]    head_id,
+  output logic               head_replay,
   input  logic               head_grant,
 
   // returns from the return crossbar
@@ -32,6 +33,7 @@ module tex_l15_port_slice
   input  logic               dlv_wanted,
   output logic               dlv_blocked,
   input  logic               dlv_offer,
+  input  logic               dlv_replay,
   output logic               dlv_take,
   input  logic [ID_W-1:0]    return_id,
   input  logic [DATA_W-1:0]  return_data,
@@ -42,6 +44,7 @@ module tex_l15_port_slice
   localparam int SLOTS = CREDITS - 2;
   localparam int SLOT_W = $clog2(SLOTS);
   localparam int CREDIT_W = $clog2(CREDITS + 1);
+  localparam int REPLAY_W = $clog2(REPLAYS + 1);
 
   // input queue
   logic              ready_reg;
@@ -55,10 +58,33 @@ module tex_l15_port_slice
   logic              load_tail;
   logic              head_from_tail;
 
+  // replay queue
+  logic [REPLAYS-1:0] replay_valid;
+  logic [REPLAYS-1:0] replay_valid_next;
+  logic [REPLAYS-1:0] replay_shifted;
+  logic [REPLAYS-1:0] replay_load;
+  logic [ADDR_W-1:0] replay_addr [REPLAYS];
+  logic [ID_W-1:0]   replay_id [REPLAYS];
+  logic              replay_take;
+  logic              replay_pop;
+  logic [REPLAY_W-1:0] covered;
+  logic [REPLAY_W-1:0] covered_next;
+  logic [REPLAY_W-1:0] owed;
+  logic [REPLAY_W-1:0] owed_next;
+
   // credits and delivery reservation
   logic [CREDIT_W-1:0] credits;
   logic [CREDIT_W-1:0] credits_next;
   logic [CREDIT_W-1:0] credits_kept;
+  logic [CREDIT_W-1:0] held;
+  logic [CREDIT_W-1:0] held_next;
+  logic              held_any;
+  logic              miss_seen;
+  logic              miss_covered;
+  logic              miss_held;
+  logic              reserve_held;
+  logic              reserve_free;
+  logic              deliver_take;
   logic              credit_free;
   logic              credit_spare;
   logic              wanted;
@@ -104,16 +130,20 @@ module tex_l15_port_slice
   // Accept a request
   assign req_ready = ready_reg;
   assign push = req_valid & req_ready;
-  assign pop = head_grant;
+  assign pop = head_grant & !replay_valid[0];
 
   // Offer the head for a grant
   // While a bank has a delivery for this port, a grant leaves one credit for it, so
   // the port never looks blocked to that bank once it has a credit.
   assign credit_free = credits != '0;
   assign credit_spare = credits > CREDIT_W'(1);
-  assign head_valid = queue_valid[0] & !skip & ((wanted & !reserved) ? credit_spare : credit_free);
-  assign head_addr = queue_addr[0];
-  assign head_id = queue_id[0];
+  assign head_valid = (replay_valid[0] | queue_valid[0]) & !skip
+                    & ((wanted & !reserved) ? credit_spare : credit_free);
+
+  // Look up a replayed request ahead of the queue
+  assign head_replay = replay_valid[0];
+  assign head_addr = replay_valid[0] ? replay_addr[0] : queue_addr[0];
+  assign head_id = replay_valid[0] ? replay_id[0] : queue_id[0];
 
   // Advance the input queue
   always_comb begin
@@ -168,12 +198,36 @@ module tex_l15_port_slice
 
   // A delivery first takes a credit in a skipped grant slot, then waits for a cycle
   // without a hit at the capture register.
-  assign reserve = skip & credit_free & !reserved;
-  assign dlv_take = reserved & dlv_offer & !hit_valid & (!cap_valid | slot_free_any);
+  assign reserve = skip & (credit_free | held_any) & !reserved;
+  assign deliver_take = reserved & dlv_offer & !dlv_replay & !hit_valid & (!cap_valid | slot_free_any);
   assign handshake = rsp_valid & rsp_ready;
-  assign reserved_next = (reserved & !dlv_take) | reserve;
-  assign credits_kept = credits + CREDIT_W'(handshake) + CREDIT_W'(miss_count);
-  assign credits_next = credits_kept - CREDIT_W'(head_grant | reserve);
+  assign reserved_next = (reserved & !deliver_take) | reserve;
+  assign credits_kept = credits + CREDIT_W'(handshake) + CREDIT_W'(miss_covered);
+  assign credits_next = credits_kept - CREDIT_W'(head_grant | reserve_free);
+
+  // Cover each miss by a replay slot, or else by its own credit
+  // A port has one lookup a cycle, so it sees at most one miss a cycle. A miss in a
+  // bank owes the port either a replay slot or a held credit, so a port that holds
+  // rsp_ready low can have every one of its waiting sectors sent back as a replay,
+  // and keeps no miss entry busy. A delivery takes a held credit first.
+  assign miss_seen = miss_count != '0;
+  assign miss_covered = miss_seen & (owed != REPLAY_W'(REPLAYS));
+  assign miss_held = miss_seen & !miss_covered;
+  assign held_any = held != '0;
+  assign reserve_held = reserve & held_any;
+  assign reserve_free = reserve & !held_any;
+  assign held_next = held + CREDIT_W'(miss_held) - CREDIT_W'(reserve_held);
+  assign covered_next = covered + REPLAY_W'(miss_covered) - REPLAY_W'(reserve_free) - REPLAY_W'(replay_take);
+  assign owed_next = owed + REPLAY_W'(miss_covered) - REPLAY_W'(reserve_free) - REPLAY_W'(replay_pop);
+
+  // Take a replay while blocked
+  // The bank sends back a waiting sector's address and ID in place of its data. A
+  // blocked port has no free, reserved or held credit, so every target it has in
+  // the banks holds a promised slot. A replay never meets a reservation, since a
+  // skip holds it off.
+  assign replay_take = dlv_offer & dlv_replay & dlv_blocked & !hit_valid & !skip;
+  assign replay_pop = head_grant & replay_valid[0];
+  assign dlv_take = deliver_take | replay_take;
 
   // Skip again for an offer that waits behind hits with no gap on its way
   // A credit reserved for an offer that its bank then withdrew can outlast the gap
@@ -182,9 +236,9 @@ module tex_l15_port_slice
   assign gap_coming = skip | (skipped != '0);
 
   // Count credits
-  // The banks offer no delivery to a port that has neither a credit nor a reserved
-  // one, and withdraw a standing offer, so a stalled port holds back only its own
-  // deliveries.
+  // The banks offer no delivery to a port that has no free, reserved or held credit,
+  // and withdraw a standing offer, so a stalled port holds back only its own
+  // deliveries. Such a port is offered replays instead.
   always_ff @(posedge clk) begin
     if (rst_core) begin
       credits <= CREDIT_W'(CREDITS);
@@ -193,26 +247,73 @@ module tex_l15_port_slice
       reserved <= 1'b0;
       wanted <= 1'b0;
       dlv_blocked <= 1'b0;
+      held <= '0;
+      covered <= '0;
+      owed <= '0;
     end else begin
       credits <= credits_next;
-      skip <= (dlv_offer & !reserved & !reserve) | (reserved & dlv_offer & !dlv_take & !gap_coming);
+      held <= held_next;
+      covered <= covered_next;
+      owed <= owed_next;
+      skip <= (dlv_offer & !dlv_replay & !reserved & !reserve)
+            | (reserved & dlv_offer & !dlv_replay & !deliver_take & !gap_coming);
       skipped <= {skipped[2:0], skip};
       reserved <= reserved_next;
       wanted <= dlv_wanted;
       // The grant comes late in the cycle, so both outcomes are decoded ahead of
       // it. A grant never meets a reservation, since a skip holds the head.
       if (head_grant) begin
-        dlv_blocked <= (credits_kept == CREDIT_W'(1)) & !(reserved & !dlv_take);
+        dlv_blocked <= (credits_kept == CREDIT_W'(1)) & !(reserved & !deliver_take) & !(|held_next);
       end else begin
-        dlv_blocked <= (credits_next == '0) & !reserved_next;
+        dlv_blocked <= (credits_next == '0) & !reserved_next & !(|held_next);
       end
+    end
+  end
+
+  // Shift the replay queue and write the lowest free slot
+  always_comb begin
+    replay_shifted = replay_pop ? (replay_valid >> 1) : replay_valid;
+    replay_load = '0;
+    for (int i = 0; i < REPLAYS; i++) begin
+      if (replay_take && !replay_shifted[i] && replay_load == '0) begin
+        replay_load[i] = 1'b1;
+      end
+    end
+    replay_valid_next = replay_shifted | replay_load;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      replay_valid <= '0;
+    end else begin
+      replay_valid <= replay_valid_next;
+    end
+  end
+
+  // Clock each slot only when it loads or shifts
+  for (genvar i = 0; i < REPLAYS; i++) begin : g_replay
+    logic shift_in;
+    logic slot_clk;
+
+    assign shift_in = replay_pop & (i < REPLAYS - 1) & replay_valid[(i + 1) % REPLAYS];
+
+    tex_l15_icg u_replay_gate (
+      .clk         (clk),
+      .enable      (replay_load[i] | shift_in),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      replay_addr[i] <= replay_load[i] ? return_data[ADDR_W-1:0] : replay_addr[(i + 1) % REPLAYS];
+      replay_id[i] <= replay_load[i] ? return_id : replay_id[(i + 1) % REPLAYS];
     end
   end
 
   // Fill the capture register
   assign slot_free_any = !(&slot_valid);
   assign cap_move = cap_valid & slot_free_any;
-  assign cap_load = hit_valid | dlv_take;
+  assign cap_load = hit_valid | deliver_take;
 
   always_ff @(posedge clk) begin
     if (rst_core) begin

@@ -10,6 +10,7 @@ module tex_l15_req_xbar
   input  logic [NUM_PORTS-1:0]                  head_valid,
   input  logic [NUM_PORTS-1:0][ADDR_W-1:0]      head_addr,
   input  logic [NUM_PORTS-1:0][ID_W-1:0]        head_id,
+  input  logic [NUM_PORTS-1:0]                  head_replay,
   output logic [NUM_PORTS-1:0]                  head_grant,
 
   // bank lookups
@@ -17,6 +18,7 @@ module tex_l15_req_xbar
   output logic [NUM_BANKS-1:0]                  lkp_valid,
   output logic [NUM_BANKS-1:0][1:0]             lkp_port,
   output logic [NUM_BANKS-1:0][ID_W-1:0]        lkp_id,
+  output logic [NUM_BANKS-1:0]                  lkp_replay,
   output logic [NUM_BANKS-1:0][ADDR_W-1:0]      lkp_addr
 );
 
@@ -52,6 +54,7 @@ module tex_l15_req_xbar
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       lkp_id[b] = head_id[lkp_port[b]];
+      lkp_replay[b] = head_replay[lkp_port[b]];
       lkp_addr[b] = head_addr[lkp_port[b]];
     end
   end

@@ -21,6 +21,7 @@ module tex_l15_ret_xbar
   input  logic [NUM_BANKS-1:0][1:0]             dlv_port,
   input  logic [NUM_BANKS-1:0][ID_W-1:0]        dlv_id,
   input  logic [NUM_BANKS-1:0][DATA_W-1:0]      dlv_data,
+  input  logic [NUM_BANKS-1:0]                  dlv_replay,
   output logic [NUM_BANKS-1:0]                  dlv_ready,
   input  logic [NUM_BANKS-1:0][NUM_PORTS-1:0]   dlv_wanted,
   output logic [NUM_PORTS-1:0]                  port_wanted,
@@ -28,6 +29,7 @@ module tex_l15_ret_xbar
   // port slice side
   output logic [NUM_PORTS-1:0]                  hit_valid,
   output logic [NUM_PORTS-1:0]                  offer_valid,
+  output logic [NUM_PORTS-1:0]                  offer_replay,
   input  logic [NUM_PORTS-1:0]                  offer_take,
   output logic [NUM_PORTS-1:0][ID_W-1:0]        return_id,
   output logic [NUM_PORTS-1:0][DATA_W-1:0]      return_data,
@@ -93,6 +95,7 @@ module tex_l15_ret_xbar
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       offer_valid[p] = offer_select[p] != '0;
+      offer_replay[p] = (offer_select[p] & dlv_replay) != '0;
       delivery_select[p] = offer_select[p] & {NUM_BANKS{!hit_valid[p]}};
     end
   end

@@ -160,14 +160,6 @@ Open items, none of them a target of the specification:
 - Sign-off's mutant draw put no mutant in the MODE logic of the patched RTL;
   hand mutants of it stand in, and those that shift timing inside the window
   that the interface allows are not caught.
-- A port that holds `rsp_ready` low keeps the miss entries of its own misses
-  busy until it takes their sectors, and enough of them fill a bank's table,
-  which then closes that bank to lookups from every port. Other ports'
-  deliveries are not held back.
-- The locked bench's `+test=review +seed=2` fails R7 with a hit latency of 10
-  cycles: it counts a grant held by the miss-entry reservation, which the
-  specification counts apart (finding D3). The bench runs the default seed,
-  which passes, and it is locked, so the case is listed, not mended.
 
 ## Using the repository
 
