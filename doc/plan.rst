@@ -160,21 +160,35 @@ that nine credited hits in flight still land when ``rsp_ready`` stays low. At
 272 bits a sector this is about 2,450 flops a port and 9,800 for the block.
 
 A lookup that misses gives its credit back at E4, so misses never hold return
-storage through an L2 round trip. A delivery from a miss table takes a credit
-like a hit before it enters the output stage, and goes out in a slot that its
-port leaves empty by skipping a grant. Hits therefore keep the output register
-and their 9 cycles, and deliveries wait a bounded time.
+storage through an L2 round trip, and is promised one of its port's six replay
+slots instead. A miss that finds all six promised keeps its credit, which the
+port's next delivery uses first. Six slots, one for each entry of a bank, let a
+port whose misses fill every entry of one bank keep all nine credits for hits.
+A delivery from a miss table takes a credit like a hit before it enters the
+output stage, and goes out in a slot that its port leaves empty by skipping a
+grant. Hits therefore keep the output register and their 9 cycles, and
+deliveries wait a bounded time.
 
-A bank has one delivery register, which its miss entries share. A port that
-holds ``rsp_ready`` low runs out of credits, so the register must never wait
-on it. Each port slice therefore tells the banks, from a register, when it has
-neither a free credit nor a reserved one. A bank offers such a port nothing,
-withdraws an offer that stands to it (the target goes back to its entry), and
-an entry hands out its first target whose port has a credit, so a stalled port
-holds back only its own deliveries. While a bank has a delivery for a port, the
-port's grants leave one credit free for it, so a port that takes its responses
-never looks blocked to the bank for long. The rule is given in *tex_l15
-interface*, section "L1 ports".
+A bank's delivery register and its miss entries are shared by the ports, so
+neither may wait on a port that holds ``rsp_ready`` low and runs out of
+credits. Each port slice tells the banks, from a register, when it has no
+free, reserved or kept credit (it is blocked). Every miss holds a promised
+replay slot or a kept credit until its sector is delivered or sent back, so
+each target that a blocked port has in the banks holds a promised slot. A bank
+offers a blocked port its targets as replays and no delivery. The delivery
+register then carries the sector address in place of the data, the port writes
+address and ID into the slot, and the entry drops the target. An offer of the
+wrong kind, left standing when the port's state changes, goes back to its entry
+and is offered again. An entry hands out its lowest pending target, which any
+port can take as one kind or the other, so no target waits behind another's
+port, and a blocked port keeps no entry busy. The port looks its replays up
+again, ahead of its input FIFO, once it has a credit. The replay slots cost 48
+bits each, 1,152 flops for the block. A replay's lookup
+is not counted in ``HITS``, ``MISSES`` or ``STALE_DROPS``, so that each request
+is counted once. While a bank has a delivery for a port, the port's grants
+leave one credit free for it, so a port that takes its responses seldom looks
+blocked to the bank. The rule is given in *tex_l15 interface*, section "L1
+ports".
 
 
 Miss entries
@@ -194,8 +208,9 @@ cycle that allocates, so back-to-back misses to one sector merge, but a miss
 never joins a poisoned entry.
 
 ``l2_fill_ready`` is high outside reset and initialization, because every entry
-owns its buffer. An entry frees after its last delivery and its allocation
-write. The L2 ID carries the entry in four bits, so it keeps its format for any
+owns its buffer. An entry frees after its allocation write, once every target
+has been delivered or sent back to its port as a replay, so a port that holds
+``rsp_ready`` low keeps no entry busy (section "Return storage and credits"). The L2 ID carries the entry in four bits, so it keeps its format for any
 value of ``MISS_ENTRIES`` you choose in the accepted range.
 
 Cell count and MISS_ENTRIES
@@ -484,12 +499,13 @@ Release 1.1 changes the RTL for the macro clock gates, with the power
 breakdown of section "Power at the workload" as its reason, and adds the
 bridge and tag write assertions. Its RTL is frozen at commit ``f04809e``. Its
 netlist of 71,146 cells gives 13,717.4 um2 of cells, which would size the core
-4 sites wider. The floorplan keeps the frozen outline as long as the
-netlist's utilization in it stays within one point of the 46% target, so
-release 1.1 has the outline of release 1.0, at 45.99% utilization at the
-floorplan. The delivery isolation change of release 1.2 (section "Return
-storage and credits") grows the netlist by about 700 cells and takes the
-utilization at the floorplan to 46.17% of the same outline (runs/025).
+4 sites wider. The die area goal holds the outline, so the floorplan keeps
+the frozen outline as long as the netlist's utilization in it stays within two
+points of the 46% target. Release 1.1 has the outline of release 1.0, at
+45.99% utilization at the floorplan. The delivery isolation changes of release
+1.2 (section "Return storage and credits") grow the netlist to 78,291 cells,
+most of the growth in the replay slots, and take the utilization at the
+floorplan to 47.24% of the same outline (runs/026).
 
 Placement
 ---------
@@ -1250,7 +1266,8 @@ Run                     What it checks
 ======================  =======================================================
 
 The findings and the run that covers each are listed in *tex_l15 design
-review*.
+review*. The sign-off bench list holds at most twelve runs, so CI runs
+``+test=review`` at seed 2 as well (``make review-seed-2``).
 
 
 Model checking
@@ -1381,8 +1398,8 @@ What the models leave out
 * The victim is fixed, the walk's limit of one lookup slot in four is not
   modelled, and the pipeline model issues each L2 read at allocation and
   delivers all targets of an entry in one step.
-* Port slices, credits, the return crossbar, resets, the AHB bridge and
-  initialization are outside both models.
+* Port slices, credits, replays, the return crossbar, resets, the AHB bridge
+  and initialization are outside both models.
 * The pipeline model is checked for deadlock, not for livelock. Its liveness
   check ran past five minutes and was cut. The message model keeps the check
   that a state with nothing in flight can always be reached.

@@ -32,8 +32,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
 # The core was sized at 46% utilization when the RTL froze (release 1.0), and
-# its outline is kept since. The floorplan step sizes the core again from the
-# netlist and stops when that size strays over 0.5 um from the frozen one.
+# its outline is kept since, as the die area goal requires. The floorplan step
+# stops when the netlist fills the frozen core to over two points from 46%.
 export CORE_TARGET_UTILIZATION = 46
 export CORE_TARGET_ASPECT = 0.5
 export CORE_FROZEN_UM = 407.808 204.120

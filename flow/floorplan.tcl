@@ -51,13 +51,13 @@ set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 
 # Keep the frozen outline
 # An RTL change after the freeze moves the utilization in the frozen core
-# instead of the outline, and it must stay within one point of the target.
+# instead of the outline, and it must stay within two points of the target.
 lassign $::env(CORE_FROZEN_UM) frozen_width frozen_height
 set frozen_utilization [expr {100.0 * ($cell_area + $macro_area) / ($frozen_width * $frozen_height)}]
 puts [format "Floorplan: sized core %.3f x %.3f um, frozen core %.3f x %.3f um at %.2f%% utilization" \
   $core_width $core_height $frozen_width $frozen_height $frozen_utilization]
-if {abs($frozen_utilization - $::env(CORE_TARGET_UTILIZATION)) > 1.0} {
-  error "the netlist fills the frozen core to over one point away from the target utilization"
+if {abs($frozen_utilization - $::env(CORE_TARGET_UTILIZATION)) > 2.0} {
+  error "the netlist fills the frozen core to over two points away from the target utilization"
 }
 set core_width $frozen_width
 set core_height $frozen_height

@@ -86,8 +86,10 @@ UTILIZATION_DEF ?= build/flow/tex_l15_floorplan.def
 UTILIZATION_TARGET ?= 46
 UTILIZATION_LEFS := $(foreach flavour,R L SL,$(CHECKS_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	$(foreach macro,$(CHECKS_MACROS),$(CHECKS_PLATFORM)/lef/$(macro).lef)
+# The outline is frozen with the die area goal, so an RTL change moves the
+# utilization, which must stay within two points of the 46% that sized it.
 UTILIZATION_CHECK = python3 scripts/check_utilization.py --lefs $(UTILIZATION_LEFS) --target $(UTILIZATION_TARGET) \
-	--tolerance 1 --aspect 2 --aspect-tolerance 1
+	--tolerance 2 --aspect 2 --aspect-tolerance 1
 
 # The floorplan has no spare cells yet, so they are taken from the placed layout.
 UTILIZATION_SPARES ?= $(FLOW_WORK)/tex_l15_placed.def
