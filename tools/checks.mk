@@ -106,40 +106,90 @@ tag-write-gate-selftest: $(RTL_FILES) $(BENCH_FILES)
 	@grep -q "write with a mask and its write clock stopped" $(TAG_GATE_DIR)/run.log
 	@echo "tag write gate: $$(grep -c 'write clock stopped' $(TAG_GATE_DIR)/run.log) writes failed on the stopped clock, as they must"
 
+# Review cases at a second seed with Poppy
+
+REVIEW_SEED_DIR := $(CHECKS_DIR)/review_seed_2
+
+.PHONY: review-seed-2
+
+# Run the review cases at seed 2, which the sign-off bench list has no room for
+review-seed-2: $(RTL_FILES) $(BENCH_FILES)
+	@rm -rf $(REVIEW_SEED_DIR)
+	@mkdir -p $(REVIEW_SEED_DIR)
+	@printf '%s\n' $(BRIDGE_SOURCES) > $(REVIEW_SEED_DIR)/files.f
+	$(call bench_run,$(REVIEW_SEED_DIR),+test=review +seed=2)
+	@tail -n 2 $(REVIEW_SEED_DIR)/run.log
+	@test "$$(cat $(REVIEW_SEED_DIR)/status)" -eq 0
+	@grep -q "^BENCH PASS" $(REVIEW_SEED_DIR)/run.log
+
 # Delivery gap test with Poppy
 
 DELIVERY_GAP_DIR := $(CHECKS_DIR)/delivery_gap
-DELIVERY_GAP_SOURCES = $(abspath $(RTL_FILES) $(wildcard macros/*.sv) tests/delivery_gap_tb.sv)
+PORT_HARNESS := tests/port_harness.svh
 
-# Run the delivery gap test on the sources listed in $(1)/files.f
-define delivery_gap_run
-	@echo "poppy sim delivery_gap_tb in $(1), log in $(1)/run.log"
-	@cd $(1) && { poppy sim -f files.f --top delivery_gap_tb --seed 1 --timescale 1ns/1ps; echo $$? > status; } > run.log 2>&1
+# Sources of the port test $(1): its include folder, the RTL, the macro models and the test
+port_test_sources = +incdir+$(abspath tests) $(abspath $(RTL_FILES) $(wildcard macros/*.sv) tests/$(1).sv)
+
+# Run the port test $(2) on the sources listed in $(1)/files.f
+define port_test_run
+	@echo "poppy sim $(2) in $(1), log in $(1)/run.log"
+	@cd $(1) && { poppy sim -f files.f --top $(2) --seed 1 --timescale 1ns/1ps; echo $$? > status; } > run.log 2>&1
 endef
 
 .PHONY: delivery-gap delivery-gap-selftest
 
 # Check that an offer to a credit reserved after a withdrawal enters within six cycles
-delivery-gap: $(RTL_FILES) tests/delivery_gap_tb.sv
+delivery-gap: $(RTL_FILES) tests/delivery_gap_tb.sv $(PORT_HARNESS)
 	@rm -rf $(DELIVERY_GAP_DIR)/clean
 	@mkdir -p $(DELIVERY_GAP_DIR)/clean
-	@printf '%s\n' $(DELIVERY_GAP_SOURCES) > $(DELIVERY_GAP_DIR)/clean/files.f
-	$(call delivery_gap_run,$(DELIVERY_GAP_DIR)/clean)
+	@printf '%s\n' $(call port_test_sources,delivery_gap_tb) > $(DELIVERY_GAP_DIR)/clean/files.f
+	$(call port_test_run,$(DELIVERY_GAP_DIR)/clean,delivery_gap_tb)
 	@tail -n 4 $(DELIVERY_GAP_DIR)/clean/run.log
 	@test "$$(cat $(DELIVERY_GAP_DIR)/clean/status)" -eq 0
 	@grep -q "^delivery gap: PASS" $(DELIVERY_GAP_DIR)/clean/run.log
 
 # Show that the test fails on a port slice that never skips again for a late offer
-delivery-gap-selftest: $(RTL_FILES) tests/delivery_gap_tb.sv
+delivery-gap-selftest: $(RTL_FILES) tests/delivery_gap_tb.sv $(PORT_HARNESS)
 	@rm -rf $(DELIVERY_GAP_DIR)/mutant
 	@mkdir -p $(DELIVERY_GAP_DIR)/mutant/rtl
 	@cp $(RTL_FILES) $(DELIVERY_GAP_DIR)/mutant/rtl/
-	@printf '%s\n' $(DELIVERY_GAP_SOURCES) | sed 's|$(CURDIR)/rtl/|$(abspath $(DELIVERY_GAP_DIR)/mutant)/rtl/|' > $(DELIVERY_GAP_DIR)/mutant/files.f
+	@printf '%s\n' $(call port_test_sources,delivery_gap_tb) | sed 's|$(CURDIR)/rtl/|$(abspath $(DELIVERY_GAP_DIR)/mutant)/rtl/|' > $(DELIVERY_GAP_DIR)/mutant/files.f
 	@sed -i "s/assign gap_coming = skip | (skipped != '0);/assign gap_coming = skip | ({skipped[3:2], ~skipped[1], skipped[0]} != '0);/" \
 		$(DELIVERY_GAP_DIR)/mutant/rtl/tex_l15_port_slice.sv
 	@! cmp -s rtl/tex_l15_port_slice.sv $(DELIVERY_GAP_DIR)/mutant/rtl/tex_l15_port_slice.sv
 	@echo "delivery gap: the port slice copy has bit 1 of its skip history inverted"
-	$(call delivery_gap_run,$(DELIVERY_GAP_DIR)/mutant)
+	$(call port_test_run,$(DELIVERY_GAP_DIR)/mutant,delivery_gap_tb)
 	@test "$$(cat $(DELIVERY_GAP_DIR)/mutant/status)" -ne 0
 	@grep -q "waiting more than 6 cycles" $(DELIVERY_GAP_DIR)/mutant/run.log
 	@echo "delivery gap: $$(grep -c 'waiting more than 6 cycles' $(DELIVERY_GAP_DIR)/mutant/run.log) offers failed on the copy, as they must"
+
+# Replay queue test with Poppy
+
+REPLAY_QUEUE_DIR := $(CHECKS_DIR)/replay_queue
+
+.PHONY: replay-queue replay-queue-selftest
+
+# Check that a stalled port fills its replay queue and every request is answered
+replay-queue: $(RTL_FILES) tests/replay_queue_tb.sv $(PORT_HARNESS)
+	@rm -rf $(REPLAY_QUEUE_DIR)/clean
+	@mkdir -p $(REPLAY_QUEUE_DIR)/clean
+	@printf '%s\n' $(call port_test_sources,replay_queue_tb) > $(REPLAY_QUEUE_DIR)/clean/files.f
+	$(call port_test_run,$(REPLAY_QUEUE_DIR)/clean,replay_queue_tb)
+	@tail -n 2 $(REPLAY_QUEUE_DIR)/clean/run.log
+	@test "$$(cat $(REPLAY_QUEUE_DIR)/clean/status)" -eq 0
+	@grep -q "^replay queue: PASS" $(REPLAY_QUEUE_DIR)/clean/run.log
+
+# Show that the test fails on a port slice that writes every replay into its first slot
+replay-queue-selftest: $(RTL_FILES) tests/replay_queue_tb.sv $(PORT_HARNESS)
+	@rm -rf $(REPLAY_QUEUE_DIR)/mutant
+	@mkdir -p $(REPLAY_QUEUE_DIR)/mutant/rtl
+	@cp $(RTL_FILES) $(REPLAY_QUEUE_DIR)/mutant/rtl/
+	@printf '%s\n' $(call port_test_sources,replay_queue_tb) | sed 's|$(CURDIR)/rtl/|$(abspath $(REPLAY_QUEUE_DIR)/mutant)/rtl/|' > $(REPLAY_QUEUE_DIR)/mutant/files.f
+	@sed -i "s/if (replay_take && !replay_shifted\[i\] && replay_load == '0) begin/if (replay_take \&\& replay_load == '0) begin/" \
+		$(REPLAY_QUEUE_DIR)/mutant/rtl/tex_l15_port_slice.sv
+	@! cmp -s rtl/tex_l15_port_slice.sv $(REPLAY_QUEUE_DIR)/mutant/rtl/tex_l15_port_slice.sv
+	@echo "replay queue: the port slice copy writes every replay into the first free slot before the shift"
+	$(call port_test_run,$(REPLAY_QUEUE_DIR)/mutant,replay_queue_tb)
+	@test "$$(cat $(REPLAY_QUEUE_DIR)/mutant/status)" -ne 0
+	@grep -q "queued at most 1 replays at once" $(REPLAY_QUEUE_DIR)/mutant/run.log
+	@echo "replay queue: failed on the copy, as it must"
