@@ -292,8 +292,10 @@ module tex_l15_port_slice
 
   // Clock each slot only when it loads or shifts
   for (genvar i = 0; i < REPLAYS; i++) begin : g_replay
-    logic shift_in;
-    logic slot_clk;
+    logic              shift_in;
+    logic              slot_clk;
+    logic [ADDR_W-1:0] slot_addr;
+    logic [ID_W-1:0]   slot_id;
 
     assign shift_in = replay_pop & (i < REPLAYS - 1) & replay_valid[(i + 1) % REPLAYS];
 
@@ -305,9 +307,12 @@ module tex_l15_port_slice
     );
 
     always_ff @(posedge slot_clk) begin
-      replay_addr[i] <= replay_load[i] ? return_data[ADDR_W-1:0] : replay_addr[(i + 1) % REPLAYS];
-      replay_id[i] <= replay_load[i] ? return_id : replay_id[(i + 1) % REPLAYS];
+      slot_addr <= replay_load[i] ? return_data[ADDR_W-1:0] : replay_addr[(i + 1) % REPLAYS];
+      slot_id <= replay_load[i] ? return_id : replay_id[(i + 1) % REPLAYS];
     end
+
+    assign replay_addr[i] = slot_addr;
+    assign replay_id[i] = slot_id;
   end
 
   // Fill the capture register
