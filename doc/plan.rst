@@ -503,9 +503,10 @@ netlist of 71,146 cells gives 13,717.4 um2 of cells, which would size the core
 the frozen outline as long as the netlist's utilization in it stays within two
 points of the 46% target. Release 1.1 has the outline of release 1.0, at
 45.99% utilization at the floorplan. The delivery isolation changes of release
-1.2 (section "Return storage and credits") grow the netlist to 78,291 cells,
+1.2 (section "Return storage and credits") grow the netlist to 76,268 cells,
 most of the growth in the replay slots, and take the utilization at the
-floorplan to 47.24% of the same outline (runs/026).
+floorplan to 46.96% of the same outline, and to 47.44% with the taps and spare
+cells that ``make check-utilization`` counts (runs/026).
 
 Placement
 ---------
@@ -1140,7 +1141,10 @@ The metal-only change
    and a branch sits at its Steiner point), and a gate may carry a place
    hint. The MODE trunk to the banks needs hints, since the straight path
    from the register block runs over the data macros, where no spare stands:
-   its 9 ``BUFx4`` sit in the north band's clusters. A flop takes only a spare
+   its nine buffers sit in the north band's clusters. Placement can put a
+   bank's two tests far apart (bank 3's filter test lies in bank 2's channel
+   in runs/026), and then repeaters in the clusters above the RAMs carry the
+   force between them. A flop takes only a spare
    flop on its own clock, and a buffer that is a flop's only load comes from
    the flop's cluster. The script refuses a spare over its load limit, from
    Liberty's SS pin capacitance and a spanning tree of the net's pins at
@@ -1153,9 +1157,12 @@ The metal-only change
    keeps its clock, scan input, scan output and scan enable.
 #. Routing. In a scratch session read from the change order's DEF, every
    other net is made special with its wires as special wiring, so the router
-   sees them as fixed shapes; only the changed nets are routed, on as few
-   layers as the router allows, and their wiring is spliced back into the
-   change order's DEF. No neighbour and no clock wire moves.
+   sees them as fixed shapes; only the changed nets are routed, and their
+   wiring is spliced back into the change order's DEF. No neighbour and no
+   clock wire moves. The top layer is the lowest on which both the router and
+   the 90 ps limit are met. That is M5, since on M2 and M3 the force net that
+   climbs out of bank 3's channel reached 120 ps, and on M2 to M4 111 ps
+   (runs/026). The router takes a higher one only where M5 leaves a marker.
 #. Finishing as for the other revisions: fill check, extraction and the GDS,
    then ``make views-meco`` for the hand-off views.
 
