@@ -18,7 +18,9 @@ MECO_LIBERTY = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_TT_*.l
 MECO_SLOW_LIBERTY = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_SS_*.lib*)
 MECO_SDC_FILES := $(CURDIR)/constraints/tex_l15_func.sdc $(CURDIR)/constraints/tex_l15_eco.sdc
 MECO_MIN_SLACK := 60
-MECO_TOP_LAYERS := M3 M4 M5 M6 M7
+# M5 is the lowest top layer on which the force nets that cross the RAM tops
+# stay within 90 ps: on M3 they reached 120 ps, and on M4 111 ps.
+MECO_TOP_LAYERS := M5 M6 M7
 MECO_ROUNDS := 1 2 3
 MECO_NETS := $(MECO_RESULTS)/meco_nets.txt
 MECO_TABLE := $(MECO_REPORTS)/spares.tsv
