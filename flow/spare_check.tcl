@@ -150,7 +150,23 @@ dict for {name inst} $found {
   }
 }
 set counts [dict create gates 0 flops 0 ties 0 hclk 0 mapped 0]
+set spread_limit [ord::microns_to_dbu 15]
 dict for {cluster cells} $clusters {
+  # Keep each cluster together
+  # A cluster whose cells legalized apart leaves a long tie net and a flop far
+  # from the gates that a change would join it to.
+  set xs {}
+  set ys {}
+  dict for {cell inst} $cells {
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set spread [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  if {$spread > $spread_limit} {
+    lappend spare_failures [format "spare_%s cells spread over %.1f um, more than 15 um" $cluster [ord::dbu_to_microns $spread]]
+  }
+
   set tie_net NULL
   if {[dict exists $cells tie]} {
     set tie [dict get $cells tie]

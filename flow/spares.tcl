@@ -123,26 +123,42 @@ proc spare_nearest {x y logic} {
   return $point
 }
 
+# Find whether a cluster already lies within a distance of a point
+proc spare_crowded {x y points distance} {
+  foreach other $points {
+    if {hypot([lindex $other 0] - $x, [lindex $other 1] - $y) < $distance} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Lay the coarse grid over the core
 # Every point off the macros is kept, also where global placement left no
 # logic, because repair later fills such gaps with buffers. A point on a
-# macro with logic within half a pitch moves to the nearest logic cell.
+# macro with logic within half a pitch moves to the nearest logic cell,
+# unless a cluster already stands within half the fine pitch of it. Two points
+# on one macro can reach the same cell, and their 26 cells in one short row
+# then legalize far apart.
 set core [$block getCoreArea]
 set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
 set coarse [ord::microns_to_dbu $::env(SPARE_GRID_UM)]
+set fine [ord::microns_to_dbu $::env(SPARE_DENSE_GRID_UM)]
 set points {}
 foreach point [spare_grid $core_box $coarse $logic] {
   lassign $point x y count
   if {![spare_blocked $x $y $keepouts]} {
     lappend points [list $x $y "core grid"]
   } elseif {$count > 0} {
-    lappend points [list {*}[spare_nearest $x $y $logic] "core grid"]
+    lassign [spare_nearest $x $y $logic] x y
+    if {![spare_crowded $x $y $points [expr {$fine / 2}]]} {
+      lappend points [list $x $y "core grid"]
+    }
   }
 }
 
 # Lay the fine grid where the register block and the compare stages gather
 # A fine point within half its pitch of a cluster already laid adds nothing.
-set fine [ord::microns_to_dbu $::env(SPARE_DENSE_GRID_UM)]
 dict for {group cells} $groups {
   set xs [lmap cell $cells {lindex $cell 1}]
   set ys [lmap cell $cells {lindex $cell 2}]
@@ -155,13 +171,7 @@ dict for {group cells} $groups {
     if {[spare_blocked $x $y $keepouts]} {
       lassign [spare_nearest $x $y $logic] x y
     }
-    set near 0
-    foreach other $points {
-      if {hypot([lindex $other 0] - $x, [lindex $other 1] - $y) < $fine / 2} {
-        set near 1
-      }
-    }
-    if {!$near} {
+    if {![spare_crowded $x $y $points [expr {$fine / 2}]]} {
       lappend points [list $x $y $group]
     }
   }
