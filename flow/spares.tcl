@@ -273,16 +273,76 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 set enable_held [$scan_enable isDoNotTouch]
 $scan_enable setDoNotTouch 0
 
+# Note the fixed cells of each row
+# Taps and end caps are fixed, and a cluster's span must keep clear of them.
+set taken [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" || [$inst getPlacementStatus] eq "LOCKED"
+      || ([$inst getPlacementStatus] eq "FIXED" && [[$inst getMaster] getType] ne "BLOCK")} {
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+
+# Find the free span of one row nearest to a point
+# The span is site-aligned and misses every fixed cell and cluster of its row.
+# Besides the place centred on the point, each gap's ends are tried.
+proc spare_spot {rows taken x y width} {
+  set best {}
+  foreach row $rows {
+    set box [$row getBBox]
+    if {[$box getDX] < $width} {
+      continue
+    }
+    set site [[$row getSite] getWidth]
+    set row_y [$box yMin]
+    set spans {}
+    if {[dict exists $taken $row_y]} {
+      set spans [dict get $taken $row_y]
+    }
+    set tries [list [expr {$x - $width / 2}]]
+    foreach span $spans {
+      lappend tries [expr {[lindex $span 1] + $site - 1}] [expr {[lindex $span 0] - $width}]
+    }
+    foreach x0 $tries {
+      set x0 [expr {min(max($x0, [$box xMin]), [$box xMax] - $width)}]
+      set x0 [expr {[$box xMin] + (($x0 - [$box xMin]) / $site) * $site}]
+      set clear 1
+      foreach span $spans {
+        if {[lindex $span 0] < $x0 + $width && [lindex $span 1] > $x0} {
+          set clear 0
+          break
+        }
+      }
+      if {!$clear} {
+        continue
+      }
+      set cost [expr {abs($x0 + $width / 2 - $x) + abs($row_y + [$box getDY] / 2 - $y)}]
+      if {$best eq {} || $cost < [lindex $best 0]} {
+        set best [list $cost $x0 $row_y [$row getOrient]]
+      }
+    }
+  }
+  return $best
+}
+
 # Build each cluster
-# The cells stand in one row around the point, and detailed placement
-# legalizes them. The tie drives every gate input and the flop's D.
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+# The cells stand side by side in the free span of one row nearest the point,
+# held FIRM, so that detailed placement moves the logic around them and never
+# splits a cluster. The tie drives every gate input and the flop's D.
+set rows [$block getRows]
+set row_height [[[lindex $rows 0] getSite] getHeight]
 set cluster 0
 set regions [dict create]
 foreach point $points {
   lassign $point x y region
+  set spot [spare_spot $rows $taken $x $y $cluster_width]
+  if {$spot eq {}} {
+    error "spare cells: no free row span for cluster $cluster near [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
+  }
+  lassign $spot cost cell_x cell_y orient
+  dict lappend taken $cell_y [list $cell_x [expr {$cell_x + $cluster_width}]]
   set tie_net [odb::dbNet_create $block "spare_${cluster}_low"]
-  set cell_x [expr {$x - $cluster_width / 2}]
   dict for {cell master} $spare_masters {
     set inst [odb::dbInst_create $block $master "spare_${cluster}_$cell"]
     foreach iterm [$inst getITerms] {
@@ -299,8 +359,9 @@ foreach point $points {
         $iterm connect $tie_net
       }
     }
-    $inst setLocation $cell_x [expr {$y - $row_height / 2}]
-    $inst setPlacementStatus PLACED
+    $inst setOrient $orient
+    $inst setLocation $cell_x $cell_y
+    $inst setPlacementStatus FIRM
     incr cell_x [$master getWidth]
   }
 
