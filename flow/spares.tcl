@@ -99,6 +99,36 @@ proc spare_grid {box pitch cells} {
   return $points
 }
 
+# Bin the given cells by their nearest point of a grid over a box
+# Each bin with cells gives its count and the centre of its cells, so a fine
+# cluster stands among the cells that call for it, wherever the grid falls.
+proc spare_bins {box pitch cells} {
+  lassign $box x0 y0 x1 y1
+  set columns [expr {max(1, int(ceil(double($x1 - $x0) / $pitch)))}]
+  set rows [expr {max(1, int(ceil(double($y1 - $y0) / $pitch)))}]
+  set left [expr {($x0 + $x1 - ($columns - 1) * $pitch) / 2}]
+  set bottom [expr {($y0 + $y1 - ($rows - 1) * $pitch) / 2}]
+  set bins [dict create]
+  foreach cell $cells {
+    lassign $cell name x y
+    set column [expr {min($columns - 1, max(0, round(double($x - $left) / $pitch)))}]
+    set row [expr {min($rows - 1, max(0, round(double($y - $bottom) / $pitch)))}]
+    set key [list $column $row]
+    if {[dict exists $bins $key]} {
+      lassign [dict get $bins $key] count sum_x sum_y
+    } else {
+      lassign {0 0 0} count sum_x sum_y
+    }
+    dict set bins $key [list [expr {$count + 1}] [expr {$sum_x + $x}] [expr {$sum_y + $y}]]
+  }
+  set points {}
+  dict for {key bin} $bins {
+    lassign $bin count sum_x sum_y
+    lappend points [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count]
+  }
+  return $points
+}
+
 # Find whether a point lies on a macro or its keep-out
 proc spare_blocked {x y keepouts} {
   foreach keepout $keepouts {
@@ -158,12 +188,14 @@ foreach point [spare_grid $core_box $coarse $logic] {
 }
 
 # Lay the fine grid where the register block and the compare stages gather
-# A fine point within half its pitch of a cluster already laid adds nothing.
+# Each square of the grid with enough of a group's cells gets a cluster at
+# their centre. A point within half the pitch of a cluster already laid adds
+# nothing.
 dict for {group cells} $groups {
   set xs [lmap cell $cells {lindex $cell 1}]
   set ys [lmap cell $cells {lindex $cell 2}]
   set box [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
-  foreach point [spare_grid $box $fine $cells] {
+  foreach point [lsort -integer -decreasing -index 2 [spare_bins $box $fine $cells]] {
     lassign $point x y count
     if {$count < $::env(SPARE_DENSE_CELLS)} {
       continue
@@ -173,6 +205,18 @@ dict for {group cells} $groups {
     }
     if {![spare_crowded $x $y $points [expr {$fine / 2}]]} {
       lappend points [list $x $y $group]
+    }
+  }
+}
+
+# Add a cluster at each register of the AHB request's word address
+# A new register's decode taps these x1 outputs, which cannot drive more than
+# about 10 um of added wire within the change order's 90 ps limit.
+foreach cell $logic {
+  if {[regexp {^u_ahb_slave[./]request_word} [lindex $cell 0]]} {
+    lassign [lrange $cell 1 2] x y
+    if {![spare_crowded $x $y $points [expr {$fine / 2}]]} {
+      lappend points [list $x $y "register block"]
     }
   }
 }
