@@ -1041,21 +1041,28 @@ Cell                            Count  Use
 The gates are LVT, because a change has no repair behind it and its paths run
 through the wires between clusters. The flop is RVT, as every register. About
 80 clusters give about 1,040 cells, about 120 um2 of cell area, which raises the
-utilization at the floorplan from 45.99% to about 46.1% of the frozen outline.
+utilization of the frozen outline by about 0.15 points.
 
 Placement. The clusters follow the logic. After global placement, a script lays
 a grid of 11 by 6 points, about 40 um apart, over the core and keeps every point
 off the macros; a point on a macro moves to the nearest logic cell within
-20 um, else it is dropped. Points off the logic are kept, because repair later
-puts buffers in empty stretches of the north band. It then lays a grid of
-20 um over the register block and the AHB bridge and over each bank's compare
-stage, and keeps a point where at least 8 cells of that group lie within 10 um
-and no cluster stands near. Last, it measures the straight-line distance from
-every logic cell to its nearest cluster and adds a cluster at the farthest cell
-until none is over 28.5 um, which leaves 1.5 um of the 30 um for legalization.
-Each cluster's cells are placed in a row around its point and legalized by the
-flow's detailed placement. After that they are FIRM, so that no later
-legalization moves them, and a record in the base's results folder gives each
+20 um, else it is dropped, and it is also dropped where a cluster already
+stands within 10 um. Points off the logic are kept, because repair later puts
+buffers in empty stretches of the north band. It then lays a grid of 20 um over
+the register block and the AHB bridge and over each bank's compare stage,
+gives each cell of the group to its nearest point, and lays a cluster at the
+centre of the cells of each point that has at least 8 and no cluster within
+10 um. Each register of the AHB request's word address gets a cluster within
+10 um, since a new register's decode taps those bits from x1 drivers, which
+take little added wire within the change order's 90 ps (runs/026). Last, it
+measures the straight-line distance from every logic cell to its nearest
+cluster and adds a cluster at the farthest cell until none is over 28.5 um,
+which leaves 1.5 um of the 30 um for legalization. Each cluster's cells stand
+side by side, FIRM, on the free sites of the one row nearest its point that
+misses every tap, end cap and other cluster, so that legalization moves the
+logic around them and never splits a cluster (a cluster placed loose and
+legalized by the flow had its flop and tie pushed 94 um from its gates, and
+its tie net read 105 ps). A record in the base's results folder gives each
 spare's master, place, orientation and, for a flop, its clock.
 
 Ties and dont_touch. Each cluster's tie cell drives every gate input and the
@@ -1078,8 +1085,9 @@ crossing.
 Checks. ``flow/spare_check.tcl`` runs after placement, the tree and its repair,
 global and detailed routing, and on the final database. It fails where a spare
 is missing, has a new master or a new place, where a spare gate input is not on
-its tie, where a spare gate output has a net, or where a spare flop is off
-``clk_core``, ``scan_en`` or the chains. On the metal change it exempts the
+its tie, where a spare gate output has a net, where a spare flop is off
+``clk_core``, ``scan_en`` or the chains, or where a cluster's cells spread over
+more than 15 um. On the metal change it exempts the
 spares that its mapping table names, and checks those against the table. The
 flow's reports give the spares'
 count and area apart from the design's cells, and ``make check-utilization``
