@@ -115,13 +115,14 @@ SPARE_COVERAGE = python3 scripts/spare_coverage.py
 spare-coverage: $(FLOW_WORK)/tex_l15_placed.def
 	$(SPARE_COVERAGE) $< --lefs $(UTILIZATION_LEFS)
 
-# Show that the check fails with clusters 10 to 19 taken out
+# Show that the check fails with clusters 10 to 29 taken out
+# Ten clusters out left every cell within 28.7 um on the base of runs/026.
 spare-coverage-selftest: $(FLOW_WORK)/tex_l15_placed.def
 	@mkdir -p $(CHECKS_DIR)
-	@grep -vE '^ *- spare_1[0-9]_' $< > $(CHECKS_DIR)/fewer_spares.def
+	@grep -vE '^ *- spare_[12][0-9]_' $< > $(CHECKS_DIR)/fewer_spares.def
 	@! $(SPARE_COVERAGE) $(CHECKS_DIR)/fewer_spares.def --lefs $(UTILIZATION_LEFS) > $(CHECKS_DIR)/spare_coverage_selftest.log 2>&1
 	@tail -n 3 $(CHECKS_DIR)/spare_coverage_selftest.log
-	@echo "spare coverage: failed with ten clusters taken out, as it must"
+	@echo "spare coverage: failed with twenty clusters taken out, as it must"
 
 # Hand-off views
 VIEW_CHECK = tclsh scripts/check_views.tcl
