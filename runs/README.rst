@@ -243,3 +243,12 @@ named in the first column.
      - none beyond tracks
      - 0 router, 0 deck beyond stock classes
      - 17,274, 17,369 and 17,369
+   * - 026-replay-slots
+     - MISS_ENTRIES 6, 76,268 cells, replay slots, three revisions
+     - every layout rebuilt with the replay slots and the new spare placement; whole sign-off of each revision with --record; views and project checks
+     - +51.2 (base), +51.2 (change order), +51.3 (metal-only change)
+     - 0
+     - +1.4 (base, 5 ps), +6.0 ps (change order, 10 ps), +5.8 (metal-only change, 10 ps)
+     - none beyond tracks
+     - 0 router, 0 deck beyond stock classes
+     - 18,072, 18,183 and 18,183
