@@ -23,17 +23,20 @@ no MODE register, the metal-only change's if it needs the register, and the
 base's otherwise. In ``tex_l15`` and ``tex_l15_eco`` the word of MODE is
 unmapped.
 
-This guide describes release 1.2. A delivery now waits only for a credit of
-its own port (*tex_l15 interface*, section "L1 ports"). The release adds 988
-spare cells to the base in 76 clusters (section "Spare cells"), keeps each
-bank's two filter test nets through synthesis, reruns the change order on the
-new base with 5 ps of hold margin at FF, and adds the third revision. Its
-layouts and sign-off are recorded in runs/025-delivery-isolation.rst, and
-every figure here names its run. Release 1.1 (commit ``e966077``,
+This guide describes release 1.2. A port that holds ``rsp_ready`` low now
+delays only its own responses: a delivery waits only for a credit of its own
+port, and a blocked port takes its waiting sectors back as replays, so it keeps
+no miss entry busy (*tex_l15 interface*, section "L1 ports"). The release adds
+1,079 spare cells to the base in 83 clusters (section "Spare cells"), keeps
+each bank's two filter test nets through synthesis, reruns the change order on
+the new base with 5 ps of hold margin at FF, and adds the third revision. Its
+layouts and sign-off are recorded in runs/026-replay-slots.rst, and every
+figure here names its run. Release 1.1 (commit ``e966077``,
 runs/020-release-1.1.rst) has the same outline, pins and ports in its two
 revisions and no spare cells, and differs in placement, in the change order's
 repair and in one behaviour: a port that holds ``rsp_ready`` low can hold back
-another port's deliveries from the same bank.
+another port's deliveries from the same bank, and with its own misses close a
+bank to every port.
 
 Views
 =====
@@ -77,7 +80,7 @@ script of the sign-off tool, so take the hand-off ones, which name them.
 session without that script and compares its setup and hold slack with the
 committed constraints', which must agree within 0.5 ps
 (runs/015-standalone-constraints.rst). In release 1.2 they agree to 0.000 ps
-in both modes of every revision (runs/025-delivery-isolation.rst). Before the
+in both modes of every revision (runs/026-replay-slots.rst). Before the
 constraints were written in OpenROAD, the router's timer picked a reference
 register 0.76 ps away for the change order's functional mode at FF, and the
 check failed on it.
@@ -86,23 +89,25 @@ The SPEF of the views is the flow's own extraction, not sign-off's, so a
 timer that reads the views gives slacks a few picoseconds from sign-off's.
 The table compares them in the functional mode (the committed constraints
 read with the views by ``make views-check``, and the record run,
-runs/025-delivery-isolation.rst).
+runs/026-replay-slots.rst).
 
 =================================  ====================  ====================
 Figure, ps                         Views in OpenROAD     Sign-off
 =================================  ====================  ====================
-Base, setup at SS                  +45.0                 +52.0
-Base, hold at FF                   +5.0                  +3.9
-Change order, setup at SS          +44.9                 +51.9
-Change order, hold at FF           +5.3                  +6.0
-Metal-only change, setup at SS     +44.9                 +51.9
-Metal-only change, hold at FF      +5.3                  +6.0
+Base, setup at SS                  +41.1                 +51.2
+Base, hold at FF                   +3.9                  +1.4
+Change order, setup at SS          +41.1                 +51.2
+Change order, hold at FF           +4.5                  +6.0
+Metal-only change, setup at SS     +27.3                 +51.3
+Metal-only change, hold at FF      +4.5                  +5.8
 =================================  ====================  ====================
 
-The views read the base's hold at FF 1.1 ps better than sign-off does, so
+The views read the base's hold at FF 2.5 ps better than sign-off does, so
 keep that much margin if you repair hold across the boundary from them. They
-read the change order's and the metal-only change's 0.7 ps worse. They read setup at SS
-about 7 ps worse than sign-off in every revision.
+read the metal-only change's 1.3 ps worse, and the change order's
+1.5 ps worse. They read setup at SS about 10 ps worse than sign-off on
+the base and the change order, and 24 ps worse on the metal-only change,
+whose changed nets the flow's extraction reads heavier.
 
 The routed databases and DEFs of the three revisions are these.
 
@@ -182,7 +187,7 @@ its hand-off constraints, which drive the pin from a BUFx4. They give the
 spread over every register and SRAM clock pin, and the arrival at the
 register that the port delays count from. All of them hold the 5% derate of
 the constraints. ``make clock-latency`` measures them on the views of any revision; the table
-is the base's (runs/025-delivery-isolation.rst). The change order and the
+is the base's (runs/026-replay-slots.rst). The change order and the
 metal-only change keep the tree.
 
 ========  ======  ====================  ====================  ====================
@@ -190,18 +195,18 @@ Clock     Corner  Model arcs, ideal     Every register and    Reference register
                   edge (ps)             SRAM pin, from a      from a BUFx4 (ps)
                                         BUFx4 (ps)
 ========  ======  ====================  ====================  ====================
-clk_core  SS      234.0 to 281.5        230.4 to 306.0        245.5 to 284.6
-clk_core  TT      183.0 to 221.7        179.1 to 239.2        191.5 to 221.2
-clk_core  FF      156.1 to 194.0        152.0 to 208.3        162.9 to 188.6
-hclk      SS      50.7 to 55.4          71.9 to 85.2          72.3 to 84.7
-hclk      TT      40.5 to 44.5          52.5 to 62.6          53.4 to 62.0
-hclk      FF      34.9 to 39.0          42.3 to 51.2          43.6 to 50.3
+clk_core  SS      234.4 to 284.8        230.9 to 309.7        247.5 to 287.2
+clk_core  TT      185.3 to 227.1        181.3 to 244.9        194.1 to 223.1
+clk_core  FF      156.2 to 200.1        152.2 to 214.7        165.3 to 191.2
+hclk      SS      48.4 to 53.2          67.8 to 80.9          68.2 to 80.0
+hclk      TT      39.4 to 43.4          50.2 to 60.3          50.9 to 59.4
+hclk      FF      34.5 to 38.3          41.2 to 49.7          42.1 to 48.9
 ========  ======  ====================  ====================  ====================
 
 Each figure runs from the early arrival to the late one of a rising edge. In
 release 1.1 the earliest SRAM clock pin of ``clk_core`` was a filter RAM's,
 the latest sink a miss entry's register at SS and a data RAM clock pin at TT
-and FF. The clock gates' own clock pins arrive as early as 145.5 ps at SS in
+and FF. The clock gates' own clock pins arrive as early as 122.4 ps at SS in
 release 1.2's base, since each gate stands one stage above the registers that
 it feeds. The BUFx4 gives the clock pins a
 slew of 20 ps on ``clk_core`` and 45 ps on ``hclk`` at SS (measured on
@@ -215,8 +220,8 @@ at the clock pins under the models' ``max_transition``, which is about 119 ps
 on ``clk_core`` and 104 ps on ``hclk`` at every corner (figures read from
 release 1.1's models).
 
-Sign-off reads 34.4 ps at the registers' clock pins in every revision,
-against its limit of 60 ps, and a port skew of 11.6 ps (runs/025). In
+Sign-off reads 38.2 ps at the registers' clock pins in every revision,
+against its limit of 60 ps, and a port skew of 13.8 ps (runs/026). In
 release 1.1 the flow read the worst slew at a register, clock gate or SRAM
 clock pin as 58.4 ps at TT, at the clock gate of bank 2's return register, and
 at an SRAM clock pin as 35.3 ps at TT and 44.0 ps at SS (runs/019); ``make
@@ -321,23 +326,25 @@ traced from each revision's netlist by ``scripts/scan_chains.py``.
 Chain      Ports                      Clock     Flops   ``scan_out`` against
                                                         ``scan_in``
 =========  =========================  ========  ======  =====================
-0 to 14    ``scan_in[N]``,            clk_core  1,583   inverted
+0          ``scan_in[0]``,            clk_core  1,664   as shifted in
+           ``scan_out[0]``
+1 to 14    ``scan_in[N]``,            clk_core  1,665   inverted
            ``scan_out[N]``
-15         ``scan_in[15]``,           hclk      89      inverted
+15         ``scan_in[15]``,           hclk      90      as shifted in
            ``scan_out[15]``
 =========  =========================  ========  ======  =====================
 
-The counts include the 76 spare flops, 72 on the ``clk_core`` chains and 4 on
+The counts include the 82 spare flops, 77 on the ``clk_core`` chains and 5 on
 chain 15. The table is the base's, traced and shifted by ``make scan-shift`` on
-its hand-off netlist (runs/025).
+its hand-off netlist (runs/026).
 
 The kit's scan flop has only an inverted output, and repair left pairs of
 inverters on some scan links, so a chain inverts when its count of flops and
 inverters is odd. The change order's and the metal-only change's hand-off
-netlists give the same chains, lengths and polarities (runs/025). A bit that
-enters ``scan_in[N]`` before a rising edge appears on ``scan_out[N]`` after as
-many rising edges as the chain has flops, so a full load of the longest chain
-takes 1,583 cycles, 15.8 us at 100 MHz.
+netlists give chains that every ``make scan-shift`` passes (runs/026). A bit
+that enters ``scan_in[N]`` before a rising edge appears on ``scan_out[N]``
+after as many rising edges as the chain has flops, so a full load of the
+longest chain takes 1,665 cycles, 16.7 us at 100 MHz.
 
 To shift, you do the following:
 
@@ -385,28 +392,32 @@ what the block leaves.
 =====  ===========================  ===========================
 Rail   Block's static drop          Left to your grid
 =====  ===========================  ===========================
-VDD    1.40% (9.8 mV)               1.60% (11.2 mV)
-VSS    2.02% (14.1 mV)              0.98% (6.9 mV)
+VDD    1.50% (10.5 mV)              1.50% (10.5 mV)
+VSS    2.99% (20.9 mV)              0.01% (0.1 mV)
 =====  ===========================  ===========================
 
 Sign-off measured these drops on the routed base at the workload
-(runs/025); the change order and the metal-only change with MODE clear read
-the same to 0.01%. The worst VSS node lies at the south end of bank 2's
-channel, beside its tag RAMs (243.5, 35.6 um). Release 1.1 dropped
-1.47% and 1.95%; the base of release 1.2 has one more M7 strap pair in each
-bank column, over the pockets between the tag RAMs and the filter RAM. With
-MODE bit 0 set, ``tex_l15_meco`` drops 1.45% on VDD and 2.13% on VSS
-(runs/025-delivery-isolation.rst), so leave your grid 0.87% on VSS for that
-revision. The drop rests on the macros' estimated power. A sparser bump array
+(runs/026); the change order and the metal-only change with MODE clear read
+the same to 0.01%. The worst VSS node is a hold buffer at the
+south end of bank 2's channel, between its tag RAMs and its filter RAM
+(246.8, 35.6 um), so a parent grid that feeds the block's VSS at these points
+with no drop of its own is needed for this release. Release 1.1 dropped 1.47%
+and 1.95%, and the base of runs/025 1.40% and 2.02%; the base of release 1.2
+has one more M7 strap pair in each bank column, over the pockets between the
+tag RAMs and the filter RAM. With
+MODE bit 0 set, ``tex_l15_meco`` drops 1.58% on VDD and 3.11% on VSS
+(runs/026-replay-slots.rst), over the 3% that the block may take, so that
+revision needs a VSS feed with the bit set that is better than the bumps that
+sign-off assumes. The drop rests on the macros' estimated power. A sparser bump array
 needs a grid of yours that reaches these points.
 
 Power
 =====
 
 At the testbench's sustained workload and the typical corner the base draws
-159.5 mW, 110.2 mW of it in the macros and 49.3 mW in the standard cells
-(sign-off's ``power``, runs/025). The change order with MODE clear draws
-159.5 mW, and the metal-only change 159.5 mW (runs/025). Each macro's power is its Liberty
+159.1 mW, 110.2 mW of it in the macros and 48.9 mW in the standard cells
+(sign-off's ``power``, runs/026). The change order draws
+159.2 mW, and the metal-only change with MODE clear 159.2 mW (runs/026). Each macro's power is its Liberty
 model's at the workload plus the specification's figure for it (6 mW a data
 RAM, 1.5 mW a tag RAM and 0.8 mW a filter RAM), so the macro part is an
 estimate. The macro models charge each clock edge whatever the enables.
@@ -417,8 +428,8 @@ cycle draws up to about 22 mW more.
 
 MODE bit 0 of ``tex_l15_meco`` is such traffic: every lookup takes its filter
 test as positive and opens its bank's tag write clock. At the workload with the
-bit set the block draws 176.7 mW, 17.1 mW more, all of it in the macros
-(runs/025). The specification's power goal, at most 170 mW, is taken with the
+bit set the block draws 176.3 mW, 17.1 mW more, all of it in the macros
+(runs/026). The specification's power goal, at most 170 mW, is taken with the
 bit clear, so budget 177 mW for a chip that runs with the bit set.
 
 Change order
@@ -430,7 +441,7 @@ limits the transition of every signal net to 90 ps. Setup uncertainty is
 unchanged. ``make eco`` runs it as a script on the base's routed database,
 which keeps the RTL, the pins, the macros' places, the clock tree and every
 spare cell. It may add, resize or move up to 3,066 cells (3% of the base of
-runs/022; 3% of this base's 103,631 cells without its spares is 3,108), setup
+runs/022; 3% of this base's 108,373 cells without its spares is 3,251), setup
 must stay met at SS, and hold buffers must stay under 10% of the cell area. In
 release 1.2 it also leaves 5 ps of hold at FF beyond the 10 ps, for the
 metal-only change that follows.
@@ -439,34 +450,33 @@ The script runs in four sessions: SS, FF and TT together, which repair slew,
 setup and hold in rounds, then FF alone, which repairs hold as sign-off times
 FF, then SS and TT alone, which check. Each round is measured on an extraction
 like sign-off's. From ``build/flow/reports/asap7/tex_l15/eco/eco_rounds.txt``
-(runs/025):
+(runs/026):
 
 =========================================  ==================  ==================
 Figure                                     Base                Change order
 =========================================  ==================  ==================
-Setup WNS at SS (ps)                       +46.6               +46.5
-Hold WNS at SS, TT with 10 ps (ps)         +14.0, +6.1         +17.9, +11.7
-Hold WNS at FF with 10 ps, FF alone (ps)   n/a                 +6.1
-Hold ends below 0                          8                   0
-Worst slew at SS, TT, FF (ps)              97.1, 78.1, 76.2    85.8, 78.2, 76.3
-Pins over 90 ps                            3                   0
-Cells added, resized                       none                1,291, 26
-Hold buffers, share of cell area           1,576, 0.74%        2,866, 1.28%
+Setup WNS at SS (ps)                       +45.8               +45.8
+Hold WNS at SS, TT with 10 ps (ps)         +10.3, +7.0         +10.4, +8.4
+Hold WNS at FF with 10 ps, FF alone (ps)   n/a                 +6.0
+Hold ends below 0                          25                  0
+Worst slew at SS, TT, FF (ps)              117.0, 84.8, 81.6   85.4, 80.2, 78.4
+Pins over 90 ps                            5                   0
+Cells added, resized                       none                1,498, 95
+Hold buffers, share of cell area           1,753, 0.79%        3,247, 1.40%
 =========================================  ==================  ==================
 
-Sign-off counts 1,321 cells touched, 43% of the budget: 1,291 added, 26
-resized and 4 moved, since detailed placement shifted 4 of the resized cells
-as well, and it counts them again. It reads hold at FF as +6.0 ps in
-both modes, at SS as +17.9 ps, setup at SS as +51.9 ps, and the worst slew as
-85.7 ps (runs/025).
+Sign-off counts 1,644 cells touched, 54% of the budget: 1,498 added, 95
+resized and 51 moved, since detailed placement shifted cells beside the new
+ones. It reads hold at FF as +6.0 ps in both modes, at SS as +10.2 ps, setup at
+SS as +51.2 ps, and the worst slew as 85.5 ps (runs/026).
 
 Metal-only change
 =================
 
 ``make meco`` makes the third revision from the change order's routed
 database in the metal layers alone. It maps a small netlist of the change
-(``eco/meco_change.v``) onto 45 spare cells, reconnects them, and routes the
-82 changed nets on M2 and M3 with every other net held, so that 108,875 nets,
+(``eco/meco_change.v``) onto 48 spare cells, reconnects them, and routes the
+87 changed nets on M2 to M5 with every other net held, so that 113,910 nets,
 every cell, the base layers, M8, M9 and the clock tree are byte for byte the
 change order's. Sign-off's ``frozen`` check holds it to the change order's
 DEF, and counts no cell added, removed, resized or moved.
@@ -474,29 +484,29 @@ DEF, and counts no cell added, removed, resized or moved.
 Spare cells
 ===========
 
-The base holds 988 spare cells in 76 clusters of 13 (runs/025):
+The base holds 1,066 spare cells in 82 clusters of 13 (runs/026):
 ``INVx1``, ``INVx3``, ``BUFx2``, ``BUFx4``, ``NAND2x1``, ``NAND2x2``,
 ``NOR2x1``, ``NOR2x2``, ``AOI21x1``, ``OAI21x1`` and ``XOR2x1`` in LVT, one
 ``SDFHx1`` scan flop and one ``TIELOx1`` that ties every gate input and the
-flop's D. They are 119.7 um2 and 0.94% of the routed base's cells, and every
-logic cell has a cluster within 28.2 um (``make spare-coverage``). The
+flop's D. They are 129.1 um2 and 0.97% of the routed base's cells, and every
+logic cell has a cluster within 28.3 um (``make spare-coverage``). The
 clusters follow the logic: a grid over the north band and the channels beside
-each bank's macros, and more over the register block, the AHB bridge and each
-bank's compare stage. The instance names are ``spare_N_KIND``, and
+each bank's macros, and more over the register block, the AHB bridge, each
+bank's compare stage and the AHB request's word address register. The instance names are ``spare_N_KIND``, and
 ``build/flow/results/asap7/tex_l15/base/spares.txt`` lists each spare's master,
 place and orientation, and for a flop its clock.
 
 Each spare flop is on the scan chains and on the ungated tree of ``clk_core``,
-except the four over the AHB slave and the ``hclk`` half of the bridge, which
+except the five over the AHB slave and the ``hclk`` half of the bridge, which
 are on ``hclk`` and chain 15. The spare gates, ties and tie nets are
 dont_touch, and timing repair never sized or buffered them. A spare is counted
 with the cells in every figure of this guide, and the scan chain lengths
 include the spare flops.
 
-The metal-only change uses 45 of them (5 flops and 40 gates). The picture
+The metal-only change uses 48 of them (5 flops and 43 gates). The picture
 ``doc/images/meco.png`` shows the used spares in red and the changed nets in
 blue. A later metal fix in either of the first two revisions can use every
-spare, and one in ``tex_l15_meco`` the 943 that remain.
+spare, and one in ``tex_l15_meco`` the 1,018 that remain.
 
 The MODE register
 =================
@@ -506,7 +516,7 @@ its window of effect given in *tex_l15 interface*, section "Force filter
 positive". It is reset by ``rst_core_n`` alone. With the bit clear the block
 behaves as the other two revisions: the bench's workload gives 3.9927 sectors
 a cycle and a hit latency of 9 cycles on the patched RTL, and 3.9917 and 9
-with the bit set (runs/025-delivery-isolation.rst). The workload has no post,
+with the bit set (runs/026-replay-slots.rst). The workload has no post,
 so no line is stale there and the bit changes almost nothing in it. With
 posts, a set bit turns lookups of lines older than their block into misses,
 and the return rate falls toward the L2 port's one sector a cycle.

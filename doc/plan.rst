@@ -1099,8 +1099,8 @@ Change order on the new base
 The change order runs by its script on the new base, which neither uses nor
 moves a spare. Its 3% was counted on the first new base's 102,210 cells, its
 988 spare cells aside, and the goal stays at 3,066. The base rebuilt with the
-delivery isolation change has 103,631 cells without its spares, whose 3% is
-3,108, so the goal is 42 cells tighter than 3% (runs/025). The metal change that follows adds, removes,
+replay slots has 108,373 cells without its spares, whose 3% is 3,251, so the
+goal is 185 cells tighter than 3% (runs/026). The metal change that follows adds, removes,
 resizes and moves no cell, so it cannot repair what its wiring costs, and the
 change order leaves it a margin: two goals of its sign-off hold FF hold at
 5 ps or more beyond the 10 ps uncertainty, in both modes.
@@ -1225,14 +1225,15 @@ workload with the bit set, on the third revision, and given beside the goal's
 figure. The spares add under 0.1 mW of clock pin power for their flops, and
 leakage.
 
-Measured on the third revision of runs/025 (``make meco-power-mode``): with
-the bit set the workload draws 176.7 mW against 159.5 mW with it clear,
+Measured on the third revision of runs/026 (``make meco-power-mode``): with
+the bit set the workload draws 176.3 mW against 159.2 mW with it clear,
 17.1 mW more, of which 17.3 mW in the macros, the tag write clocks that every
 forced lookup opens. The cells' share falls by 0.2 mW. The IR drop rises to
-1.45% on VDD and 2.13% on VSS, within the 3% limit. The workload then gives
-3.9917 sectors a cycle and a hit latency of 9 cycles. The power goal of at
-most 170 mW is taken with the bit clear; with the bit set the block draws
-6.7 mW over it, and a parent that sets the bit must budget 177 mW.
+1.58% on VDD and 3.11% on VSS, over the 3% limit, which the block meets with
+the bit clear (2.99%). The workload then gives 3.9917 sectors a cycle and a
+hit latency of 9 cycles. The power goal of at most 170 mW is taken with the
+bit clear; with the bit set the block draws 6.3 mW over it, and a parent that
+sets the bit must budget 177 mW and a better VSS feed.
 
 Verification of the change
 --------------------------

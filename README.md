@@ -12,13 +12,13 @@ both revisions is in [doc/integration.rst](doc/integration.rst).
 
 ![Placed layout](doc/images/placed.png)
 
-The picture shows the placed base of release 1.2 (runs/025): the four bank columns of data,
+The picture shows the placed base of release 1.2 (runs/026): the four bank columns of data,
 tag and filter RAMs in the south band, the logic in the north band, the wide
 interfaces on the north edge and AHB-Lite, clocks, resets and scan on the
 west edge. [doc/images/routed.png](doc/images/routed.png) shows its signal
 wiring above M3, and [doc/images/meco.png](doc/images/meco.png) the metal-only
-change: the 45 spares that it uses in red, the other spares in grey and its
-82 nets in blue.
+change: the 48 spares that it uses in red, the other spares in grey and its
+87 nets in blue.
 
 ## Status
 
@@ -31,9 +31,10 @@ um and a die of 416.880 x 208.440 um (86,894.5 um2), 2:1, at 46% utilization.
 Both revisions are signed off: the base (`tex_l15`) and the change order
 (`tex_l15_eco`), which raises the hold uncertainty to 10 ps and tightens the
 transition limit to 90 ps. Releases 1.0 and 1.1 have a fault at the L1
-ports (finding D1 of the design review): a port that holds `rsp_ready` low
-can hold back another port's deliveries from the same bank, and with enough
-misses the whole bank. Release 1.2 mends it.
+ports (findings D1 and D4 of the design review): a port that holds
+`rsp_ready` low can hold back another port's deliveries from the same bank,
+and with its own misses keep every miss entry of a bank busy, which closes
+that bank to every port. Release 1.2 mends it.
 
 | Release | Commit | Base | Change order | Power at the workload | Run |
 |---|---|---|---|---|---|
@@ -48,38 +49,40 @@ run of commit `4c33325` wrote. CI passed at that commit in 884 s. Its
 figures are in run 020. What changed from release 1.0 is in the specification's sections "Clock gates",
 "Power at the workload" and "Clock tree", and in runs/018 to 020.
 
-Release 1.2 is recorded on main and not yet released. It mends the delivery
-fault, so that a delivery waits only for a credit of its own port (*tex_l15
-interface*, section "L1 ports", and findings D1 to D3). It puts 988 spare
-cells into the base in 76 clusters, keeps each bank's two filter test nets
-through synthesis, runs the change order on the new base with hold at FF
-repaired in a session of its own to 5 ps beyond its 10 ps uncertainty, and
-adds a third revision, `tex_l15_meco`: the MODE register's force filter
-positive bit (*tex_l15 interface*, section "Force filter positive"), made in
-the metal layers alone from 45 spares on the change order's routed database.
-The plan is in the specification's section "Release 1.2: spare cells and a
-metal-only change". The record run (runs/025) rebuilt the three layouts from
-the files of commit `15f76af`, signed off all three revisions and wrote their
-figures to runs/signoff.csv. The release run, `make -j 8 signoff` from a
-clean checkout with the release bars, has not been made, so release 1.2 is
-not yet a release. The pending list is empty. The metal-only change of the
-layouts before the mend (runs/022 to 024) stays in
-`eco/layout-024/meco_change.v`, outside the build and CI; it runs at commit
-`21c6c80`.
+Release 1.2 is recorded on main and not yet released. It mends the L1 port
+fault, so that a port that holds `rsp_ready` low delays only its own
+responses: a delivery waits only for a credit of its own port, and a blocked
+port takes its waiting sectors back as replays into six replay slots, so it
+keeps no miss entry busy (*tex_l15 interface*, section "L1 ports", and
+findings D1 to D5). It puts 1,066 spare cells into the base in 82 clusters,
+keeps each bank's two filter test nets through synthesis, runs the change
+order on the new base with hold at FF repaired in a session of its own to 5 ps
+beyond its 10 ps uncertainty, and adds a third revision, `tex_l15_meco`: the
+MODE register's force filter positive bit (*tex_l15 interface*, section
+"Force filter positive"), made in the metal layers alone from 48 spares on the
+change order's routed database. The plan is in the specification's section
+"Release 1.2: spare cells and a metal-only change". The record run (runs/026)
+rebuilt the three layouts from the files of commit `6004fa7`, signed off all
+three revisions and wrote their figures to runs/signoff.csv. The release run,
+`make -j 8 signoff` from a clean checkout with the release bars, has not been
+made, so release 1.2 is not yet a release. The pending list is empty. The
+metal-only changes of earlier layouts stay outside the build and CI:
+`eco/layout-025/meco_change.v` runs at commit `d057361` (runs/025) and
+`eco/layout-024/meco_change.v` at commit `21c6c80` (runs/022 to 024).
 
 | Release 1.2, record run | Base `tex_l15` | Change order `tex_l15_eco` | Metal-only change `tex_l15_meco` |
 |---|---|---|---|
 | Verdict | `SIGNOFF PASS tex_l15: 28 passed` | `SIGNOFF PASS tex_l15_eco: 29 passed` | `SIGNOFF PASS tex_l15_meco: 29 passed` |
-| Setup at SS, func and shift | +52.0 ps, +165.9 ps | +51.9 ps, +165.9 ps | +51.9 ps, +151.1 ps |
-| Hold at FF, both modes | +3.9 ps (5 ps uncertainty) | +6.0 ps (10 ps) | +6.0 ps (10 ps) |
-| Hold at SS | +18.9 ps | +17.9 ps | +17.9 ps |
-| Worst slew at SS, limit | 97.1 ps of 120 | 85.7 ps of 90 | 85.7 ps of 90 |
-| Power at the workload | 159.5 mW | 159.5 mW | 159.5 mW, 176.7 mW with MODE set |
-| IR drop VDD, VSS | 1.40%, 2.02% | 1.40%, 2.02% | 1.40%, 2.02%; 1.45%, 2.13% with MODE set |
-| Cells touched | n/a | 1,321 of 3,066 | none added, removed, resized or moved |
-| Mutants, coverage | 29 of 30 (the survivor killed by `make delivery-gap`), 20 of 20; 100% lines and branches | as the base | 29 of 30 (the same survivor), 20 of 20; 100% lines and branches of the patched RTL |
+| Setup at SS, func and shift | +51.2 ps, +152.3 ps | +51.2 ps, +152.2 ps | +51.3 ps, +150.4 ps |
+| Hold at FF, both modes | +1.4 ps (5 ps uncertainty) | +6.0 ps (10 ps) | +5.8 ps (10 ps) |
+| Hold at SS | +15.2 ps | +10.2 ps | +10.2 ps |
+| Worst slew at SS, limit | 117.1 ps of 120 | 85.5 ps of 90 | 85.5 ps of 90 |
+| Power at the workload | 159.1 mW | 159.2 mW | 159.2 mW, 176.3 mW with MODE set |
+| IR drop VDD, VSS | 1.50%, 2.99% | 1.50%, 2.99% | 1.50%, 2.99%; 1.58%, 3.11% with MODE set |
+| Cells touched | n/a | 1,644 of 3,066 | none added, removed, resized or moved |
+| Mutants, coverage | 28 of 30 (the survivors killed by `make delivery-gap` and `make replay-queue`), 20 of 20; 100% lines and branches | as the base | 28 of 30 (the same survivors), 20 of 20; 100% lines and branches of the patched RTL |
 
-The tables below give release 1.2's record run (runs/025) unless a row names
+The tables below give release 1.2's record run (runs/026) unless a row names
 another run. Release 1.1's figures are in runs/020.
 
 To build release 1.0, check out commit `1ce3687` and run `make signoff`
@@ -89,32 +92,32 @@ without `-j`, since its makefile does not yet keep the stock flow to one job.
 |---|---|---|---|
 | Sectors a cycle, four ports on four banks | at least 3.98 | 3.9927 | bench `+test=workload` |
 | Hit latency | at most 9 cycles | 9 | bench `+test=workload` |
-| Cells | about 50,000 | 71,958 synthesized, 104,619 routed (988 of them spares) | runs/001, 025 |
+| Cells | about 50,000 | 76,268 synthesized, 109,439 routed (1,066 of them spares) | runs/001, 026 |
 | MISS_ENTRIES | 6 to 12, nearest 50,000 cells | 6 | runs/001 |
-| Outline | 2:1, 46% at the start | die 416.880 x 208.440 um (2.000:1), core 407.808 x 204.120 um, 46.64% with taps and spares at the floorplan, 46.50% without spares | `make check-utilization` |
-| Setup at SS, both modes | met at 1.06 GHz | +52.0 ps func, +165.9 ps shift | sign-off `slack` |
-| Hold at FF and SS, both modes | met with 5 ps uncertainty | +3.9 ps at FF, +18.9 ps at SS | sign-off `slack` |
-| Port skew | within sign-off's bars (47.2 ps) | 11.6 ps | sign-off `clocks` |
-| Clock-pin slew at TT | at most 60 ps | 34.4 ps | sign-off `clocks` |
-| Max transition | 120 ps | no pin over, worst 97.1 ps at SS | sign-off `electrical` |
-| SLVT share | at most 28% of cells | 9.51% | `make check-vt` |
+| Outline | 2:1, 46% at the start | die 416.880 x 208.440 um (2.000:1), core 407.808 x 204.120 um, 47.44% with taps and spares at the floorplan, 47.28% without spares (46% when the RTL froze; the outline stays frozen, within two points) | `make check-utilization` |
+| Setup at SS, both modes | met at 1.06 GHz | +51.2 ps func, +152.3 ps shift | sign-off `slack` |
+| Hold at FF and SS, both modes | met with 5 ps uncertainty | +1.4 ps at FF, +15.2 ps at SS | sign-off `slack` |
+| Port skew | within sign-off's bars (47.2 ps) | 13.8 ps | sign-off `clocks` |
+| Clock-pin slew at TT | at most 60 ps | 38.2 ps | sign-off `clocks` |
+| Max transition | 120 ps | no pin over, worst 117.1 ps at SS | sign-off `electrical` |
+| SLVT share | at most 28% of cells | 8.45% | `make check-vt` |
 | Scan chains | 16, 15 on clk_core and 1 on hclk | 16, every chain shifts | `make scan-shift` |
 | No control output unknown after reset | none | none | `make four-state` |
-| IR drop, static, fed at the parent's bumps | at most 3% a rail | 1.40% VDD, 2.02% VSS | sign-off `ir` |
+| IR drop, static, fed at the parent's bumps | at most 3% a rail | 1.50% VDD, 2.99% VSS | sign-off `ir` |
 | DRC | no marker beyond a stock block's classes | none | sign-off `drc` |
 | LVS, routing, antennas | clean | clean, no router marker, no antenna rules in the kit | sign-off |
 | Equivalence of the routed netlist with the RTL | proved | proved | sign-off `equiv` |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20; the survivor (bit 1 of the port slice's skip history inverted) fails `make delivery-gap` | sign-off `mutants`, `make delivery-gap-selftest` |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, 20 of 20; the survivors (bit 1 of the port slice's skip history inverted, and its replay slot choice writing every replay into the first slot) fail `make delivery-gap` and `make replay-queue` | sign-off `mutants`, `make delivery-gap-selftest`, `make replay-queue-selftest` |
 | Coverage | 90% of lines and branches | 100% of lines, 100% of branches | sign-off `coverage` |
-| Power at the workload, typical corner | at most 170 mW | 159.5 mW, 110.2 mW of it in the macros | sign-off `power` |
+| Power at the workload, typical corner | at most 170 mW | 159.1 mW, 110.2 mW of it in the macros | sign-off `power` |
 
 The first estimate of the power, 103 to 123 mW, left out the macros' own
 Liberty power. Each macro clock pin charges 1.345 pJ on every edge, whatever
 the macro's enables, which was 79.8 mW over the 28 pins in release 1.0
 (runs/018). The specification derives the power by class.
 
-The routed base holds 104,619 cells, 32,661 more than synthesis gave, 988 of
-them spares. Taps and end caps are 7,304 more. In release 1.0, with 101,526
+The routed base holds 109,439 cells, 33,171 more than synthesis gave, 1,066
+of them spares. Taps and end caps are 7,304 more. In release 1.0, with 101,526
 cells, `make growth` placed the 31,487 buffers and inverters that the flow
 added and kept: 6,730 on SRAM pins, 6,682 on the return buses and crossbars,
 3,903 on wide selects, 3,598 on port paths, 4,339 in the scan network, 1,369 in
@@ -122,19 +125,19 @@ the clock tree and 4,866 elsewhere (runs/011-cell-growth-and-hold.rst). The
 limits' `cells` figure is the planned size for the size check of the
 synthesized netlist, not a bound on routed cells.
 
-The change order is a script on the routed base. Its sessions added 1,291
-cells and resized 26, and left the rest of the layout as it was (runs/025).
+The change order is a script on the routed base. Its sessions added 1,498
+cells and resized 95, and left the rest of the layout as it was (runs/026).
 
 | Target of the change order | Specification | Measured | Run |
 |---|---|---|---|
-| Hold at FF and SS with 10 ps uncertainty, both modes | met | +6.0 ps at FF, +17.9 ps at SS | sign-off `slack` |
-| Max transition | 90 ps | 85.7 ps at SS | sign-off `electrical` |
-| Setup at SS, both modes | stays met | +51.9 ps func, +165.9 ps shift | sign-off `slack` |
-| Instances added, resized or moved | at most 3% | 1,321 as sign-off counts them (1,291 added, 26 resized, 4 of those also moved), against a goal of 3,066 (3% of the base of runs/022; 3% of this base's 103,631 cells without spares is 3,108) | sign-off `frozen`, `goals` |
+| Hold at FF and SS with 10 ps uncertainty, both modes | met | +6.0 ps at FF, +10.2 ps at SS | sign-off `slack` |
+| Max transition | 90 ps | 85.5 ps at SS | sign-off `electrical` |
+| Setup at SS, both modes | stays met | +51.2 ps func, +152.2 ps shift | sign-off `slack` |
+| Instances added, resized or moved | at most 3% | 1,644 as sign-off counts them (1,498 added, 95 resized, 51 moved by detailed placement), against a goal of 3,066 (3% of the base of runs/022; 3% of this base's 108,373 cells without spares is 3,251) | sign-off `frozen`, `goals` |
 | RTL, pins, macro placement, clock tree | frozen | unchanged | sign-off `frozen`, `make check-eco` |
-| Hold buffers | under 10% of cell area | 1.28% | `make check-eco` |
-| Equivalence with the frozen RTL | proved | proved | sign-off `equiv`, `rtl` |
-| Every target of the base | as above | met; IR drop, clock-pin slew and port skew equal the base's, power 159.5 mW, SLVT 9.40%, every scan chain shifts | sign-off, `make checks` |
+| Hold buffers | under 10% of cell area | 1.40% | `make check-eco` |
+| Equivalence with the frozen RTL | proved | proved | sign-off `equiv`, `rtl`, and `make equivalence` on the hand-off netlist |
+| Every target of the base | as above | met; IR drop, clock-pin slew and port skew equal the base's to 0.1, power 159.2 mW, SLVT 8.34%, every scan chain shifts | sign-off, `make checks` |
 
 Open items, none of them a target of the specification:
 
@@ -154,9 +157,22 @@ Open items, none of them a target of the specification:
   first reset cycle (finding F12), and 2,000 of 2,000 seeds then pass.
 - Release 1.2 is recorded, not released: the release run from a clean
   checkout, which rebuilds every layout and compares its figures with the
-  record, has not been made (runs/025).
-- With MODE bit 0 set, the metal-only change draws 176.7 mW at the workload,
-  over the 170 mW that the power goal allows with the bit clear (runs/025).
+  record, has not been made (runs/026).
+- `make meco-equivalence` on the metal-only change's hand-off netlist, which
+  `make signoff` runs, ends inconclusive: the prover finds no relation between
+  the registers, since the spare flops that hold MODE and the banks' force bits
+  keep their spare names, which the synthesis hints do not pair, and a run
+  that names both resets had not ended after 15 minutes. Sign-off's `equiv`
+  and `rtl` checks of `tex_l15_meco` pass, and the same target proves the
+  patched synthesis and the change order's hand-off netlist equivalent
+  (runs/026).
+- The base's static drop on VSS, 2.99% at the workload, leaves the parent's
+  grid 0.01% of the 3% (runs/026). The worst node is a hold buffer at the foot
+  of bank 2's channel, between its tag and filter RAMs.
+- With MODE bit 0 set, the metal-only change draws 176.3 mW at the workload,
+  over the 170 mW that the power goal allows with the bit clear, and its static
+  drop on VSS reaches 3.11%, over the 3% limit that holds with the bit clear
+  (runs/026).
 - Sign-off's mutant draw put no mutant in the MODE logic of the patched RTL;
   hand mutants of it stand in, and those that shift timing inside the window
   that the interface allows are not caught.
@@ -194,24 +210,27 @@ equivalence tools are described in [tools/README.rst](tools/README.rst).
 | `make views-meco` | the metal-only change's hand-off views, in `build/flow/views_meco/` |
 | `make meco-image` | draws the metal-only change's used spares and wires, `build/flow/meco.png` |
 | `make meco-power-mode` | sign-off's power and IR checks of the metal-only change at the workload with MODE bit 0 set (`+mode=1`), in `build/signoff/meco-mode` |
-| `make spare-coverage` | the distance from every logic cell of the placed layout to its nearest spare cluster, at most 30 um (`spare-coverage-selftest` takes ten clusters out and must fail) |
+| `make spare-coverage` | the distance from every logic cell of the placed layout to its nearest spare cluster, at most 30 um (`spare-coverage-selftest` takes twenty clusters out and must fail) |
 | `scripts/reset_seeds.sh` | the reset run from 2,000 random start states, eight at a time, outside CI |
 | `make signoff` | builds the three revisions to GDS and the views, runs the project checks of each and the whole sign-off of each with the release bars (`signoff/tex_l15.toml`, `signoff/tex_l15_eco.toml`, `signoff/tex_l15_meco.toml`), outside CI (`SIGNOFF_BARS=--record` records the figures in runs/signoff.csv instead, `SIGNOFF_ARGS` holds the thread count) |
 
 A clean CI run (`.ci/run` in a fresh clone with an empty HOME) took 9
-minutes on this machine at commit `cffe212` (525 s, with the coverage checks of
+minutes on this machine at commit `66b5bda` (531 s, with the coverage checks of
 the RTL and of the patched RTL of the metal-only change, the patched bench, the
-spare coverage check and the delivery gap test). It runs `make ci` with three
+spare coverage check, the delivery gap and replay queue tests and the review
+cases at seed 2). It runs `make ci` with three
 jobs, so that the bench with the mutants and coverage runs beside the flow,
 and the early sign-off of the placed DEF takes most of it. It stops at once
 when less than 10 GB is free for `build/`, since the equivalence proof ends
 undecided on a full disk. `make -j 8 signoff` from a clean checkout took 150
 minutes for the two revisions of release 1.1 (runs/020), about 110 of them in
 the two sign-off runs. Release 1.2 adds a third; its record run's sign-off
-runs took about 45 minutes for the base alone and about 48 and 55 for the
-change order and the metal-only change side by side (runs/025). Sign-off runs
-side by side need memory: four at once on this machine's 47 GB had one killed
-(runs/023), and so did three heavy runs at once (runs/025).
+runs took about 50 minutes for the base beside the change order's, and about
+54 for the metal-only change beside the change order's (runs/026). Sign-off
+runs side by side need memory: four at once on this machine's 47 GB had one
+killed (runs/023), and so did three heavy runs at once (runs/025), and two
+sign-off runs beside a layout or an equivalence proof had the change order's
+killed twice (runs/026).
 
 `make` with no target builds to GDS and the hand-off views and draws both
 pictures. Everything is rebuilt from committed files into `build/`.
@@ -226,14 +245,16 @@ input and must fail.
 | Command | What it measures | Result |
 |---|---|---|
 | `make check-floorplan` | utilization, 2:1 core and die, macro keep-outs, pin sides and order, macro orientation and column, 16 chains by clock and length, no chain ending on a synchronizer's first stage, the scan enable tree, routing layers | every item passes (CI) |
-| `make scan-shift` | traces the 16 chains of the placed netlist, or of the routed one in `make signoff`, for length and polarity, then shifts a pseudo-random pattern through all of them at 10 ns with `scan_en` high and compares every `scan_out` bit | pass, 14 chains of 1,576 flops and one of 1,577 on `clk_core`, 85 flops on `hclk` |
+| `make scan-shift` | traces the 16 chains of the placed netlist, or of the routed one in `make signoff`, for length and polarity, then shifts a pseudo-random pattern through all of them at 10 ns with `scan_en` high and compares every `scan_out` bit | pass, one chain of 1,664 flops and 14 of 1,665 on `clk_core`, 90 flops on `hclk` (runs/026) |
 | `make four-state` | runs the RTL in the four-state simulator from unknowns through both resets at their minimum lengths and a short workload, and fails on any unknown ready, valid or AHB response output after reset, or unknown data while its valid is high | pass, no unknown output |
-| `make check-vt` | counts cells by Vt in the routed DEF, or the placed DEF until routing exists, leaving out tap, fill and decap cells and the macros | pass, SLVT 6.93% of 102,757 cells (base), 6.92% (change order) (runs/020) |
-| `make check-utilization` | (cells + taps + macros) over the core area, and the aspect ratio, of the floorplan DEF | pass, 46.31%, core 407.808 x 204.120 um, 1.998:1 |
+| `make check-vt` | counts cells by Vt in the routed DEF, or the placed DEF until routing exists, leaving out tap, fill and decap cells and the macros | pass, SLVT 8.45% (base), 8.34% (change order and metal-only change) (runs/026) |
+| `make check-utilization` | (cells + taps + macros) over the core area, and the aspect ratio, of the floorplan DEF | pass, 47.44% with spares, within two points of 46%, core 407.808 x 204.120 um, 1.998:1 (runs/026) |
 | `make bumps` | the committed bump feed points against the M9 stripes of the routed DEF | pass (runs/020) |
 | `make bridge-payload-selftest` | runs the bench on the RTL and on two mutated bridges, whose request payload or response data move while they are taken, and requires the bridge assertions to pass on the RTL and fail on each copy (CI) | pass, 95 and 18 failing transfers on the copies |
 | `make tag-write-gate-selftest` | runs the bench on the RTL and on a bank whose tag write gate leaves out the positive filter test, and requires the write gate assertion to pass on the RTL and fail on the copy (CI) | pass, 338 failing writes on the copy |
-| `make delivery-gap`, `make delivery-gap-selftest` | a directed bench (`tests/delivery_gap_tb.sv`) that sweeps 6,048 short attempts to reach the withdrawn offer of the specification's section "Return storage and credits" at least 50 times and requires every offer to a reserved credit to enter within six cycles; the self-test runs it on a port slice whose skip history has bit 1 inverted, a mutant that sign-off's bench leaves alive, and requires it to fail (CI) | pass, 216 cases reached, longest wait 6 cycles; all 216 cases fail on the copy, with waits of 8 cycles |
+| `make delivery-gap`, `make delivery-gap-selftest` | a directed bench (`tests/delivery_gap_tb.sv`) that sweeps 6,048 short attempts to reach the withdrawn offer of the specification's section "Return storage and credits" at least 50 times and requires every offer to a reserved credit to enter within six cycles; the self-test runs it on a port slice whose skip history has bit 1 inverted, a mutant that sign-off's bench leaves alive, and requires it to fail (CI) | pass, 216 cases reached, longest wait 6 cycles; 20 offers fail on the copy (runs/026) |
+| `make replay-queue`, `make replay-queue-selftest` | a directed bench (`tests/replay_queue_tb.sv`) that stalls each port with six misses in one bank and eight over all banks, requires six replays queued at once in every round, every request answered with its sector, and every credit and replay slot back after each round; the self-test runs it on a port slice that writes every replay into its first slot, sign-off's second surviving mutant, and requires it to fail (CI) | pass, 8 rounds, 152 requests; the copy queues one replay at once and loses five requests |
+| `make review-seed-2` | the locked bench's review cases at seed 2, which sign-off's list of twelve bench runs has no room for (CI) | pass |
 | `make check-eco` | every macro of the change order in its base place and orientation, and hold buffers (`hold*` cells) as a share of the cell area | pass, 20 of 20 macros, 0.70% (runs/020) |
 | `make views` | every hand-off view exists, names tex_l15, matches the routed DEF's outline and pins, each mode's constraints at each corner name both clocks, and the Liberty corners are in order | pass on both revisions (runs/020) |
 | `make views-check` | the hand-off constraints of each mode at SS and FF against the committed ones, read without sign-off's SDC script | pass on both revisions, equal to 0.000 ps but for the functional setup at FF, 0.3 ps apart, within the check's 0.5 ps (runs/020) |
@@ -257,7 +278,9 @@ each take about 5 minutes (a Verilator build), so they run outside CI.
 | macros/ | behavioural models of the SRAM macros and the clock gate cell |
 | tb/ | top-level testbench and its reference model |
 | model/ | Murphi models of the invalidation messages and the bank pipeline |
+| tests/ | the four-state, scan shift, delivery gap and replay queue benches and their shared L1 port harness |
 | tests/cases/ | test inputs that the project writes, the model counterexamples among them |
+| eco/ | the metal-only change's RTL and bench patches, design file and change netlist, and the change netlists of earlier layouts |
 | constraints/ | SDC of the `func` and `shift` modes, and the change order's additions |
 | flow/ | floorplan, pins, power grid, scan, placement, clock tree and change order scripts, and the pin order |
 | scripts/ | the project's checks, the bump feed points and the layout pictures |
