@@ -159,10 +159,10 @@ Each port slice has nine sectors of storage, its output register included, so
 that nine credited hits in flight still land when ``rsp_ready`` stays low. At
 272 bits a sector this is about 2,450 flops a port and 9,800 for the block.
 
-A lookup that misses gives its credit back at E4, so misses never hold return
-storage through an L2 round trip, and is promised one of its port's six replay
-slots instead. A miss that finds all six promised keeps its credit, which the
-port's next delivery uses first. Six slots, one for each entry of a bank, let a
+A lookup that misses gives its credit back at E4 and is promised one of its
+port's six replay slots instead, so up to six waiting misses of a port hold no
+return storage through an L2 round trip. A miss that finds all six promised
+keeps its credit, which the port's next delivery uses first. Six slots, one for each entry of a bank, let a
 port whose misses fill every entry of one bank keep all nine credits for hits.
 A delivery from a miss table takes a credit like a hit before it enters the
 output stage, and goes out in a slot that its port leaves empty by skipping a
