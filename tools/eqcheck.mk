@@ -7,6 +7,10 @@ EQCHECK_HINTS ?= $(EQUIVALENCE_HINTS)
 EQUIVALENCE_DIR ?= build/eqcheck/$(basename $(notdir $(EQCHECK_NETLIST)))
 EQCHECK_DIR := $(EQUIVALENCE_DIR)
 EQCHECK_WALL_S ?= 3600
+# A metal-only change's table of spares (gate, master, spare): its flops are
+# named in the hints' ladder by the spares that hold them
+EQUIVALENCE_SPARES ?=
+EQCHECK_SPARES ?= $(EQUIVALENCE_SPARES)
 
 EQCHECK_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQCHECK_LIBS := $(foreach vt,RVT LVT SLVT,\
@@ -29,6 +33,9 @@ equivalence: $(EQCHECK_NETLIST)
 	@perl -0pe 's/,\s*scan_out(?=[\s,)])//; s/\boutput\s*(\[[^]]*\])?\s*scan_out\s*;/wire $$1 scan_out;/' \
 	  $(EQCHECK_NETLIST) > $(EQCHECK_DIR)/in/netlist.v
 	@cp -r $(EQCHECK_HINTS) $(EQCHECK_DIR)/in/hints
+	@if [ -n "$(EQCHECK_SPARES)" ]; then \
+	  python3 tools/spare_hints.py --table $(EQCHECK_SPARES) --ladder $(EQCHECK_DIR)/in/hints/ladder.txt \
+	    --netlist $(EQCHECK_DIR)/in/netlist.v || exit 1; fi
 	@{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/netlist.v', 'in/ref.v.boxes']"; \

@@ -138,3 +138,28 @@ meco-spare-check-selftest: $(FLOW_WORK)/tex_l15_meco.def
 # Write the metal-only change's hand-off views
 views-meco: $(FLOW_WORK)/tex_l15_meco.def
 	$(MAKE) views VIEW_VARIANT=meco
+
+# Show that the proof of the metal-only change fails on a wrong netlist: a copy
+# of the hand-off netlist whose bank 1 force register takes MODE inverted has to
+# end not equivalent (exit 1), with the same hints as the real proof.
+MECO_SELFTEST_DIR := build/equivalence/meco_selftest
+MECO_SELFTEST_NETLIST := $(FLOW_WORK)/views_meco/tex_l15.v
+MECO_SELFTEST_TABLE := $(MECO_TABLE)
+
+.PHONY: meco-equivalence-selftest
+meco-equivalence-selftest:
+	@test -f $(MECO_SELFTEST_NETLIST) && test -f $(MECO_SELFTEST_TABLE) \
+	  || { echo "meco-equivalence-selftest: make views-meco first"; exit 1; }
+	@rm -rf $(MECO_SELFTEST_DIR)
+	@mkdir -p $(MECO_SELFTEST_DIR)
+	@spare=$$(awk -F'\t' '$$1 == "g_bank[1].u_bank.compare_force" { print $$3; exit }' $(MECO_SELFTEST_TABLE)); \
+	  test -n "$$spare" || { echo "meco-equivalence-selftest: no spare for bank 1's force register"; exit 1; }; \
+	  SPARE=$$spare perl -0pe 's/(\b\Q$$ENV{SPARE}\E \((?:(?!;).)*?\.D\()[^)]*(\))/$$1\\u_regs.mode_force_n_buffered $$2/s' \
+	    $(MECO_SELFTEST_NETLIST) > $(MECO_SELFTEST_DIR)/tex_l15.v; \
+	  ! cmp -s $(MECO_SELFTEST_NETLIST) $(MECO_SELFTEST_DIR)/tex_l15.v || { echo "meco-equivalence-selftest: $$spare not changed"; exit 1; }; \
+	  echo "meco-equivalence-selftest: $$spare (bank 1 force register) takes MODE inverted"
+	@! $(MAKE) --no-print-directory meco-equivalence MECO_EQUIVALENCE_NETLIST=$(MECO_SELFTEST_DIR)/tex_l15.v \
+	  MECO_EQUIVALENCE_SPARES=$(MECO_SELFTEST_TABLE) MECO_EQUIVALENCE_DIR=$(MECO_SELFTEST_DIR)/proof \
+	  > $(MECO_SELFTEST_DIR)/proof.log 2>&1
+	@tail -n 4 $(MECO_SELFTEST_DIR)/proof.log
+	@grep -q "^eqcheck: exit 1 after" $(MECO_SELFTEST_DIR)/proof.log
