@@ -71,7 +71,9 @@ signoff: views views-eco views-meco four-state bumps meco-synth
 	$(MAKE) check-eco
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(FLOW_WORK)/views_eco/tex_l15.v EQUIVALENCE_DIR=build/equivalence/eco
 	$(MAKE) meco-equivalence MECO_EQUIVALENCE_NETLIST=$(FLOW_WORK)/views_meco/tex_l15.v \
+		MECO_EQUIVALENCE_SPARES=$(FLOW_WORK)/reports/asap7/tex_l15/meco/spares.tsv \
 		MECO_EQUIVALENCE_DIR=build/equivalence/meco
+	$(MAKE) meco-equivalence-selftest
 	$(MAKE) checks SCAN_NETLIST=$(VIEW_DIR)/tex_l15.v
 	$(MAKE) checks CHECKS_DIR=build/checks/eco SCAN_NETLIST=$(FLOW_WORK)/views_eco/tex_l15.v \
 		VT_LAYOUT=$(FLOW_WORK)/tex_l15_eco.def
