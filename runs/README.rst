@@ -252,3 +252,12 @@ named in the first column.
      - none beyond tracks
      - 0 router, 0 deck beyond stock classes
      - 18,072, 18,183 and 18,183
+   * - 027-meco-proof
+     - the metal-only change's hand-off netlist of runs/026
+     - equivalence with the patched RTL, with the spare flops named in the hints, and its self-test on a wrong netlist
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

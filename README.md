@@ -106,7 +106,7 @@ without `-j`, since its makefile does not yet keep the stock flow to one job.
 | IR drop, static, fed at the parent's bumps | at most 3% a rail | 1.50% VDD, 2.99% VSS | sign-off `ir` |
 | DRC | no marker beyond a stock block's classes | none | sign-off `drc` |
 | LVS, routing, antennas | clean | clean, no router marker, no antenna rules in the kit | sign-off |
-| Equivalence of the routed netlist with the RTL | proved | proved | sign-off `equiv` |
+| Equivalence of the routed netlist with the RTL | proved | proved; the metal-only change's hand-off netlist with the patched RTL too, its spare flops named in the hints (runs/027) | sign-off `equiv`, `make meco-equivalence` |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, 20 of 20; the survivors (bit 1 of the port slice's skip history inverted, and its replay slot choice writing every replay into the first slot) fail `make delivery-gap` and `make replay-queue` | sign-off `mutants`, `make delivery-gap-selftest`, `make replay-queue-selftest` |
 | Coverage | 90% of lines and branches | 100% of lines, 100% of branches | sign-off `coverage` |
 | Power at the workload, typical corner | at most 170 mW | 159.1 mW, 110.2 mW of it in the macros | sign-off `power` |
@@ -158,14 +158,6 @@ Open items, none of them a target of the specification:
 - Release 1.2 is recorded, not released: the release run from a clean
   checkout, which rebuilds every layout and compares its figures with the
   record, has not been made (runs/026).
-- `make meco-equivalence` on the metal-only change's hand-off netlist, which
-  `make signoff` runs, ends inconclusive: the prover finds no relation between
-  the registers, since the spare flops that hold MODE and the banks' force bits
-  keep their spare names, which the synthesis hints do not pair, and a run
-  that names both resets had not ended after 15 minutes. Sign-off's `equiv`
-  and `rtl` checks of `tex_l15_meco` pass, and the same target proves the
-  patched synthesis and the change order's hand-off netlist equivalent
-  (runs/026).
 - The base's static drop on VSS, 2.99% at the workload, leaves the parent's
   grid 0.01% of the 3% (runs/026). The worst node is a hold buffer at the foot
   of bank 2's channel, between its tag and filter RAMs.
@@ -205,7 +197,7 @@ equivalence tools are described in [tools/README.rst](tools/README.rst).
 | `scripts/power_breakdown.py` | splits sign-off's power at the workload into classes (macro clock pins by class, clock tree, registers, clock gates, logic, hold, scan and repair buffers) from a sign-off output folder |
 | `make worst-paths` | the five worst setup paths of each mode at SS and hold ends at FF, split into cell, wire, macro, port and clock terms (`VIEW_VARIANT=eco` for the change order) |
 | `make meco-src`, `make meco-synth` | the frozen RTL and testbench copied to `build/meco/src` with the patches of `eco/` applied, and the patched RTL's synthesis |
-| `make meco-equivalence` | proves the patched synthesis equal to the patched RTL (`MECO_EQUIVALENCE_NETLIST=...` for the metal-only change's netlist) |
+| `make meco-equivalence` | proves the patched synthesis equal to the patched RTL (`MECO_EQUIVALENCE_NETLIST=...` for the metal-only change's netlist, with `MECO_EQUIVALENCE_SPARES=...` naming its table of spares, so that the registers built from spare flops are named in the hints; `make meco-equivalence-selftest` gives bank 1's force register MODE inverted and must end not equivalent) |
 | `make meco` | the metal-only change on the change order's routed database: spares mapped by `eco/meco_change.v`, changed nets routed with every other net held, spliced, checked and finished, `build/flow/tex_l15_meco.*` |
 | `make views-meco` | the metal-only change's hand-off views, in `build/flow/views_meco/` |
 | `make meco-image` | draws the metal-only change's used spares and wires, `build/flow/meco.png` |
