@@ -1,8 +1,8 @@
 # Metal-only change with laypnr
 
-# The change starts from the released change order, which these rules never
-# remake, so they stop where its DEF is missing. Its own rule would remake it
-# whenever a flow script changes.
+# The change starts from the released change order. Its DEF is an order-only
+# prerequisite: a clean build makes it first, and these rules never remake one
+# that exists, which its own rule would do whenever a flow script changes.
 MECO_START := $(FLOW_WORK)/tex_l15_eco.def
 MECO_RESULTS := $(FLOW_WORK)/results/asap7/tex_l15/meco
 MECO_REPORTS := $(FLOW_WORK)/reports/asap7/tex_l15/meco
@@ -38,7 +38,7 @@ meco-hooks:
 		--work $(MECO_REPORTS)/hooks --output $(MECO_REPORTS)/hooks.tsv --prove-rejected
 
 # Extract the change order's layout in OpenROAD, as sign-off extracts it
-$(MECO_REPORTS)/start.spef: flow/eco_extract.tcl
+$(MECO_REPORTS)/start.spef: flow/eco_extract.tcl | $(MECO_START)
 	test -f $(MECO_START)
 	mkdir -p $(MECO_RESULTS) $(MECO_REPORTS) $(FLOW_WORK)/logs/asap7/tex_l15/meco $(FLOW_WORK)/objects/asap7/tex_l15/meco
 	$(MECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_meco_extract \
