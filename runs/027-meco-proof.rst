@@ -67,6 +67,19 @@ and leaves glitches on clocks and resets unchecked, since the block has two
 clocks. The log excerpt is in tools/README.rst, section "The metal-only
 change's proof".
 
+The step that names the spares was run on three bad inputs, and stopped each
+time with exit 1 before writing the ladder:
+
+.. code-block:: text
+
+   table with spare_76_flop renamed spare_999_flop:
+     spare hints: FAIL, the spare spare_999_flop of u_regs.mode_force is not in build/flow/views_meco/tex_l15.v
+   table giving spare_76_flop the master SDFHx2:
+     spare hints: FAIL, the spare spare_76_flop of u_regs.mode_force is a SDFHx1_ASAP7_75t_R in the netlist, SDFHx2_ASAP7_75t_R in the table
+   the base's synthesis record in place of the patched one:
+     spare hints: FAIL, the ladder has no kept row for g_bank[0].u_bank.compare_force, g_bank[1].u_bank.compare_force,
+     g_bank[2].u_bank.compare_force, g_bank[3].u_bank.compare_force, u_regs.mode_force
+
 The self-test run first remade the mapping table from the change order's DEF,
 since the new checkout's file dates put it behind its inputs; the remade table
 maps the five registers onto the same five spare flops. The self-test no longer names the layout's files
