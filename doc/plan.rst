@@ -1178,9 +1178,8 @@ Equivalence. ``make signoff`` proves the third revision's hand-off netlist
 equal to the patched RTL, with the stages of the patched RTL's synthesis as
 hints. The registers built from spare flops keep their spare names, so the
 proof is given the mapping table, and its hints name each such register by its
-spare; the proof believes no hint and proves every pairing. Without the table
-it found no relation between the registers (runs/026); with it, it passes
-(runs/027). A copy of the netlist whose bank 1 force register takes MODE
+spare; the proof believes no hint and proves every pairing. It passes on the
+layouts of runs/026 (runs/027). A copy of the netlist whose bank 1 force register takes MODE
 inverted must fail the same proof (``make meco-equivalence-selftest``).
 
 ``signoff/tex_l15_meco.toml`` has the change order's limits and a ``[frozen]``
