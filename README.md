@@ -247,6 +247,7 @@ input and must fail.
 | `make delivery-gap`, `make delivery-gap-selftest` | a directed bench (`tests/delivery_gap_tb.sv`) that sweeps 6,048 short attempts to reach the withdrawn offer of the specification's section "Return storage and credits" at least 50 times and requires every offer to a reserved credit to enter within six cycles; the self-test runs it on a port slice whose skip history has bit 1 inverted, a mutant that sign-off's bench leaves alive, and requires it to fail (CI) | pass, 216 cases reached, longest wait 6 cycles; 20 offers fail on the copy (runs/026) |
 | `make replay-queue`, `make replay-queue-selftest` | a directed bench (`tests/replay_queue_tb.sv`) that stalls each port with six misses in one bank and eight over all banks, requires six replays queued at once in every round, every request answered with its sector, and every credit and replay slot back after each round; the self-test runs it on a port slice that writes every replay into its first slot, sign-off's second surviving mutant, and requires it to fail (CI) | pass, 8 rounds, 152 requests; the copy queues one replay at once and loses five requests |
 | `make review-seed-2` | the locked bench's review cases at seed 2, which sign-off's list of twelve bench runs has no room for (CI) | pass |
+| `make meco-equivalence`, `make meco-equivalence-selftest` | the metal-only change's hand-off netlist against the patched RTL, with its spare flops named in the hints from its table of spares (in `make signoff`); the self-test gives bank 1's force register MODE inverted and requires the proof to end not equivalent | equivalent in 20 s; the copy not equivalent (runs/027) |
 | `make check-eco` | every macro of the change order in its base place and orientation, and hold buffers (`hold*` cells) as a share of the cell area | pass, 20 of 20 macros, 0.70% (runs/020) |
 | `make views` | every hand-off view exists, names tex_l15, matches the routed DEF's outline and pins, each mode's constraints at each corner name both clocks, and the Liberty corners are in order | pass on both revisions (runs/020) |
 | `make views-check` | the hand-off constraints of each mode at SS and FF against the committed ones, read without sign-off's SDC script | pass on both revisions, equal to 0.000 ps but for the functional setup at FF, 0.3 ps apart, within the check's 0.5 ps (runs/020) |
@@ -258,7 +259,8 @@ unknown outputs, the SLVT count fails against a limit of 1%, and a core made
 10% wider fails with 42.08% and 2.198:1, M9 stripes moved by 2.7 um fail the
 bump points, and an empty model, a missing SPEF, a wrong LEF size or a fast
 model with the slow corner's delays fail the views, and an L1 input delay
-changed from 380 to 1,380 ps fails the hand-off constraint check. The two
+changed from 380 to 1,380 ps fails the hand-off constraint check, and a bank 1
+force register that takes MODE inverted fails the metal-only change's proof. The two
 assertion self-tests are themselves the failing runs of their assertions. The scan shift and its self-test
 each take about 5 minutes (a Verilator build), so they run outside CI.
 
