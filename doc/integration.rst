@@ -23,15 +23,16 @@ no MODE register, the metal-only change's if it needs the register, and the
 base's otherwise. In ``tex_l15`` and ``tex_l15_eco`` the word of MODE is
 unmapped.
 
-This guide describes release 1.2. A port that holds ``rsp_ready`` low now
-delays only its own responses: a delivery waits only for a credit of its own
-port, and a blocked port takes its waiting sectors back as replays, so it keeps
-no miss entry busy (*tex_l15 interface*, section "L1 ports"). The release adds
-spare cells to the base (section "Spare cells"), keeps each bank's two filter
-test nets through synthesis, reruns the change order on the new base with 5 ps
-of hold margin at FF, and adds the third revision. Its
-layouts and sign-off are recorded in runs/026-replay-slots.rst, and every
-figure here names its run. Release 1.1 (commit ``e966077``,
+This guide describes release 1.2, commit ``86d2e6e``. A port that holds
+``rsp_ready`` low now delays only its own responses: a delivery waits only for
+a credit of its own port, and a blocked port takes its waiting sectors back as
+replays, so it keeps no miss entry busy (*tex_l15 interface*, section "L1
+ports"). The release adds spare cells to the base (section "Spare cells"),
+keeps each bank's two filter test nets through synthesis, reruns the change
+order on the new base with 5 ps of hold margin at FF, and adds the third
+revision. Its layouts and sign-off are recorded in runs/026-replay-slots.rst,
+and its release run, which rebuilt the same layouts and signed off all three
+revisions, in runs/028-release-1.2.rst. Every figure here names its run. Release 1.1 (commit ``e966077``,
 runs/020-release-1.1.rst) has the same outline, pins and ports in its two
 revisions and no spare cells, and differs in placement, in the change order's
 repair and in one behaviour: a port that holds ``rsp_ready`` low can hold back

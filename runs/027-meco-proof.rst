@@ -85,8 +85,6 @@ since the new checkout's file dates put it behind its inputs; the remade table
 maps the five registers onto the same five spare flops. The self-test no longer names the layout's files
 as prerequisites, so it never rebuilds them.
 
-What stays open
----------------
-
 The release run, ``make -j 8 signoff`` from a clean checkout with the release
-bars, is the first ``make signoff`` that runs this proof in its place.
+bars, ran this proof and its self-test in their place, with the same results
+(runs/028).

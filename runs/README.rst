@@ -261,3 +261,12 @@ named in the first column.
      - n/a
      - n/a
      - n/a
+   * - 028-release-1.2
+     - MISS_ENTRIES 6, 76,268 cells, three revisions, commit 86d2e6e
+     - make -j 8 signoff from a clean clone with the release bars: three layouts rebuilt byte for byte, project checks, both hand-off proofs, whole sign-off of each revision
+     - +51.2 (base), +51.2 (change order), +51.3 (metal-only change)
+     - 0
+     - +1.4 (base, 5 ps), +6.0 (change order, 10 ps), +5.8 (metal-only change, 10 ps)
+     - none beyond tracks
+     - 0 router, 0 deck beyond stock classes
+     - 18,072, 18,183 and 18,183

@@ -22,14 +22,15 @@ change: the 48 spares that it uses in red, the other spares in grey and its
 
 ## Status
 
-Release 1.1 is the current release. It gates the clocks of the data RAMs and
-of the tag RAMs' write ports, which brings the power at the workload from
+Release 1.2 is the current release: commit `86d2e6e`, whose release run
+signed off all three revisions (runs/028). Release 1.1 gated the clocks of the
+data RAMs and of the tag RAMs' write ports, which brings the power at the workload from
 195.0 mW to 158.9 mW against the specification's goal of at most 170 mW, and
-it keeps every other target. Its RTL is frozen at commit `f04809e`. The
+kept every other target. Its RTL was frozen at commit `f04809e`. The
 outline is the one frozen with release 1.0's RTL: a core of 407.808 x 204.120
 um and a die of 416.880 x 208.440 um (86,894.5 um2), 2:1, at 46% utilization.
-Both revisions are signed off: the base (`tex_l15`) and the change order
-(`tex_l15_eco`), which raises the hold uncertainty to 10 ps and tightens the
+Releases 1.0 and 1.1 have two revisions: the base (`tex_l15`) and the change
+order (`tex_l15_eco`), which raises the hold uncertainty to 10 ps and tightens the
 transition limit to 90 ps. Releases 1.0 and 1.1 have a fault at the L1
 ports (findings D1 and D4 of the design review): a port that holds
 `rsp_ready` low can hold back another port's deliveries from the same bank,
@@ -38,6 +39,7 @@ that bank to every port. Release 1.2 mends it.
 
 | Release | Commit | Base | Change order | Power at the workload | Run |
 |---|---|---|---|---|---|
+| 1.2 | `86d2e6e` | `SIGNOFF PASS tex_l15: 28 passed` | `SIGNOFF PASS tex_l15_eco: 29 passed`; metal-only change `SIGNOFF PASS tex_l15_meco: 29 passed` | 159.1 mW | runs/028 |
 | 1.1 | `e966077` | `SIGNOFF PASS tex_l15: 29 passed` | `SIGNOFF PASS tex_l15_eco: 30 passed` | 158.9 mW | runs/020 |
 | 1.0 | `1ce3687` | `SIGNOFF PASS tex_l15: 29 passed` | `SIGNOFF PASS tex_l15_eco: 30 passed` | 195.0 mW | runs/017 |
 
@@ -49,7 +51,7 @@ run of commit `4c33325` wrote. CI passed at that commit in 884 s. Its
 figures are in run 020. What changed from release 1.0 is in the specification's sections "Clock gates",
 "Power at the workload" and "Clock tree", and in runs/018 to 020.
 
-Release 1.2 is recorded on main and not yet released. It mends the L1 port
+Release 1.2 mends the L1 port
 fault, so that a port that holds `rsp_ready` low delays only its own
 responses: a delivery waits only for a credit of its own port, and a blocked
 port takes its waiting sectors back as replays into six replay slots, so it
@@ -64,13 +66,15 @@ change order's routed database. The plan is in the specification's section
 "Release 1.2: spare cells and a metal-only change". The record run (runs/026)
 rebuilt the three layouts from the files of commit `6004fa7`, signed off all
 three revisions and wrote their figures to runs/signoff.csv. The release run,
-`make -j 8 signoff` from a clean checkout with the release bars, has not been
-made, so release 1.2 is not yet a release. The pending list is empty. The
+`make -j 8 signoff` from a clean checkout of commit `86d2e6e` with the release
+bars, rebuilt the same three layouts byte for byte, passed every project check
+and both proofs of the hand-off netlists, and signed off all three revisions
+with every recorded figure equal (runs/028). The pending list is empty. The
 metal-only changes of earlier layouts stay outside the build and CI:
 `eco/layout-025/meco_change.v` runs at commit `d057361` (runs/025) and
 `eco/layout-024/meco_change.v` at commit `21c6c80` (runs/022 to 024).
 
-| Release 1.2, record run | Base `tex_l15` | Change order `tex_l15_eco` | Metal-only change `tex_l15_meco` |
+| Release 1.2, record run (runs/026) and release run (runs/028) | Base `tex_l15` | Change order `tex_l15_eco` | Metal-only change `tex_l15_meco` |
 |---|---|---|---|
 | Verdict | `SIGNOFF PASS tex_l15: 28 passed` | `SIGNOFF PASS tex_l15_eco: 29 passed` | `SIGNOFF PASS tex_l15_meco: 29 passed` |
 | Setup at SS, func and shift | +51.2 ps, +152.3 ps | +51.2 ps, +152.2 ps | +51.3 ps, +150.4 ps |
@@ -155,9 +159,6 @@ Open items, none of them a target of the specification:
   before the reset took effect. The bench's own seed passes, and the
   assertion was not changed for release 1.1. Release 1.2 guards it by the
   first reset cycle (finding F12), and 2,000 of 2,000 seeds then pass.
-- Release 1.2 is recorded, not released: the release run from a clean
-  checkout, which rebuilds every layout and compares its figures with the
-  record, has not been made (runs/026).
 - The base's static drop on VSS, 2.99% at the workload, leaves the parent's
   grid 0.01% of the 3% (runs/026). The worst node is a hold buffer at the foot
   of bank 2's channel, between its tag and filter RAMs.
@@ -214,11 +215,10 @@ cases at seed 2). It runs `make ci` with three
 jobs, so that the bench with the mutants and coverage runs beside the flow,
 and the early sign-off of the placed DEF takes most of it. It stops at once
 when less than 10 GB is free for `build/`, since the equivalence proof ends
-undecided on a full disk. `make -j 8 signoff` from a clean checkout took 150
-minutes for the two revisions of release 1.1 (runs/020), about 110 of them in
-the two sign-off runs. Release 1.2 adds a third; its record run's sign-off
-runs took about 50 minutes for the base beside the change order's, and about
-54 for the metal-only change beside the change order's (runs/026). Sign-off
+undecided on a full disk. `make -j 8 signoff` from a clean checkout took 138
+minutes for the three revisions of release 1.2 (runs/028): 33 to build them
+and run the project checks and proofs, then 31, 33 and 40 for the three
+sign-off runs, one after another. Sign-off
 runs side by side need memory: four at once on this machine's 47 GB had one
 killed (runs/023), and so did three heavy runs at once (runs/025), and two
 sign-off runs beside a layout or an equivalence proof had the change order's
