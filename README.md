@@ -207,8 +207,8 @@ equivalence tools are described in [tools/README.rst](tools/README.rst).
 | `scripts/reset_seeds.sh` | the reset run from 2,000 random start states, eight at a time, outside CI |
 | `make signoff` | builds the three revisions to GDS and the views, runs the project checks of each and the whole sign-off of each with the release bars (`signoff/tex_l15.toml`, `signoff/tex_l15_eco.toml`, `signoff/tex_l15_meco.toml`), outside CI (`SIGNOFF_BARS=--record` records the figures in runs/signoff.csv instead, `SIGNOFF_ARGS` holds the thread count) |
 
-A clean CI run (`.ci/run` in a fresh clone with an empty HOME) took 9
-minutes on this machine at commit `66b5bda` (531 s, with the coverage checks of
+A clean CI run (`.ci/run` in a fresh clone with an empty HOME) took 6
+minutes on this machine at commit `3f0d3c1` (341 s, with the coverage checks of
 the RTL and of the patched RTL of the metal-only change, the patched bench, the
 spare coverage check, the delivery gap and replay queue tests and the review
 cases at seed 2). It runs `make ci` with three
