@@ -193,3 +193,33 @@ replay-queue-selftest: $(RTL_FILES) tests/replay_queue_tb.sv $(PORT_HARNESS)
 	@test "$$(cat $(REPLAY_QUEUE_DIR)/mutant/status)" -ne 0
 	@grep -q "queued at most 1 replays at once" $(REPLAY_QUEUE_DIR)/mutant/run.log
 	@echo "replay queue: failed on the copy, as it must"
+
+# Filter hash test with Poppy
+
+FILTER_HASH_DIR := $(CHECKS_DIR)/filter_hash
+
+.PHONY: filter-hash filter-hash-selftest
+
+# Check which lines a one-granule post makes stale, for folds at both ends of the reduction
+filter-hash: $(RTL_FILES) tests/filter_hash_tb.sv $(PORT_HARNESS)
+	@rm -rf $(FILTER_HASH_DIR)/clean
+	@mkdir -p $(FILTER_HASH_DIR)/clean
+	@printf '%s\n' $(call port_test_sources,filter_hash_tb) > $(FILTER_HASH_DIR)/clean/files.f
+	$(call port_test_run,$(FILTER_HASH_DIR)/clean,filter_hash_tb)
+	@tail -n 2 $(FILTER_HASH_DIR)/clean/run.log
+	@test "$$(cat $(FILTER_HASH_DIR)/clean/status)" -eq 0
+	@grep -q "^filter hash: PASS" $(FILTER_HASH_DIR)/clean/run.log
+
+# Show that the test fails on a hash whose modulo 7 takes its first branch inverted
+filter-hash-selftest: $(RTL_FILES) tests/filter_hash_tb.sv $(PORT_HARNESS)
+	@rm -rf $(FILTER_HASH_DIR)/mutant
+	@mkdir -p $(FILTER_HASH_DIR)/mutant/rtl
+	@cp $(RTL_FILES) $(FILTER_HASH_DIR)/mutant/rtl/
+	@printf '%s\n' $(call port_test_sources,filter_hash_tb) | sed 's|$(CURDIR)/rtl/|$(abspath $(FILTER_HASH_DIR)/mutant)/rtl/|' > $(FILTER_HASH_DIR)/mutant/files.f
+	@sed -i "s/^    if (sum >= 4'd14) begin$$/    if (!(sum >= 4'd14)) begin/" $(FILTER_HASH_DIR)/mutant/rtl/tex_l15_hash.sv
+	@! cmp -s rtl/tex_l15_hash.sv $(FILTER_HASH_DIR)/mutant/rtl/tex_l15_hash.sv
+	@echo "filter hash: the hash copy inverts the test for a sum of 14 or more"
+	$(call port_test_run,$(FILTER_HASH_DIR)/mutant,filter_hash_tb)
+	@test "$$(cat $(FILTER_HASH_DIR)/mutant/status)" -ne 0
+	@grep -q "missed in 0 of 4 banks, stale expected" $(FILTER_HASH_DIR)/mutant/run.log
+	@echo "filter hash: $$(grep -cE 'missed in [0-3] of 4 banks, stale|missed in [1-4] of 4 banks, hit' $(FILTER_HASH_DIR)/mutant/run.log) of 12 cases failed on the copy, as they must"
