@@ -105,6 +105,6 @@ check-floorplan-selftest: $(PLACED_DEF)
 	@echo "Floorplan check failed on the flipped data RAM, as it must"
 
 # Everything that CI runs
-ci: function meco-bench place check-floorplan check-floorplan-selftest spare-coverage spare-coverage-selftest early bridge-payload-selftest tag-write-gate-selftest delivery-gap delivery-gap-selftest replay-queue replay-queue-selftest review-seed-2
+ci: function meco-bench place check-floorplan check-floorplan-selftest spare-coverage spare-coverage-selftest early bridge-payload-selftest tag-write-gate-selftest delivery-gap delivery-gap-selftest replay-queue replay-queue-selftest filter-hash filter-hash-selftest review-seed-2
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=build/flow/tex_l15_placed.v
 	signoff validate $(ECO_SIGNOFF_CONFIG)

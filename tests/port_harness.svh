@@ -33,6 +33,12 @@
   logic [DATA_W-1:0] rsp_data [NUM_PORTS];
 
   // invalidation and L2
+  logic inv_valid = 1'b0;
+  logic [GRANULE_W-1:0] inv_granule = '0;
+  logic [15:0] inv_count = '0;
+  logic inv_valid_pin;
+  logic [GRANULE_W-1:0] inv_granule_pin;
+  logic [15:0] inv_count_pin;
   logic inv_ready;
   logic l2_req_valid;
   logic [ADDR_W-1:0] l2_req_addr;
@@ -58,6 +64,9 @@
     assign #(DRIVE_DELAY) rsp_ready_pin[p] = rsp_ready[p];
   end
 
+  assign #(DRIVE_DELAY) inv_valid_pin = inv_valid;
+  assign #(DRIVE_DELAY) inv_granule_pin = inv_granule;
+  assign #(DRIVE_DELAY) inv_count_pin = inv_count;
   assign #(DRIVE_DELAY) l2_fill_valid_pin = l2_fill_valid;
   assign #(DRIVE_DELAY) l2_fill_id_pin = l2_fill_id;
   assign #(DRIVE_DELAY) l2_fill_data_pin = l2_fill_data;
@@ -99,10 +108,10 @@
     .l1_3_rsp_ready (rsp_ready_pin[3]),
     .l1_3_rsp_id    (rsp_id[3]),
     .l1_3_rsp_data  (rsp_data[3]),
-    .inv_valid      (1'b0),
+    .inv_valid      (inv_valid_pin),
     .inv_ready      (inv_ready),
-    .inv_granule    ('0),
-    .inv_count      ('0),
+    .inv_granule    (inv_granule_pin),
+    .inv_count      (inv_count_pin),
     .l2_req_valid   (l2_req_valid),
     .l2_req_ready   (1'b1),
     .l2_req_addr    (l2_req_addr),
