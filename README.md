@@ -246,6 +246,7 @@ input and must fail.
 | `make tag-write-gate-selftest` | runs the bench on the RTL and on a bank whose tag write gate leaves out the positive filter test, and requires the write gate assertion to pass on the RTL and fail on the copy (CI) | pass, 338 failing writes on the copy |
 | `make delivery-gap`, `make delivery-gap-selftest` | a directed bench (`tests/delivery_gap_tb.sv`) that sweeps 6,048 short attempts to reach the withdrawn offer of the specification's section "Return storage and credits" at least 50 times and requires every offer to a reserved credit to enter within six cycles; the self-test runs it on a port slice whose skip history has bit 1 inverted, a mutant that sign-off's bench leaves alive, and requires it to fail (CI) | pass, 216 cases reached, longest wait 6 cycles; 20 offers fail on the copy (runs/026) |
 | `make replay-queue`, `make replay-queue-selftest` | a directed bench (`tests/replay_queue_tb.sv`) that stalls each port with six misses in one bank and eight over all banks, requires six replays queued at once in every round, every request answered with its sector, and every credit and replay slot back after each round; the self-test runs it on a port slice that writes every replay into its first slot, sign-off's second surviving mutant, and requires it to fail (CI) | pass, 8 rounds, 152 requests; the copy queues one replay at once and loses five requests |
+| `make filter-hash`, `make filter-hash-selftest` | a directed bench (`tests/filter_hash_tb.sv`) that fills a line of each of twelve granules in all four banks, posts one granule, and requires the lines of the granules that hash to the posted block and bits (folds of 63 and folds whose octal digits sum to 7) to miss and the others (folds of 8, 16 and 62, another block) to hit; the self-test runs it on a hash whose modulo 7 takes its first branch inverted, a mutant on which all twelve runs of the bench pass, and requires it to fail (CI) | pass, 7 stale and 5 hitting cases in 4 banks; 6 of 12 cases fail on the copy |
 | `make review-seed-2` | the locked bench's review cases at seed 2, which sign-off's list of twelve bench runs has no room for (CI) | pass |
 | `make meco-equivalence`, `make meco-equivalence-selftest` | the metal-only change's hand-off netlist against the patched RTL, with its spare flops named in the hints from its table of spares (in `make signoff`); the self-test gives bank 1's force register MODE inverted and requires the proof to end not equivalent | equivalent in 20 s; the copy not equivalent (runs/027) |
 | `make check-eco` | every macro of the change order in its base place and orientation, and hold buffers (`hold*` cells) as a share of the cell area | pass, 20 of 20 macros, 0.70% (runs/020) |
@@ -272,7 +273,7 @@ each take about 5 minutes (a Verilator build), so they run outside CI.
 | macros/ | behavioural models of the SRAM macros and the clock gate cell |
 | tb/ | top-level testbench and its reference model |
 | model/ | Murphi models of the invalidation messages and the bank pipeline |
-| tests/ | the four-state, scan shift, delivery gap and replay queue benches and their shared L1 port harness |
+| tests/ | the four-state, scan shift, delivery gap, replay queue and filter hash benches and their shared L1 port harness |
 | tests/cases/ | test inputs that the project writes, the model counterexamples among them |
 | eco/ | the metal-only change's RTL and bench patches, design file and change netlist, and the change netlists of earlier layouts |
 | constraints/ | SDC of the `func` and `shift` modes, and the change order's additions |
