@@ -48,12 +48,16 @@ meco-synth: meco-src
 # MECO_EQUIVALENCE_NETLIST can name the metal-only change's own netlist, and
 # MECO_EQUIVALENCE_SPARES then its table of spares, so that the hints pair the
 # registers built from spare flops, which keep their spare names.
+# MECO_EQUIVALENCE_RESET names the active-low resets that a self-test's job
+# holds low at its start.
 MECO_EQUIVALENCE_NETLIST ?= $(MECO_SYNTH_DIR)/tex_l15.v
 MECO_EQUIVALENCE_SPARES ?=
+MECO_EQUIVALENCE_RESET ?=
 MECO_EQUIVALENCE_DIR ?= $(MECO_DIR)/equivalence
 
 meco-equivalence: meco-src
 	@$(MECO_SYNTH) equivalence EQUIVALENCE_NETLIST=$(MECO_EQUIVALENCE_NETLIST) \
 	  EQUIVALENCE_DIR=$(MECO_EQUIVALENCE_DIR) \
 	  EQUIVALENCE_HINTS=$(MECO_SYNTH_DIR)/stages \
-	  EQUIVALENCE_SPARES=$(MECO_EQUIVALENCE_SPARES)
+	  EQUIVALENCE_SPARES=$(MECO_EQUIVALENCE_SPARES) \
+	  EQUIVALENCE_RESET="$(MECO_EQUIVALENCE_RESET)"
