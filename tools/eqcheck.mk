@@ -11,6 +11,17 @@ EQCHECK_WALL_S ?= 3600
 # named in the hints' ladder by the spares that hold them
 EQUIVALENCE_SPARES ?=
 EQCHECK_SPARES ?= $(EQUIVALENCE_SPARES)
+# Active-low resets that the job holds low for its first cycles, for a
+# self-test only: a proof from reset claims less than one from any start, so a
+# difference found from reset is also a difference without one. The proofs
+# themselves name no reset.
+EQUIVALENCE_RESET ?=
+EQCHECK_RESET ?= $(EQUIVALENCE_RESET)
+EQCHECK_RESET_CYCLES ?= 8
+EQCHECK_COMMA := ,
+EQCHECK_EMPTY :=
+EQCHECK_SPACE := $(EQCHECK_EMPTY) $(EQCHECK_EMPTY)
+EQCHECK_RESET_MAP = $(subst =,: ,$(subst $(EQCHECK_SPACE),$(EQCHECK_COMMA)$(EQCHECK_SPACE),$(strip $(addsuffix =0,$(EQCHECK_RESET)))))
 
 EQCHECK_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQCHECK_LIBS := $(foreach vt,RVT LVT SLVT,\
@@ -48,6 +59,7 @@ equivalence: $(EQCHECK_NETLIST)
 	  echo "clock: [clk_core, hclk]"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
+	  $(if $(strip $(EQCHECK_RESET)),echo "reset: {$(EQCHECK_RESET_MAP)}"; echo "reset_cycles: $(EQCHECK_RESET_CYCLES)";) \
 	  echo "hints: ['in/hints']"; \
 	  echo "threads: 8"; \
 	  echo "budget_wall_s: $(EQCHECK_WALL_S)"; \

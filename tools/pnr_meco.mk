@@ -140,8 +140,13 @@ views-meco: $(FLOW_WORK)/tex_l15_meco.def
 	$(MAKE) views VIEW_VARIANT=meco
 
 # Show that the proof of the metal-only change fails on a wrong netlist: a copy
-# of the hand-off netlist whose bank 1 force register takes MODE inverted has to
+# of the hand-off netlist whose MODE read-back gate takes the response bit
+# without its inverter, so that bit 0 of every other word reads inverted, has to
 # end not equivalent (exit 1), with the same hints as the real proof.
+# The job holds both resets low for its first cycles. Without a reset the
+# prover's trace search found a witness for such a copy in some runs and in
+# others none (exit 2, which it gives for a real fault it cannot show), by the
+# threads that the host gave it.
 MECO_SELFTEST_DIR := build/equivalence/meco_selftest
 MECO_SELFTEST_NETLIST := $(FLOW_WORK)/views_meco/tex_l15.v
 MECO_SELFTEST_TABLE := $(MECO_TABLE)
@@ -152,14 +157,22 @@ meco-equivalence-selftest:
 	  || { echo "meco-equivalence-selftest: make views-meco first"; exit 1; }
 	@rm -rf $(MECO_SELFTEST_DIR)
 	@mkdir -p $(MECO_SELFTEST_DIR)
-	@spare=$$(awk -F'\t' '$$1 == "g_bank[1].u_bank.compare_force" { print $$3; exit }' $(MECO_SELFTEST_TABLE)); \
-	  test -n "$$spare" || { echo "meco-equivalence-selftest: no spare for bank 1's force register"; exit 1; }; \
-	  SPARE=$$spare perl -0pe 's/(\b\Q$$ENV{SPARE}\E \((?:(?!;).)*?\.D\()[^)]*(\))/$$1\\u_regs.mode_force_n_buffered $$2/s' \
-	    $(MECO_SELFTEST_NETLIST) > $(MECO_SELFTEST_DIR)/tex_l15.v; \
-	  ! cmp -s $(MECO_SELFTEST_NETLIST) $(MECO_SELFTEST_DIR)/tex_l15.v || { echo "meco-equivalence-selftest: $$spare not changed"; exit 1; }; \
-	  echo "meco-equivalence-selftest: $$spare (bank 1 force register) takes MODE inverted"
+	@gate=$$(awk -F'\t' '$$1 == "u_bridge_core.response_rdata_next[0]" { print $$3; exit }' $(MECO_SELFTEST_TABLE)); \
+	  inverter=$$(awk -F'\t' '$$1 == "u_bridge_core.response_rdata_base_n[0]" { print $$3; exit }' $(MECO_SELFTEST_TABLE)); \
+	  test -n "$$gate" && test -n "$$inverter" || { echo "meco-equivalence-selftest: no spares for the MODE read-back gate"; exit 1; }; \
+	  GATE=$$gate INVERTER=$$inverter perl -0pe 'my ($$net) = /\b\Q$$ENV{INVERTER}\E \(\.A\(([^)]*)\)/; \
+	    defined $$net or die "meco-equivalence-selftest: no input for $$ENV{INVERTER}\n"; \
+	    s/(\b\Q$$ENV{GATE}\E \((?:(?!;).)*?\.B\()[^)]*(\))/$$1$$net$$2/s' \
+	    $(MECO_SELFTEST_NETLIST) > $(MECO_SELFTEST_DIR)/tex_l15.v || exit 1; \
+	  ! cmp -s $(MECO_SELFTEST_NETLIST) $(MECO_SELFTEST_DIR)/tex_l15.v || { echo "meco-equivalence-selftest: $$gate not changed"; exit 1; }; \
+	  echo "meco-equivalence-selftest: $$gate (MODE read-back gate) takes the input of $$inverter in place of its output"
 	@! $(MAKE) --no-print-directory meco-equivalence MECO_EQUIVALENCE_NETLIST=$(MECO_SELFTEST_DIR)/tex_l15.v \
-	  MECO_EQUIVALENCE_SPARES=$(MECO_SELFTEST_TABLE) MECO_EQUIVALENCE_DIR=$(MECO_SELFTEST_DIR)/proof \
-	  > $(MECO_SELFTEST_DIR)/proof.log 2>&1
-	@tail -n 4 $(MECO_SELFTEST_DIR)/proof.log
-	@grep -q "^eqcheck: exit 1 after" $(MECO_SELFTEST_DIR)/proof.log
+	  MECO_EQUIVALENCE_SPARES=$(MECO_SELFTEST_TABLE) MECO_EQUIVALENCE_RESET="rst_core_n hresetn" \
+	  MECO_EQUIVALENCE_DIR=$(MECO_SELFTEST_DIR)/proof > $(MECO_SELFTEST_DIR)/proof.log 2>&1
+	@grep -E "Verdict:|^eqcheck: exit" $(MECO_SELFTEST_DIR)/proof.log | cut -c1-160 || true
+	@grep -q "^reset: {rst_core_n: 0, hresetn: 0}$$" $(MECO_SELFTEST_DIR)/proof/job.yaml \
+	  || { echo "meco-equivalence-selftest: FAIL, the job holds no reset"; exit 1; }
+	@grep -q "^eqcheck: exit 1 after" $(MECO_SELFTEST_DIR)/proof.log \
+	  || { echo "meco-equivalence-selftest: FAIL, the proof of the wrong netlist did not end not equivalent"; \
+	       tail -n 20 $(MECO_SELFTEST_DIR)/proof.log; exit 1; }
+	@echo "meco-equivalence-selftest: the proof of the wrong netlist ended not equivalent, as it must"
