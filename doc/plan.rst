@@ -1179,8 +1179,9 @@ equal to the patched RTL, with the stages of the patched RTL's synthesis as
 hints. The registers built from spare flops keep their spare names, so the
 proof is given the mapping table, and its hints name each such register by its
 spare; the proof believes no hint and proves every pairing. It passes on the
-layouts of runs/026 (runs/027). A copy of the netlist whose bank 1 force register takes MODE
-inverted must fail the same proof (``make meco-equivalence-selftest``).
+layouts of runs/026 (runs/027). A copy of the netlist whose MODE read-back gate takes the
+response bit without its inverter must fail the same proof with both resets held low at its
+start (``make meco-equivalence-selftest``, runs/029).
 
 ``signoff/tex_l15_meco.toml`` has the change order's limits and a ``[frozen]``
 table against the change order's DEF that keeps base_layers, ports, pins, pin

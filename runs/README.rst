@@ -270,3 +270,12 @@ named in the first column.
      - none beyond tracks
      - 0 router, 0 deck beyond stock classes
      - 18,072, 18,183 and 18,183
+   * - 029-proof-selftest
+     - the metal-only change's hand-off netlist of a clean rebuild of commit 2f5ac74
+     - the proof's self-test on wrong copies, with and without both resets held at the start, at 2, 4 and 8 host threads
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

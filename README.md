@@ -198,7 +198,7 @@ equivalence tools are described in [tools/README.rst](tools/README.rst).
 | `scripts/power_breakdown.py` | splits sign-off's power at the workload into classes (macro clock pins by class, clock tree, registers, clock gates, logic, hold, scan and repair buffers) from a sign-off output folder |
 | `make worst-paths` | the five worst setup paths of each mode at SS and hold ends at FF, split into cell, wire, macro, port and clock terms (`VIEW_VARIANT=eco` for the change order) |
 | `make meco-src`, `make meco-synth` | the frozen RTL and testbench copied to `build/meco/src` with the patches of `eco/` applied, and the patched RTL's synthesis |
-| `make meco-equivalence` | proves the patched synthesis equal to the patched RTL (`MECO_EQUIVALENCE_NETLIST=...` for the metal-only change's netlist, with `MECO_EQUIVALENCE_SPARES=...` naming its table of spares, so that the registers built from spare flops are named in the hints; `make meco-equivalence-selftest` gives bank 1's force register MODE inverted and must end not equivalent) |
+| `make meco-equivalence` | proves the patched synthesis equal to the patched RTL (`MECO_EQUIVALENCE_NETLIST=...` for the metal-only change's netlist, with `MECO_EQUIVALENCE_SPARES=...` naming its table of spares, so that the registers built from spare flops are named in the hints; `make meco-equivalence-selftest` gives the MODE read-back gate the response bit without its inverter and must end not equivalent) |
 | `make meco` | the metal-only change on the change order's routed database: spares mapped by `eco/meco_change.v`, changed nets routed with every other net held, spliced, checked and finished, `build/flow/tex_l15_meco.*` |
 | `make views-meco` | the metal-only change's hand-off views, in `build/flow/views_meco/` |
 | `make meco-image` | draws the metal-only change's used spares and wires, `build/flow/meco.png` |
@@ -248,7 +248,7 @@ input and must fail.
 | `make replay-queue`, `make replay-queue-selftest` | a directed bench (`tests/replay_queue_tb.sv`) that stalls each port with six misses in one bank and eight over all banks, requires six replays queued at once in every round, every request answered with its sector, and every credit and replay slot back after each round; the self-test runs it on a port slice that writes every replay into its first slot, sign-off's second surviving mutant, and requires it to fail (CI) | pass, 8 rounds, 152 requests; the copy queues one replay at once and loses five requests |
 | `make filter-hash`, `make filter-hash-selftest` | a directed bench (`tests/filter_hash_tb.sv`) that fills a line of each of twelve granules in all four banks, posts one granule, and requires the lines of the granules that hash to the posted block and bits (folds of 63 and folds whose octal digits sum to 7) to miss and the others (folds of 8, 16 and 62, another block) to hit; the self-test runs it on a hash whose modulo 7 takes its first branch inverted, a mutant on which all twelve runs of the bench pass, and requires it to fail (CI) | pass, 7 stale and 5 hitting cases in 4 banks; 6 of 12 cases fail on the copy |
 | `make review-seed-2` | the locked bench's review cases at seed 2, which sign-off's list of twelve bench runs has no room for (CI) | pass |
-| `make meco-equivalence`, `make meco-equivalence-selftest` | the metal-only change's hand-off netlist against the patched RTL, with its spare flops named in the hints from its table of spares (in `make signoff`); the self-test gives bank 1's force register MODE inverted and requires the proof to end not equivalent | equivalent in 20 s; the copy not equivalent (runs/027) |
+| `make meco-equivalence`, `make meco-equivalence-selftest` | the metal-only change's hand-off netlist against the patched RTL, with its spare flops named in the hints from its table of spares (in `make signoff`); the self-test gives the MODE read-back gate the response bit without its inverter, so that bit 0 of every other word reads inverted, holds both resets low for the first 8 cycles of the job, and requires the proof to end not equivalent | equivalent in 40 s; the copy not equivalent in 86 s (runs/029) |
 | `make check-eco` | every macro of the change order in its base place and orientation, and hold buffers (`hold*` cells) as a share of the cell area | pass, 20 of 20 macros, 0.70% (runs/020) |
 | `make views` | every hand-off view exists, names tex_l15, matches the routed DEF's outline and pins, each mode's constraints at each corner name both clocks, and the Liberty corners are in order | pass on both revisions (runs/020) |
 | `make views-check` | the hand-off constraints of each mode at SS and FF against the committed ones, read without sign-off's SDC script | pass on both revisions, equal to 0.000 ps but for the functional setup at FF, 0.3 ps apart, within the check's 0.5 ps (runs/020) |
@@ -260,8 +260,8 @@ unknown outputs, the SLVT count fails against a limit of 1%, and a core made
 10% wider fails with 42.08% and 2.198:1, M9 stripes moved by 2.7 um fail the
 bump points, and an empty model, a missing SPEF, a wrong LEF size or a fast
 model with the slow corner's delays fail the views, and an L1 input delay
-changed from 380 to 1,380 ps fails the hand-off constraint check, and a bank 1
-force register that takes MODE inverted fails the metal-only change's proof. The two
+changed from 380 to 1,380 ps fails the hand-off constraint check, and a MODE
+read-back gate without its inverter fails the metal-only change's proof. The two
 assertion self-tests are themselves the failing runs of their assertions. The scan shift and its self-test
 each take about 5 minutes (a Verilator build), so they run outside CI.
 
