@@ -179,7 +179,7 @@ equivalence tools are described in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that `.ci/run` calls: sign-off's lock, design, bench, mutants and coverage checks of the RTL (`make function`), its lock, design, bench and coverage checks of the metal-only change's patched RTL and bench (`make meco-bench`), synthesis, floorplan and placement, the floorplan check and its self-test, the spare coverage check and its self-test, the equivalence check of the placed netlist, the early sign-off of the placed DEF, the self-tests of the bridge payload and tag write gate assertions, and the delivery gap test and its self-test |
+| `make ci` | the test command that `.ci/run` calls: sign-off's lock, design, bench, mutants and coverage checks of the RTL (`make function`), its lock, design, bench and coverage checks of the metal-only change's patched RTL and bench (`make meco-bench`), synthesis, floorplan and placement, the floorplan check and its self-test, the spare coverage check and its self-test, the equivalence check of the placed netlist, the early sign-off of the placed DEF, the self-tests of the bridge payload and tag write gate assertions, the delivery gap, replay queue and filter hash tests and their self-tests, and the review cases at seed 2 |
 | `make bench` | the testbench runs on the RTL through sign-off |
 | `make synth`, `make floorplan`, `make place` | the flow stage by stage, under `build/` |
 | `make check-floorplan` | holds the placed layout to the floorplan and scan targets |
