@@ -113,7 +113,9 @@ in the first AHB read after the resets. Its job is the real proof's with both
 resets held low for the first 8 cycles, the core reset's minimum length
 (``MECO_EQUIVALENCE_RESET``). A proof from reset claims less than one from any
 start, so a difference found from reset is also one for the real proof, whose
-job is unchanged. The self-test also fails when the job holds no reset.
+job is unchanged. The self-test also fails when the job holds no reset: with
+the reset taken out of its rule it ended "FAIL, the job holds no reset", after
+a proof that in that run found the difference at frame 34 in 222 s.
 
 Result
 ------
