@@ -279,3 +279,12 @@ named in the first column.
      - n/a
      - n/a
      - n/a
+   * - 030-signoff-9103343
+     - MISS_ENTRIES 6, three revisions, commit 9103343
+     - make -j 8 signoff from a clean clone with the release bars: layouts equal to a rebuild of 2f5ac74, project checks, both hand-off proofs and the self-test from reset, base sign-off
+     - as runs/028
+     - 0
+     - as runs/028
+     - none beyond tracks
+     - 0 router, 0 deck beyond stock classes
+     - 18,072, 18,183 and 18,183

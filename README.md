@@ -69,7 +69,10 @@ three revisions and wrote their figures to runs/signoff.csv. The release run,
 `make -j 8 signoff` from a clean checkout of commit `86d2e6e` with the release
 bars, rebuilt the same three layouts byte for byte, passed every project check
 and both proofs of the hand-off netlists, and signed off all three revisions
-with every recorded figure equal (runs/028). The pending list is empty. The
+with every recorded figure equal (runs/028). The metal-only proof's self-test
+now holds both resets at its start (runs/029), and `make -j 8 signoff` from a
+clean checkout of commit `9103343` passed every project check, both proofs and
+that self-test, and signed off the base (runs/030). The pending list is empty. The
 metal-only changes of earlier layouts stay outside the build and CI:
 `eco/layout-025/meco_change.v` runs at commit `d057361` (runs/025) and
 `eco/layout-024/meco_change.v` at commit `21c6c80` (runs/022 to 024).
