@@ -30,11 +30,18 @@ recorded figure equal to the record (17 of 17):
 
    SIGNOFF PASS tex_l15: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-The change order's sign-off followed within the run. To finish within the
-session, the metal-only change's sign-off was started beside it with the same
-command and its own output folder (``signoff run signoff/tex_l15_meco.toml
---release -j 8 --out build/signoff/meco_parallel``). Neither had ended when
-this record was written, so ``make -j 8 signoff`` did not reach its exit
-status here. runs/028 signed off both revisions on the same RTL, flow and
-sign-off configuration. Sign-off's lock check, run with ``--only lock`` in the
+The change order's sign-off followed within the run. Seven minutes into it,
+the metal-only change's sign-off was started beside it, with the same command
+and its own output folder (``signoff run signoff/tex_l15_meco.toml --release
+-j 8 --out build/signoff/meco_parallel``), to finish within the session. The
+two did not fit in the machine's 48 GB. The kernel's out-of-memory killer
+ended the change order's sign-off after 664 s (a process of 18.5 GB), with 13
+of its checks passed, and the parallel one after 3,231 s (10.5 GB). The run's
+own metal-only sign-off then started and had not ended when this record was
+written. So ``make -j 8 signoff`` ends with a failure here, by that kill and
+not by a check, and the change order and the metal-only change were not signed
+off in this run. runs/028 signed them off on the same RTL, flow and sign-off
+configuration. One sign-off at a time is the rule that ``make signoff``
+follows.
+Sign-off's lock check, run with ``--only lock`` in the
 working checkout, passed for all three revisions (3, 2 and 2 items).
