@@ -37,11 +37,17 @@ and its own output folder (``signoff run signoff/tex_l15_meco.toml --release
 two did not fit in the machine's 48 GB. The kernel's out-of-memory killer
 ended the change order's sign-off after 664 s (a process of 18.5 GB), with 13
 of its checks passed, and the parallel one after 3,231 s (10.5 GB). The run's
-own metal-only sign-off then started and had not ended when this record was
-written. So ``make -j 8 signoff`` ends with a failure here, by that kill and
-not by a check, and the change order and the metal-only change were not signed
-off in this run. runs/028 signed them off on the same RTL, flow and sign-off
-configuration. One sign-off at a time is the rule that ``make signoff``
+own metal-only sign-off then ran, beside the parallel one for its first 45
+minutes, and signed off with every recorded figure equal (17 of 17) after
+5,189 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS tex_l15_meco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+So ``make -j 8 signoff`` ends with a failure here, by that kill and not by a
+check, and the change order was not signed off in this run. runs/028 signed it
+off on the same RTL, flow and sign-off configuration. One sign-off at a time is the rule that ``make signoff``
 follows.
 Sign-off's lock check, run with ``--only lock`` in the
 working checkout, passed for all three revisions (3, 2 and 2 items).

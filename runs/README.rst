@@ -281,7 +281,7 @@ named in the first column.
      - n/a
    * - 030-signoff-9103343
      - MISS_ENTRIES 6, three revisions, commit 9103343
-     - make -j 8 signoff from a clean clone with the release bars: layouts equal to a rebuild of 2f5ac74, project checks, both hand-off proofs and the self-test from reset, base sign-off; the change order's sign-off killed for memory by a second sign-off started beside it
+     - make -j 8 signoff from a clean clone with the release bars: layouts equal to a rebuild of 2f5ac74, project checks, both hand-off proofs and the self-test from reset, base and metal-only sign-off; the change order's sign-off killed for memory by a second sign-off started beside it
      - as runs/028
      - 0
      - as runs/028

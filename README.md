@@ -72,9 +72,9 @@ and both proofs of the hand-off netlists, and signed off all three revisions
 with every recorded figure equal (runs/028). The metal-only proof's self-test
 now holds both resets at its start (runs/029), and `make -j 8 signoff` from a
 clean checkout of commit `9103343` passed every project check, both proofs and
-that self-test, and signed off the base. The other two revisions were not signed
-off in that run, because a second sign-off started beside it ran the machine
-out of memory (runs/030). The pending list is empty. The
+that self-test, and signed off the base and the metal-only change. The change
+order was not signed off in that run, because a second sign-off started beside
+it ran the machine out of memory (runs/030). The pending list is empty. The
 metal-only changes of earlier layouts stay outside the build and CI:
 `eco/layout-025/meco_change.v` runs at commit `d057361` (runs/025) and
 `eco/layout-024/meco_change.v` at commit `21c6c80` (runs/022 to 024).
